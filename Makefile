@@ -1,0 +1,10 @@
+# ============================================================================
+# Makefile  Albite-TCU build, simulation and implementation targets
+# ============================================================================
+
+SHELL := /bin/bash
+
+.PHONY: all
+all: sim
+
+include $(sort $(wildcard mk/*.mk))
