@@ -1,0 +1,89 @@
+{
+  "top": "tcu_slice",
+  "files": [
+    "rtl/tcu_slice_pkg.sv",
+    "rtl/signature_hash.sv",
+    "rtl/clock_gate.sv",
+    "rtl/lockup_latch.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/slice_ingress.sv",
+    "rtl/dir_lookup.sv",
+    "rtl/dir_update.sv",
+    "rtl/write_buffer.sv",
+    "rtl/signature_array.sv",
+    "rtl/sweep_engine.sv",
+    "rtl/mbist_engine.sv",
+    "rtl/tcu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tcu_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/apb_bridge.sv",
+      "rtl/csr_block.sv",
+      "rtl/jtag_tap.sv",
+      "rtl/mbist_crossing.sv",
+      "rtl/mbist_control.sv",
+      "rtl/probe_ingress.sv",
+      "rtl/access_ingress.sv",
+      "rtl/thread_state.sv",
+      "rtl/conflict_resolver.sv",
+      "rtl/abort_control.sv",
+      "rtl/sweep_control.sv",
+      "rtl/slice_control.sv",
+      "rtl/tcu.sv",
+      "tb/tcu_tb_pkg.sv",
+      "tb/tcu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": [
+      "+test=workload",
+      "+test=conflict",
+      "+test=evict",
+      "+test=sweep",
+      "+test=reset",
+      "+test=apb",
+      "+test=tap",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tcu_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tcu_slice/config.mk",
+    "sdc": [
+      "constraints/tcu_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

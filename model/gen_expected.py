@@ -1,0 +1,511 @@
+# ============================================================================
+# gen_expected.py  Expected outcomes of the directed testbench scenarios
+# ============================================================================
+
+"""Runs the reference model over tests/cases/RUN.py and writes tests/cases/RUN.hex."""
+
+import argparse
+import contextlib
+import importlib.util
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+if str(ROOT) not in sys.path:
+    sys.path.insert(0, str(ROOT))
+
+from model.tcu_model import (  # noqa: E402
+    MASK32, SETS, TcuModel, abort_words, make_line,
+)
+
+CASES = ROOT / "tests" / "cases"
+RUNS = ("conflict", "evict", "sweep", "cases")
+
+# ----------------------------------------------------------------------------
+# Step word layout, shared with tb/tcu_tb_pkg.sv
+# ----------------------------------------------------------------------------
+
+FIELDS = {
+    "op":           (0, 4),
+    "last":         (4, 1),
+    "flag":         (5, 1),
+    "late":         (6, 1),
+    "wait":         (7, 1),
+    "port":         (8, 1),
+    "thread":       (9, 3),
+    "addr":         (12, 46),
+    "data":         (58, 32),
+    "mask":         (90, 32),
+    "at":           (122, 16),
+    "exp_vector":   (138, 8),
+    "exp_cause":    (146, 16),
+    "exp_promoted": (162, 8),
+    "exp_busy":     (170, 8),
+    "busy_known":   (178, 8),
+    "alt":          (186, 1),
+    "alt_vector":   (187, 8),
+    "alt_cause":    (195, 16),
+    "exp_conflict": (211, 1),
+    "alt_conflict": (212, 1),
+    "settle":       (213, 16),
+    "strb":         (229, 4),
+    "exact":        (233, 1),
+    "flow":         (234, 1),
+}
+WORD_BITS = 256
+
+OP_END = 0
+OP_BEGIN = 1
+OP_COMMIT = 2
+OP_ACCESS = 3
+OP_PROBE = 4
+OP_IDLE = 5
+OP_APB_WRITE = 6
+OP_APB_READ = 7
+OP_DRAIN = 8
+OP_CORE_RESET = 9
+OP_MBIST = 10
+OP_WAIT_READY = 11
+OP_TAP_STATUS = 12
+
+PORT_OPS = (OP_BEGIN, OP_COMMIT, OP_ACCESS, OP_PROBE)
+
+# APB register map
+REG_ID = 0x000
+REG_CONTROL = 0x004
+REG_THREAD_STATE = 0x008
+REG_PROMOTED = 0x00C
+REG_MBIST_CONTROL = 0x010
+REG_MBIST_STATUS = 0x014
+REG_COMMIT_COUNT = 0x040
+REG_ABORT_COUNT = 0x044
+REG_PROBE_COUNT = 0x048
+REG_PROBE_CONFLICT_COUNT = 0x04C
+REG_PROTOCOL_ERROR_COUNT = 0x050
+
+# Cycles a group is assumed to take on top of its own offsets. Sweep certainty
+# rests on these being generous, so they overstate the bench's real timing.
+GROUP_CYCLES = 8
+APB_CYCLES = 150
+SETTLE = 24
+DRAIN = 1500
+
+
+def pack(values):
+    word = 0
+    for name, value in values.items():
+        lsb, width = FIELDS[name]
+        if value < 0 or value >= (1 << width):
+            raise ValueError(f"field {name} = {value:#x} does not fit {width} bits")
+        word |= value << lsb
+    return word
+
+
+class ScenarioError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Scenario builder
+# ----------------------------------------------------------------------------
+
+class Scenario:
+    """Collects steps, applies them to the model and records the expected outcomes.
+
+    Outside a group every request is a group of its own. Inside a group, each step
+    is presented `at` cycles after the group starts, and the model applies the steps
+    in the order in which they are written, which is the order of their decisions.
+    """
+
+    def __init__(self, model, choices=()):
+        self.model = model
+        self.steps = []
+        self.group_steps = None
+        self.unordered = 0
+        self.choices = set(choices)
+        self.unordered_groups = []
+
+    # ------------------------------------------------------------------
+    # Grouping
+    # ------------------------------------------------------------------
+
+    @contextlib.contextmanager
+    def group(self, settle=SETTLE, unordered=False):
+        """unordered: the first two steps meet in one cycle and their order is free."""
+        if self.group_steps is not None:
+            raise ScenarioError("groups do not nest")
+        self.group_steps = []
+        yield self
+        steps = self.group_steps
+        self.group_steps = None
+        self._run_group(steps, settle, unordered)
+
+    def _add(self, step):
+        if self.group_steps is not None:
+            self.group_steps.append(step)
+        else:
+            self._run_group([step], SETTLE, False)
+
+    def _run_group(self, steps, settle, unordered):
+        if not steps:
+            return
+        port_steps = [s for s in steps if s["op"] in PORT_OPS]
+        if port_steps and len(port_steps) != len(steps):
+            raise ScenarioError("a group holds port requests only")
+        anchor = -1
+        last_access = {}
+        for index, step in enumerate(steps):
+            # The txn port takes a request in the cycle after it is presented
+            if step["op"] in (OP_BEGIN, OP_COMMIT) and step.get("exact") and step["at"] < 1:
+                raise ScenarioError(f"{step['text']}: an exact begin or commit needs at >= 1")
+            if step["op"] == OP_ACCESS:
+                last_access[step["thread"]] = (anchor, step["at"])
+            # The core presents no access of a thread in or after the cycle of its commit
+            if step["op"] == OP_COMMIT and step["thread"] in last_access:
+                access_anchor, access_at = last_access[step["thread"]]
+                if access_anchor == anchor and step["at"] - 1 <= access_at:
+                    raise ScenarioError(f"{step['text']}: presented with or before an access of its thread")
+            if step.get("late"):
+                anchor = index
+
+        order = list(range(len(steps)))
+        index = self.unordered
+        if unordered:
+            self.unordered += 1
+            self.unordered_groups.append(len(self.steps))
+            if index in self.choices:
+                order[0], order[1] = order[1], order[0]
+
+        aborts = {}
+        for position in order:
+            self._apply(steps[position], aborts)
+
+        self._assign_ports(steps)
+        vector, cause = abort_words(aborts)
+        busy, known = self.model.busy_expectation()
+        for step in steps:
+            step.setdefault("settle", settle)
+        last = steps[-1]
+        last["last"] = 1
+        last["exp_vector"] = vector
+        last["exp_cause"] = cause
+        last["exp_promoted"] = self.model.promoted_vector()
+        last["exp_busy"] = busy
+        last["busy_known"] = known
+        last["abort_text"] = describe_aborts(aborts)
+        self.steps.extend(steps)
+
+        span = max((s.get("at", 0) for s in steps), default=0)
+        lates = sum(s.get("late", 0) + s.get("flow", 0) for s in steps)
+        self.model.advance(span + settle + GROUP_CYCLES + 8 * lates + 2 * len(steps))
+
+    def _assign_ports(self, steps):
+        used = set()
+        anchor = -1
+        for index, step in enumerate(steps):
+            if step["op"] == OP_ACCESS:
+                key = (anchor, step.get("at", 0))
+                if "port" in step:
+                    port = step["port"]
+                else:
+                    port = 1 if (key, 0) in used else 0
+                if (key, port) in used and not (step.get("late") or step.get("flow")):
+                    raise ScenarioError(f"{step['text']}: two accesses on one port in one cycle")
+                used.add((key, port))
+                step["port"] = port
+            if step.get("late"):
+                anchor = index
+
+    def _apply(self, step, aborts):
+        model = self.model
+        op = step["op"]
+        if op == OP_BEGIN:
+            if model.begin_wait(step["thread"]) == "unknown":
+                raise ScenarioError(f"{step['text']}: its sweep may or may not have ended; drain first")
+            outcome = model.begin(step["thread"], step["data"])
+            if outcome == "waits":
+                step["wait"] = 1
+                step["late"] = 1
+            step["text"] += f" -> {outcome}"
+        elif op == OP_COMMIT:
+            outcome = model.commit(step["thread"])
+            step["text"] += f" -> {outcome}"
+        elif op == OP_ACCESS:
+            found = model.access(step["thread"], step["addr"], bool(step["flag"]))
+            self._merge(aborts, found)
+        elif op == OP_PROBE:
+            conflict, found = model.probe(step["addr"], bool(step["flag"]), step["data"])
+            step["exp_conflict"] = int(conflict)
+            step["text"] += f" -> conflict={int(conflict)}"
+            self._merge(aborts, found)
+
+    @staticmethod
+    def _merge(aborts, found):
+        for thread, cause in found.items():
+            if thread in aborts:
+                raise ScenarioError(f"thread {thread} aborts twice in one group")
+            aborts[thread] = cause
+
+    # ------------------------------------------------------------------
+    # Port requests
+    # ------------------------------------------------------------------
+
+    def begin(self, thread, timestamp, at=0, late=False, exact=False):
+        self._add(self._timed({"op": OP_BEGIN, "thread": thread, "data": timestamp & MASK32,
+                               "text": f"begin t{thread} ts={timestamp & MASK32:#010x}"},
+                              at, late, exact))
+
+    def commit(self, thread, at=0, late=False, exact=False, flow=False):
+        self._add(self._timed({"op": OP_COMMIT, "thread": thread, "text": f"commit t{thread}"},
+                              at, late, exact, flow))
+
+    def read(self, thread, line, at=0, port=None, late=False, exact=False, flow=False):
+        self._access(thread, line, 0, at, port, (late, exact, flow))
+
+    def write(self, thread, line, at=0, port=None, late=False, exact=False, flow=False):
+        self._access(thread, line, 1, at, port, (late, exact, flow))
+
+    def _access(self, thread, line, write, at, port, timing):
+        step = {"op": OP_ACCESS, "thread": thread, "addr": line, "flag": write,
+                "text": f"{'write' if write else 'read'} t{thread} {line:#014x}"}
+        if port is not None:
+            step["port"] = port
+        self._add(self._timed(step, at, *timing))
+
+    def probe(self, line, invalidate, timestamp, at=0, late=False, exact=False, flow=False):
+        kind = "inv" if invalidate else "share"
+        self._add(self._timed({"op": OP_PROBE, "addr": line, "flag": int(invalidate),
+                               "data": timestamp & MASK32,
+                               "text": f"probe {kind} {line:#014x} ts={timestamp & MASK32:#010x}"},
+                              at, late, exact, flow))
+
+    @staticmethod
+    def _timed(step, at, late, exact, flow=False):
+        """Timing of a step in its group.
+
+        at: cycle of presentation, counted from the group start or from the handshake of
+        the last late step before it. late: accepted whenever the port allows, and later
+        steps count from its handshake. flow: accepted whenever the port allows, without
+        moving later steps. exact: presented and accepted in exactly its cycle.
+        """
+        if late + exact + flow > 1:
+            raise ScenarioError(f"{step['text']}: late, flow and exact exclude each other")
+        step["at"] = at
+        step["late"] = int(late)
+        step["exact"] = int(exact)
+        step["flow"] = int(flow)
+        return step
+
+    # ------------------------------------------------------------------
+    # Signature aliases
+    # ------------------------------------------------------------------
+
+    def alias(self, line, banks=(0, 1), start=0x5A000):
+        """A line of the same slice and another set whose bank indices equal those of line
+        in the given banks and differ in the others."""
+        indices = self.model.signature_indices(line >> 3)
+        slice_index = line & 0x7
+        set_index = (line >> 3) & 0xFF
+        tag = start
+        while True:
+            for offset in range(1, SETS):
+                candidate = make_line(slice_index, (set_index + offset) % SETS, tag)
+                found = self.model.signature_indices(candidate >> 3)
+                if all((found[b] == indices[b]) == (b in banks) for b in (0, 1)):
+                    return candidate
+            tag += 1
+
+    # ------------------------------------------------------------------
+    # Other steps
+    # ------------------------------------------------------------------
+
+    def _solo(self, step, cycles):
+        if self.group_steps is not None:
+            raise ScenarioError(f"{step['text']} cannot stand in a group")
+        step["last"] = 1
+        step.setdefault("settle", 0)
+        step["exp_promoted"] = self.model.promoted_vector()
+        busy, known = self.model.busy_expectation()
+        step["exp_busy"] = busy
+        step["busy_known"] = known
+        step["abort_text"] = "none"
+        self.steps.append(step)
+        self.model.advance(cycles)
+
+    def idle(self, cycles):
+        self._solo({"op": OP_IDLE, "data": cycles, "text": f"idle {cycles}"}, cycles)
+
+    def drain(self, cycles=DRAIN):
+        """Waits long enough for every sweep to end."""
+        self.model.advance(cycles)
+        self.model.finish_sweeps()
+        self._solo({"op": OP_DRAIN, "data": cycles, "text": f"drain {cycles}"}, 0)
+
+    def threshold(self, value):
+        self.model.set_threshold(value)
+        self.apb_write(REG_CONTROL, value & 0xF)
+
+    def apb_write(self, address, data, strobe=0xF):
+        self._solo({"op": OP_APB_WRITE, "addr": address, "data": data & MASK32, "strb": strobe,
+                    "text": f"apb write {address:#05x} = {data & MASK32:#010x}"}, APB_CYCLES)
+
+    def apb_read(self, address, data=None, mask=MASK32):
+        if data is None:
+            data, mask = self._register(address)
+        self._solo({"op": OP_APB_READ, "addr": address, "data": data & mask, "mask": mask,
+                    "text": f"apb read {address:#05x} == {data & mask:#010x} mask {mask:#010x}"}, APB_CYCLES)
+
+    def _register(self, address):
+        model = self.model
+        if address == REG_THREAD_STATE:
+            return model.state_expectation()
+        if address == REG_MBIST_STATUS:
+            return model.mbist_status_expectation()
+        table = {
+            REG_CONTROL: model.threshold,
+            REG_PROMOTED: model.promoted_vector(),
+            REG_COMMIT_COUNT: model.commit_count,
+            REG_ABORT_COUNT: model.abort_count,
+            REG_PROBE_COUNT: model.probe_count,
+            REG_PROBE_CONFLICT_COUNT: model.probe_conflict_count,
+            REG_PROTOCOL_ERROR_COUNT: model.protocol_error_count,
+        }
+        if address not in table:
+            raise ScenarioError(f"the model has no value for register {address:#05x}")
+        return table[address], MASK32
+
+    def check_counters(self):
+        for address in (REG_COMMIT_COUNT, REG_ABORT_COUNT, REG_PROBE_COUNT,
+                        REG_PROBE_CONFLICT_COUNT, REG_PROTOCOL_ERROR_COUNT):
+            self.apb_read(address)
+
+    def core_reset(self):
+        self.model.core_reset()
+        self._solo({"op": OP_CORE_RESET, "text": "rst_n pulse, then wait for the ports"}, 600)
+
+    def wait_ready(self):
+        self._solo({"op": OP_WAIT_READY, "text": "wait for the ports"}, 600)
+
+    def mbist(self, through_apb=False):
+        runs = self.model.mbist_request()
+        path = "apb" if through_apb else "tap"
+        self._solo({"op": OP_MBIST, "flag": int(through_apb), "wait": int(not runs),
+                    "text": f"mbist start by {path} -> {'runs' if runs else 'refused'}"},
+                   4000 if runs else APB_CYCLES)
+
+
+def describe_aborts(aborts):
+    if not aborts:
+        return "none"
+    names = {1: "probe", 2: "access"}
+    return " ".join(f"t{t}:{names[c]}" for t, c in sorted(aborts.items()))
+
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+def encode(step):
+    values = {name: step[name] for name in FIELDS if name in step}
+    return pack(values)
+
+
+def comment(index, step):
+    text = f"// {index:4d} {step['text']}"
+    if step.get("at"):
+        text += f" at {step['at']}"
+    if step.get("late"):
+        text += " late"
+    if step.get("exact"):
+        text += " exact"
+    if step.get("flow"):
+        text += " flow"
+    if step.get("last"):
+        text += f" | aborts {step['abort_text']} promoted {step['exp_promoted']:#04x}"
+        if step.get("busy_known"):
+            text += f" busy {step['exp_busy']:#04x}/{step['busy_known']:#04x}"
+        if step.get("alt"):
+            text += f" | or aborts {step['alt_vector']:#04x}/{step['alt_cause']:#06x}"
+    return text
+
+
+def load_builder(run):
+    path = CASES / f"{run}.py"
+    spec = importlib.util.spec_from_file_location(f"scenario_{run}", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module.build
+
+
+def build_steps(run, signature=None):
+    builder = load_builder(run)
+
+    def play(choices=()):
+        scenario = Scenario(TcuModel(signature=signature), choices)
+        builder(scenario)
+        scenario.steps.append({"op": OP_END, "last": 1, "text": "end", "abort_text": "none",
+                               "exp_promoted": scenario.model.promoted_vector()})
+        return scenario
+
+    main = play()
+    for index, position in enumerate(main.unordered_groups):
+        other = play({index})
+        if len(other.steps) != len(main.steps):
+            raise ScenarioError(f"{run}: the two orders of group {index} give different scenarios")
+        first, second = main.steps[position], main.steps[position + 1]
+        last = next(s for s in main.steps[position:] if s.get("last"))
+        other_last = next(s for s in other.steps[position:] if s.get("last"))
+        differs = (last["exp_vector"], last["exp_cause"]) != (other_last["exp_vector"], other_last["exp_cause"])
+        for step, twin in zip((first, second), (other.steps[position], other.steps[position + 1])):
+            step["alt_conflict"] = twin.get("exp_conflict", 0)
+            differs = differs or step.get("exp_conflict", 0) != twin.get("exp_conflict", 0)
+        if differs:
+            last["alt"] = 1
+            last["alt_vector"] = other_last["exp_vector"]
+            last["alt_cause"] = other_last["exp_cause"]
+            last["abort_text"] += f" (or {other_last['abort_text']})"
+        after = main.steps.index(last) + 1
+        for mine, theirs in zip(main.steps[after:], other.steps[after:]):
+            if encode(mine) != encode(theirs):
+                raise ScenarioError(f"{run}: the outcome after unordered group {index} depends on its order "
+                                    f"({mine['text']})")
+    return main.steps
+
+
+def expected_text(run, steps):
+    lines = [
+        f"// Generated by model/gen_expected.py from tests/cases/{run}.py; do not edit.",
+        "// Regenerate with: python3 model/gen_expected.py",
+        f"// {len(steps)} steps of {WORD_BITS} bits, fields as in tb/tcu_tb_pkg.sv",
+    ]
+    for index, step in enumerate(steps):
+        lines.append(comment(index, step))
+        lines.append(f"{encode(step):0{WORD_BITS // 4}x}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--check", action="store_true", help="fail when a written file is out of date")
+    arguments = parser.parse_args()
+
+    stale = []
+    for run in arguments.runs:
+        steps = build_steps(run)
+        path = CASES / f"{run}.hex"
+        text = expected_text(run, steps)
+        if arguments.check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(run)
+            continue
+        path.write_text(text)
+        print(f"{path.relative_to(ROOT)}: {len(steps)} steps")
+    if stale:
+        print("out of date: " + " ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

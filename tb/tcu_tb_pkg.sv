@@ -1,0 +1,96 @@
+// ============================================================================
+// tcu_tb_pkg.sv  Testbench constants, step fields and SRAM fault control
+// ============================================================================
+
+package tcu_tb_pkg;
+
+  // --------------------------------------------------------------------------
+  // Step word of the expected files written by model/gen_expected.py
+  // --------------------------------------------------------------------------
+
+  localparam int STEP_BITS = 256;
+
+  localparam int F_OP           = 0;
+  localparam int F_LAST         = 4;
+  localparam int F_FLAG         = 5;
+  localparam int F_LATE         = 6;
+  localparam int F_WAIT         = 7;
+  localparam int F_PORT         = 8;
+  localparam int F_THREAD       = 9;
+  localparam int F_ADDR         = 12;
+  localparam int F_DATA         = 58;
+  localparam int F_MASK         = 90;
+  localparam int F_AT           = 122;
+  localparam int F_EXP_VECTOR   = 138;
+  localparam int F_EXP_CAUSE    = 146;
+  localparam int F_EXP_PROMOTED = 162;
+  localparam int F_EXP_BUSY     = 170;
+  localparam int F_BUSY_KNOWN   = 178;
+  localparam int F_ALT          = 186;
+  localparam int F_ALT_VECTOR   = 187;
+  localparam int F_ALT_CAUSE    = 195;
+  localparam int F_EXP_CONFLICT = 211;
+  localparam int F_ALT_CONFLICT = 212;
+  localparam int F_SETTLE       = 213;
+  localparam int F_STRB         = 229;
+  localparam int F_EXACT        = 233;
+  localparam int F_FLOW         = 234;
+
+  localparam logic [3:0] OP_END        = 4'd0;
+  localparam logic [3:0] OP_BEGIN      = 4'd1;
+  localparam logic [3:0] OP_COMMIT     = 4'd2;
+  localparam logic [3:0] OP_ACCESS     = 4'd3;
+  localparam logic [3:0] OP_PROBE      = 4'd4;
+  localparam logic [3:0] OP_IDLE       = 4'd5;
+  localparam logic [3:0] OP_APB_WRITE  = 4'd6;
+  localparam logic [3:0] OP_APB_READ   = 4'd7;
+  localparam logic [3:0] OP_DRAIN      = 4'd8;
+  localparam logic [3:0] OP_CORE_RESET = 4'd9;
+  localparam logic [3:0] OP_MBIST      = 4'd10;
+  localparam logic [3:0] OP_WAIT_READY = 4'd11;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam logic [11:0] REG_ID                   = 12'h000;
+  localparam logic [11:0] REG_CONTROL              = 12'h004;
+  localparam logic [11:0] REG_THREAD_STATE         = 12'h008;
+  localparam logic [11:0] REG_PROMOTED             = 12'h00C;
+  localparam logic [11:0] REG_MBIST_CONTROL        = 12'h010;
+  localparam logic [11:0] REG_MBIST_STATUS         = 12'h014;
+  localparam logic [11:0] REG_MBIST_FAIL_ADDR0     = 12'h020;
+  localparam logic [11:0] REG_COMMIT_COUNT         = 12'h040;
+  localparam logic [11:0] REG_ABORT_COUNT          = 12'h044;
+  localparam logic [11:0] REG_PROBE_COUNT          = 12'h048;
+  localparam logic [11:0] REG_PROBE_CONFLICT_COUNT = 12'h04C;
+  localparam logic [11:0] REG_PROTOCOL_ERROR_COUNT = 12'h050;
+
+  localparam logic [31:0] ID_VALUE     = 32'h41544355;
+  localparam logic [31:0] IDCODE_VALUE = 32'h0A1B7001;
+
+  localparam int STATUS_REFUSED     = 31;
+  localparam int STATUS_RUNNING     = 30;
+  localparam int STATUS_DONE        = 29;
+  localparam int STATUS_INTERRUPTED = 28;
+
+  // --------------------------------------------------------------------------
+  // TAP instructions
+  // --------------------------------------------------------------------------
+
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_MBIST_START  = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+
+  // --------------------------------------------------------------------------
+  // SRAM fault injection, read by every fakeram_256x128 instance
+  // --------------------------------------------------------------------------
+
+  // A slice number of 8 or more disables the fault.
+  int unsigned fault_slice   = 8;
+  bit          fault_sram_a  = 1'b0;
+  int unsigned fault_address = 0;
+  int unsigned fault_bit     = 0;
+
+endpackage
