@@ -1,0 +1,255 @@
+=============================
+Albite-TCU Design Review
+=============================
+
+1 Findings
+==========
+
+The architecture was reviewed before design work by reviewers who had no part in it and who saw
+only the requirements and the architecture. They worked concrete cases through it, recomputed its
+budgets and reported only faults that they could show. Later changes to the architecture were
+reviewed the same way, and the protocol and the slice pipeline were then model-checked.
+
+Each finding is listed below with its failing case, its severity, the fix now in the specification
+and the test or run that covers it. R1 to R12 come from the first review, R13 to R18 from the review
+of later changes, and the rows from R19 on from model checking (doc/models.rst). Testbench runs are
+named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A read of line M misses in set S and evicts line V, which holds thread 3's live write bit. A
+       share probe for V reads thread 3's signature before the fold is written and takes the new
+       word without V, so it misses the conflict. A write of V by thread 7 fails the same way.
+     - High
+     - The write buffer keeps the victim's line and live bits in a victim entry while the fold is
+       written, and each lookup that read the signatures before the fold adds it to the bits it
+       read.
+     - Murphi pipeline model. test=cases (eviction with a probe and an access to the victim in
+       flight). test=evict.
+   * - R2
+     - Thread 3 writes line L, which older thread 5 has read, and commits one cycle later. The write
+       reaches the age rule after thread 3 is sweeping, so neither thread aborts and a conflicting
+       write commits. An access of a thread just aborted could also abort a live thread and leave a
+       stale bit.
+     - High
+     - A commit is handshaken only when none of the thread's accesses is between its handshake and
+       the age rule. An access of a masked thread records nothing and raises no conflict.
+     - test=cases (commit one cycle after a conflicting access, access in the cycle of its thread's
+       abort). Murphi message model.
+   * - R3
+     - The last active thread commits and the root clock gates close. The sweep stops after one set,
+       the thread's next begin waits for ever and blocks the single txn port. A probe in P2 or P3
+       freezes, and MBIST gets no clock.
+     - High
+     - A slice's root gate stays open while any thread is active or sweeping, a request is on its
+       way to or in the slice, its write buffer is not empty, or MBIST or initialization runs. The
+       slice reports a registered drained flag for this.
+     - test=sweep (back-to-back transactions of one thread). test=cases (probe in flight at the
+       last commit). Gate-level runs of the bench. MBIST netlist simulation.
+   * - R4
+     - A sweep takes 256 to about 1,000 cycles under traffic. A begin for the sweeping thread held
+       txn_ready low, so every other thread's begin and commit queued behind it, and transactions
+       ran at one per sweep time.
+     - High
+     - Each way has an epoch bit for each thread. A begin flips the thread's epoch, so its old bits
+       stop counting at once, and waits only while the same thread's sweep of the epoch it flips
+       into is unfinished. txn_busy shows such threads.
+     - test=sweep (short back-to-back transactions at full access rate with begins not held, two
+       commits and begins within one sweep).
+   * - R5
+     - Thread 3 commits and its signatures are cleared. A miss in a set not yet swept evicts a line
+       with thread 3's stale bit, which folds into thread 3's signature and gives its next
+       transaction false conflicts.
+     - Medium
+     - Only live bits fold into the signatures, and a way without live bits is the first victim.
+     - test=evict. test=sweep (evictions during a sweep, compared with the reference model).
+   * - R6
+     - A probe every cycle to slice 0, with slice-0 accesses that each set a new bit. The four-entry
+       buffer fills, updates already in A4 and A5 find no entry and are lost, and the probe_ready
+       bubble reaches SRAM P three cycles too late.
+     - High
+     - The buffer has eight entries and grants credits in A2, so an access enters A3 only while the
+       free entries exceed the operations in A3 to A5. With four or fewer free and a write to SRAM
+       P waiting, probe hold frees SRAM P in the cycle of the missing P3.
+     - test=cases (probe storm with same-slice accesses). Murphi pipeline model at the smallest
+       buffer that shows the overrun.
+   * - R7
+     - The TAP starts MBIST while thread 0 holds a read bit. March C- overwrites it, and a later
+       invalidate probe misses the conflict. A buffered write between w1 and r1 gives a false
+       failure. After power-up and after MBIST the SRAMs hold arbitrary or test data.
+     - High
+     - MBIST starts only with all threads idle, no sweep and all slices drained and initialized,
+       and is refused otherwise. While it runs, the access ports and txn_ready are low, the idle
+       filter answers probes and MBIST owns both SRAM ports. After rst_n and after MBIST each set
+       is written to zero before the ports rise.
+     - test=tap (MBIST refused during traffic, an access in the first cycle after initialization).
+       MBIST netlist simulation from the TAP.
+   * - R8
+     - rst_n alone resets the clk end of the MBIST request toggle while the tck end stays at 1, so
+       MBIST starts by itself after the reset. presetn alone replays an APB transfer, and rst_n
+       alone during an acknowledged transfer runs it twice.
+     - High
+     - Both ends of each toggle pair are reset together, with each reset synchronized into the
+       other domain. A transfer cut off by a reset ends with pslverr, or with INTERRUPTED in the TAP
+       status.
+     - test=reset (each reset alone in mid-traffic, rst_n after an MBIST run, presetn in
+       mid-transfer).
+   * - R9
+     - A lockup latch transparent while clk is low passes data after 5.0 ns plus insertion and wire
+       delay, but a 5 ns output delay at the 10 ns shift period needs it by 4.965 ns. All 64 slice
+       chains fail shift setup.
+     - High
+     - A rising-edge exit flop in the spine follows each slice's exit latch and drives the unit's
+       scan_out.
+     - Shift-mode timing at both levels in sign-off. Scan shift netlist simulation. Chain-balance
+       check.
+   * - R10
+     - Forwarding an update from A4 into P4 in the same cycle chains two SRAM reads and compares,
+       about 1,080 ps before derate against 1,116 ps available.
+     - High
+     - P4 selects only between the word registered in P3 (from A5 or the write buffer) and SRAM P.
+       An access further back in the pipeline is counted by the in-flight match.
+     - P4 and A4 slack at placement and in sign-off at the slow corner. test=cases (probe and access
+       to one set in the same cycle). Murphi pipeline model.
+   * - R11
+     - TDO and tdo_en change on the falling tck edge. Referred to the rising edge, a 10 ns output
+       delay at 20 ns leaves no time.
+     - Medium
+     - The budget counts from the falling edge that launches them, with that reason in the
+       constraints. TMS and TDI stay on the rising edge.
+     - Sign-off timing of the TAP ports in all four modes. test=tap.
+   * - R12
+     - With 28% SLVT, leakage alone nears the 15% idle limit, and the top's probe path and
+       always-clocked stages add more, an estimated 19 to 27% of full load.
+     - Medium
+     - Idle and full-load power are taken at the typical corner of the power check, with leakage as
+       a budget line of its own. Signature flops and logic with slack use RVT, SLVT stays on the P4 and
+       A4 cycles, and top stages behind the probe path are gated separately.
+     - Idle-power script on the final netlist. Vt-share script.
+   * - R13
+     - Thread 2 of unit U is promoted. U keeps its old timestamp 100 for local decisions while the
+       core sends the retry's new timestamp 500 on its probes, and thread 5 of unit V holds 300. V
+       takes 500 as younger and answers U's probes with conflict, and U takes 300 as younger than
+       100 and answers V's probes with conflict. The two cores block each other for ever.
+     - High
+     - A promoted thread keeps the timestamp of the attempt that aborted and ignores later begin
+       timestamps until it commits. txn_promoted rises at that abort, and the core sends the kept
+       timestamp on the thread's outgoing requests.
+     - Murphi message model with two units. test=conflict (txn_promoted, the kept timestamp
+       decides). test=cases.
+   * - R14
+     - Thread 3's write of L waits in the slice's input queue for a write-buffer credit. An
+       invalidate probe for L accepted two cycles later reads the directory without thread 3's bit
+       and answers no conflict, and the write is recorded after the remote core has taken the line.
+     - High
+     - The probe matches its line against each access in the input queue, A3 and A4, and sees the
+       later stages through the newest word. probe_ready is low while an accepted access waits in
+       the top for a slice credit. A probe and an access handshaken in the same cycle may be
+       ordered either way.
+     - test=cases (probe while an earlier access waits for a credit). Murphi pipeline model.
+   * - R15
+     - Thread 4's commit is handshaken in the cycle in which a probe's age rule aborts thread 4.
+       The commit is taken and the abort pulses a cycle later, so the core sees its transaction both
+       committed and aborted.
+     - High
+     - The txn payload is stable while it waits, and a commit is handshaken only without accesses
+       of its thread in flight. The commit is final at its handshake. No abort pulses after it, and
+       results in flight ignore the thread. An abort pulse no later than the handshake means that
+       the transaction aborted, and the commit is discarded.
+     - test=cases (commit against abort in both orders). Murphi message model.
+   * - R16
+     - The sweep of thread 6 reads set S straight from SRAM A while thread 2's access to S sets a
+       new bit through the write buffer. The sweep then writes back its cleared copy of the old
+       word and erases thread 2's bit, and a later probe misses the conflict.
+     - High
+     - Sweep reads pass A3 to A5 like accesses, with the same newest-word rule and a write-buffer
+       credit.
+     - test=cases (sweep read next to an access on one set). test=sweep. Murphi pipeline model.
+   * - R17
+     - Transactions of two cores with equal timestamps conflict. Each unit takes the other as not
+       older and aborts its local thread, and the retries meet again with the same timestamps. With
+       the opposite tie rule both sides would wait for ever.
+     - Medium
+     - Timestamps are unique across the chip, with the core and thread number in the low 9 bits.
+       With equal timestamps neither is older, so the local thread (probe) or the accessing thread
+       (access) aborts.
+     - test=conflict (equal timestamps). test=cases.
+   * - R18
+     - A TAP controller released through a two-flop synchronizer ignores the first two rising tck
+       edges after trst_n rises. The tester's TMS sequence 0, 1, 1, 0, 0 to Shift-IR then lands in
+       the wrong state and IDCODE cannot be read.
+     - Medium
+     - The TAP controller and its registers are reset directly by trst_n, asserted and released
+       asynchronously, and the tester holds TMS at 1 while trst_n rises. trst_n is constrained as a
+       TAP input against tck.
+     - test=tap (IDCODE straight after trst_n). test=reset.
+   * - R19
+     - Thread 1 holds a live read bit of line A. A write of C by thread 0 misses and evicts A. While
+       that update is in A5, a lookup of A takes the new word without A, has read the signatures
+       before the fold, and finds no victim entry yet, so an invalidate probe or an access of A
+       misses thread 1.
+     - High
+     - While a victim is folding, each lookup that reads the signatures (P3, A3) adds the fold to
+       the bits it reads, and so does A4, whose signature bits were read a cycle earlier. The
+       evicted line is then visible in every cycle of the eviction.
+     - Murphi slice model (fails with the fold in A5 left out). test=cases (probe and access of the
+       evicted line at each offset).
+   * - R20
+     - Thread 0 ends in cycle n and begins again in n+1. A probe in P3 reads thread 0's old
+       signature before the clear, and by P4 the thread's mask bit is low again, so the new attempt
+       conflicts on a line that it never touched. A3 and A4 fail the same way.
+     - Medium
+     - A signature hit counts only if the thread's mask bit is 0 when the signature is read (P3,
+       A3) and in P4 or A4. A begin is also judged in the cycle before its handshake, so a thread
+       cannot begin again within two cycles of its end.
+     - Murphi slice model (fails without the mask at the read). test=cases.
+   * - R21
+     - A victim held without epoch bits keeps thread 0's bit of an attempt that has just ended. If
+       thread 0 begins again while the bit is still visible, a probe sees it as a conflict of the
+       new attempt.
+     - Medium
+     - Only bits that are live at the eviction fold, and a lookup counts a folding bit only for a
+       thread whose mask bit is 0, like a signature bit.
+     - Murphi slice model (fails without the live test). test=cases.
+   * - R22
+     - Thread 0's access is handshaken in the cycle of its abort pulse, and the core begins again at
+       once. The access reaches A4 and the age rule in the new attempt, records a bit that the new
+       attempt never made and can abort another thread.
+     - Medium
+     - A begin is handshaken only when no access of its thread is between its handshake and the age
+       rule, the same condition as for a commit. txn_busy[t] is high meanwhile.
+     - Murphi message and slice models (fail without the wait). test=cases.
+   * - R23
+     - A fold of thread 0's victim bits and thread 0's req_sweep fall in one cycle. If the fold is
+       written after the clear, the cleared signature holds a bit of the finished attempt, and the
+       next attempt gets false conflicts.
+     - Medium
+     - The clear at req_sweep wins over a fold of the same thread in that cycle. A fold in the next
+       cycle is dropped too, because the update sees the mask one cycle late.
+     - Murphi slice model (fails without the precedence). test=cases.
+   * - R24
+     - A promoted thread keeps timestamp T. Once the core's timestamp counter has advanced 2^31 past
+       T, new timestamps read as older than T, and the promoted thread loses remote conflicts again.
+     - Low
+     - A core obligation: the live transactions of the chip, promoted ones included, span less
+       than 2^31 steps of the timestamp counter.
+     - Murphi message model (clock kept inside the window). test=conflict (requester timestamps
+       T + 2^31 - 1 and T + 2^31).
+   * - R25
+     - Found by reading the arbitration, not by a run. Access lookups take SRAM A before sweep
+       reads. Accesses that need no write can enter A3 in every cycle, so a slice that receives one
+       in every cycle never sweeps, and a begin that waits for that sweep waits as long as the
+       stream lasts.
+     - Medium
+     - A sweep read that has waited 15 cycles takes SRAM A ahead of the next access, which waits
+       one cycle.
+     - test=cases (one slice accessed in every cycle while a begin waits for its sweep). Not in the
+       models, whose buffer has two entries.

@@ -1,0 +1,162 @@
+==============================
+Albite-TCU Integration Notes
+==============================
+
+1 Unit
+======
+
+Albite-TCU is the transactional-memory conflict unit of one core, and each core of the chip gets one
+copy. It is delivered as a hard block with a power grid up to M9 and eight hardened slice
+partitions inside. The ports, their rules and the registers are specified in doc/interface.rst,
+and the behaviour in doc/spec.rst. This note lists what the core and the chip must provide.
+
+The block is a 2:1 rectangle, estimated at 510 x 255 um. The probe port is on the north edge, to
+face the L2. The access, begin, commit and abort ports are on the south edge, to face the core, with
+clk and rst_n at its centre. APB, TAP and scan are on the west edge. Signals use M1 to M7, and M8 and
+M9 carry power. The measured outline, cell counts, slack and power are in the README's results
+table.
+
+2 Clocks
+========
+
+The unit has three clocks, asynchronous to each other in functional operation.
+
+=======  ========================  =========================================================
+Clock    Period                    Use
+=======  ========================  =========================================================
+clk      1.176 ns (850 MHz)        Core clock. 10 ns in scan shift, with pclk in phase.
+pclk     10 ns                     APB
+tck      20 ns                     TAP
+=======  ========================  =========================================================
+
+The chip's clock tree ends at the clk pin, and the unit's tree is built inside the block. Its
+insertion delay is in the README's results table, and the chip's tree must allow for it at the
+registers on both sides of each port. Each slice has a root clock gate, so the load on the
+clock varies with activity. tck is not scanned.
+
+3 Resets
+========
+
+Each clock has a reset of its own, active low and asserted asynchronously. rst_n and presetn must each
+stay low for at least 20 ns (two pclk periods) with clk and pclk running, because the registers take
+a synchronous reset from the unit's synchronizers. trst_n resets the TAP directly and must stay
+low for at least 20 ns, and the tester holds TMS at 1 while trst_n rises.
+
+After rst_n rises, the unit leaves reset within three clk cycles, raises probe_ready, and writes zero
+into all directory sets, which takes 256 cycles. access0_ready, access1_ready and txn_ready rise
+after that. A reset of one domain alone leaves the others working, and its effect on transfers
+under way is specified in doc/interface.rst (section 5.7). rst_n ends all transactions without an
+abort pulse, so the core must treat them all as aborted.
+
+In test mode the reset synchronizers pass their raw resets, so that the tester controls each
+reset of the scanned logic.
+
+4 Port timing
+=============
+
+Outputs leave registers, and inputs go to registers, through at most a small amount
+of logic. The port budgets leave the core side the rest of the cycle. The budgets are the maximum
+input and output delays, counted from the mean clock arrival at the unit's registers.
+
+=====================================  ===========  =======================================
+Ports                                  Budget       Notes
+=====================================  ===========  =======================================
+probe_*                                0.590 ns
+access0_*, access1_*                   0.470 ns
+txn_*, abort_*                         0.530 ns
+APB (psel to pslverr)                  5.0 ns       Against pclk
+tms, tdi, trst_n                       10.0 ns      Against the rising tck edge
+tdo, tdo_en                            10.0 ns      Against the falling tck edge
+scan_in, scan_out, scan_en, test_mode  5.0 ns       Shift mode only
+=====================================  ===========  =======================================
+
+Minimum delays are 0. Each port is timed with a BUFx4_ASAP7_75t_L driver and a 10 fF load. The
+constraints of each mode are delivered with the block (section 8).
+
+5 Obligations of the core
+=========================
+
+The unit's rules hold only if the core keeps the following obligations.
+
+1. Timestamps are unique across the chip. The core puts its core number and thread number in the
+   low 9 bits of each begin timestamp. The live transactions of the chip, promoted ones with their
+   kept timestamps included, span less than 2^31 steps of the timestamp counter.
+2. Each begin carries a fresh timestamp. When txn_promoted[t] rises, the core keeps the timestamp of
+   the attempt that has just aborted and uses it as the probe timestamp of all outgoing requests of
+   thread t until t commits. The unit keeps the same timestamp and ignores the txn_ts of t's later
+   begins meanwhile.
+3. Once valid is raised on the probe, access or txn port, it stays high with a stable payload until
+   the handshake.
+4. From the cycle in which a begin or a commit of thread t is first presented until the cycle
+   before its handshake, the core presents no access of t. After a commit it presents none until the
+   next begin handshake of t. An access presented in the cycle of a begin handshake belongs to the
+   new transaction.
+5. The core presents a begin of t only while txn_busy[t] is low, or else that begin occupies the
+   port until it can be taken. It presents no begin for a thread that is still active.
+6. A pulse of abort_vector[t] means that t's transaction is rolled back, even if its commit was
+   already presented. A commit is final only if no abort of t pulsed up to its handshake.
+7. probe_resp_conflict tells the requesting side that an older transaction of this core holds the
+   line. What the requester then does is a matter of the coherence protocol, outside the unit.
+
+6 MBIST from the TAP
+====================
+
+MBIST runs on all 16 SRAMs at once and needs the unit to be idle, with no thread in a transaction.
+The sequence below starts it and reads the result. TAP states are those of IEEE 1149.1, and
+registers shift least significant bit first.
+
+====  ======================================================================================
+Step  Action
+====  ======================================================================================
+1     Hold TMS at 1 and release trst_n. The TAP is in Test-Logic-Reset with IDCODE selected.
+2     Optionally read the 32-bit IDCODE register through Capture-DR and Shift-DR, expecting
+      0x0A1B7001.
+3     Shift the instruction MBIST_START (1000) through Shift-IR and pass Update-IR.
+4     Shift a 1 into the 1-bit data register and pass Update-DR. This sends the start request.
+5     Wait about 3,000 clk cycles, or about 180 tck cycles at the nominal clocks.
+6     Shift the instruction MBIST_STATUS (1001), then capture and shift 104 bits.
+7     Repeat step 6 while RUNNING (bit 30) is 1.
+8     Expect DONE (bit 29) 1, REFUSED (bit 31) 0 and FAIL (bits 15:0) 0. Otherwise bits
+      103:32 hold the first failing address of each slice.
+====  ======================================================================================
+
+A refused start (REFUSED 1, DONE 0) means that the unit was not idle. The same result is readable
+over APB in MBIST_STATUS and MBIST_FAIL_ADDR0 to MBIST_FAIL_ADDR7. After a run all directories are
+empty, and traffic can resume once the access ports are ready.
+
+7 Scan
+======
+
+The unit has 72 chains, each with a scan_in and a scan_out pin. Chain 8s + c runs through chain
+c of slice s, for s and c from 0 to 7. Chains 64 to 71 belong to the top, and the flow stitches as
+many of them as balance needs, tying the unused outputs low. Each scan_out is driven by a
+rising-edge flop.
+
+Scan shift runs with test_mode and scan_en at 1 and clk at 10 ns, with pclk in phase with clk. At
+speed capture uses test_mode 1, scan_en 0 and clk at 1.176 ns. The TAP is not scanned. The chain
+map delivered with the block gives the order of the flops in each chain.
+
+8 Delivered views
+=================
+
+The views below are built by the project's Makefile from the routed databases, and the README names
+the targets.
+
+===============================  ===============================================================
+View                             Contents
+===============================  ===============================================================
+GDS                              Layout of the unit, slices included
+LEF                              Abstract of the unit, pins and blockages
+Liberty                          Timing views at the slow and fast corners, one file each
+Netlist                          Final Verilog netlist of the unit and of the slice
+SPEF                             Parasitics of the unit and of the slice, one file per corner
+SDC                              Constraints of the func, shift, capture and mbist modes
+Chain map                        Order of the flops in each of the 72 chains
+MBIST sequence                   Section 6 of this note, as run by the testbench's test=tap
+===============================  ===============================================================
+
+The supply enters from bumps on a 50 um grid, VDD and VSS alternating in both directions, each a
+20 um square pad on the unit's M9 straps. The static IR drop from the bumps to the cells is held to
+3% at 1.25 times the peak workload, which is 2.4% at the workload's power, with 1.6% in the top
+grid and 0.8% in the slices. If the unit is not signed off, the README says so and lists what is
+open.

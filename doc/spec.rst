@@ -1,0 +1,923 @@
+===============================
+Albite-TCU Specification
+===============================
+
+1 Design
+========
+
+Albite-TCU is the transactional-memory conflict unit of one eight-thread core of a 64-core
+throughput processor. It records the cache lines that each thread reads and writes inside a
+transaction, checks each coherence probe and each thread access against these records, and
+aborts the younger side of each conflict. The unit is built in ASAP7 for 850 MHz at the SS corner
+(0.63 V, 100 C).
+
+The unit has eight identical slices and a top level. Line address bits [2:0] select the slice. Each
+slice holds a 2-way, 512-line directory of transactional lines in two 256x128 SRAMs, one copy for
+probe lookups and one for access lookups, so that both can look up in the same cycle. Lines that
+leave the directory fold into per-thread read and write signatures held in flops. The top steers
+one probe and two accesses per cycle to the slices, keeps the transaction state of each thread,
+decides conflicts by transaction age, and holds the APB, TAP and test control.
+
+Conflicts are decided with timestamps as in Q. L. Meunier, *Étude de deux solutions pour le
+support matériel de la programmation parallèle dans les multiprocesseurs intégrés : vol de travail
+et mémoires transactionnelles* (Study of two solutions for hardware support of parallel programming
+in integrated multiprocessors: work stealing and transactional memories), thesis, Institut National
+Polytechnique de Grenoble, 2010, section 7.3.2 (conflict resolution with timestamps) and section 7.6
+(termination of transactional programs). A thread that keeps losing is promoted, so that each
+thread eventually commits. The rules that the unit follows are those of this specification.
+
+The main figures of the unit are listed below.
+
+=========================================  ==============================================
+Figure                                     Value
+=========================================  ==============================================
+Threads                                    8
+Slices                                     8, selected by line address bits [2:0]
+Directory                                  2 ways x 256 sets per slice, 4,096 lines in all
+SRAM macros                                16 fakeram_256x128, two per slice
+Signature width (SIG_BITS)                 144 bits per thread, direction and slice
+Probe latency                              6 cycles, the specification's limit is 8
+Throughput                                 1 probe and 2 accesses per cycle
+Clocks                                     clk 1.176 ns, pclk 10 ns, tck 20 ns
+Planned size                               8 x 25,000 + 12,000 cells, 16 macros
+=========================================  ==============================================
+
+Measured cell counts, area, slack and power are in the README's results table.
+
+2 Units
+=======
+
+Each unit below is one module in a file of the same name. The slice units are the following.
+
+=====================  ============================================================================
+Module                 Function
+=====================  ============================================================================
+tcu_slice              Slice top: ports, root clock gate, scan exit latches
+slice_ingress          Probe input register, access input queue, SRAM port arbitration
+dir_lookup             Directory read, newest word, tag compare, bit select, merge, result registers
+dir_update             Hit update, allocation, victim choice, sweep clear, new word
+write_buffer           Eight entries with credits, pending flag per SRAM copy, victim entry, bypass
+signature_array        8 threads x 2 directions x SIG_BITS flops, fold, flash clear, two lookups
+signature_hash         H3 bank indices of a line address (generated)
+sweep_engine           Walk of the 256 sets for sweeps and for zero initialization
+mbist_engine           March C- on both SRAMs, pass or fail and first failing address
+sram_256x128           Wrapper of the fakeram_256x128 macro
+clock_gate             Wrapper of the ICGx1 clock gate
+lockup_latch           Wrapper of the DLLx1 latch
+=====================  ============================================================================
+
+The package tcu_slice_pkg holds the directory word layout and the slice's sizes.
+
+The top units are the following.
+
+=====================  ============================================================================
+Module                 Function
+=====================  ============================================================================
+tcu                    Unit top: slices, port registers, scan exit flops
+probe_ingress          Probe port register, idle filter, slice decode, probe_ready
+access_ingress         Two access ports, same-slice arbitration, credit counts, back-pressure
+thread_state           State, epoch, timestamp, loss count, promotion, age matrix, txn port
+conflict_resolver      Slice results, age rule, probe response
+abort_control          Abort vector and cause, aborted mask
+sweep_control          Sweep start and completion of each thread
+slice_control          Root clock enables, port enable, MBIST idle check
+apb_bridge             APB4 slave on pclk, request and acknowledge toggles to clk
+csr_block              Registers and event counters in the clk domain
+jtag_tap               IEEE 1149.1 TAP controller and data registers on tck
+mbist_crossing         MBIST start and status between tck and clk
+mbist_control          MBIST admission, start, running and status
+sync_2ff, reset_sync   Synchronizer wrappers
+=====================  ============================================================================
+
+3 Directory
+===========
+
+3.1 Address
+-----------
+
+A line address has 46 bits. The top keeps bits [2:0] to choose the slice and sends bits [45:3] to
+it. The fields are the following.
+
+==========================  ===============  ==========================
+Field                       Line address     Bits of the slice's field
+==========================  ===============  ==========================
+Slice                       [2:0]            (not sent)
+Set index                   [10:3]           [7:0]
+Tag                         [45:11]          [42:8]
+==========================  ===============  ==========================
+
+3.2 Directory word
+------------------
+
+Each SRAM word holds one set, and both SRAM copies of a slice hold the same words. The word layout
+is the following.
+
+==========  ==========================================================================
+Bits        Field
+==========  ==========================================================================
+51:0        Way 0: valid [51], tag [50:16], read bits [15:8], write bits [7:0]
+103:52      Way 1, same layout shifted by 52
+104         LRU: index of the least recently used way
+112:105     Way 0 epoch, one bit for each thread
+120:113     Way 1 epoch, one bit for each thread
+127:121     Written as zero
+==========  ==========================================================================
+
+The macro has no write mask, so each update writes the whole word.
+
+3.3 Live bits and epochs
+------------------------
+
+Each thread t has a current epoch bit, which its begin flips. The top sends the threads' epochs on
+req_epoch and the aborted mask on req_mask in each cycle. A thread's mask bit is set while it is not
+active, that is idle, aborted or sweeping.
+
+Thread t's read or write bit in a way is live only while req_mask[t] is 0 and the way's epoch bit
+for t equals req_epoch[t]. Lookups count live bits only. A begin therefore retires all the
+bits of the thread's previous transaction in one cycle, and the sweep removes them from the SRAMs
+later.
+
+3.4 Lookup rules
+----------------
+
+A way matches a line when it is valid and its tag equals the line's tag. The threads that conflict
+with each request are listed below. A signature hit counts for a thread only if its mask bit is 0
+both when the signature is read (P3, A3) and in P4 or A4, and the accessing thread does not conflict
+with itself.
+
+==================  ===================================================================
+Request             Conflicting threads
+==================  ===================================================================
+Share probe         Live write bit, write signature hit
+Invalidate probe    Live read or write bit, read or write signature hit
+Read by thread a    Other threads with a live write bit or a write signature hit
+Write by thread a   Other threads with a live read or write bit, or a signature hit
+==================  ===================================================================
+
+A probe also counts each access to the same line that reached the slice before the probe did
+(section 4.1), whether or not the directory already holds its bit. Such an access counts its thread
+as a reader, and as a writer too when it writes.
+
+3.5 Update and victim choice
+----------------------------
+
+An access of an active thread a updates the directory of its slice in A4. An access of a masked
+thread records nothing, raises no conflict and returns a zero hit vector.
+
+On a hit in way w:
+
+1. If w's epoch bit for a differs from req_epoch[a], a's read and write bits in w are cleared and
+   the epoch bit is set to req_epoch[a].
+2. a's read bit (read) or write bit (write) is set.
+3. The LRU bit is set to the other way.
+
+A hit that finds a's bit already live leaves the whole word unchanged, LRU bit included, and writes
+nothing.
+
+On a miss, the victim is way 0 if it holds no live bit, else way 1 if it holds no live bit, else the
+way named by the LRU bit. An invalid way holds no live bit. The victim's live bits fold into the
+signatures of their threads (read bits into read signatures, write bits into write signatures), and
+stale bits are dropped. The new way is valid with the new tag and holds only a's bit, a's epoch bit
+equal to req_epoch[a], and all other epoch bits 0. The LRU bit names the other way.
+
+An access or a sweep does not clear a valid bit. Only zero initialization clears valid bits.
+
+The update takes req_mask and req_epoch through a register, so the decision to record, the victim
+choice and the victim's live bits use their values of the cycle before A4, while the lookup result
+uses the current values. The two views differ only in the cycle in which a thread's mask or epoch
+bit changes. A thread whose mask falls at a begin has no access in A4 then, because the begin waits
+for its earlier accesses. A thread whose mask rises at a commit or abort may still record a bit or
+have its bits folded in that cycle. The recorded bit is stale and its sweep, which follows in the
+access pipeline, removes it, and the fold is dropped by the rule of section 3.6.
+
+3.6 Signatures and hashing
+--------------------------
+
+Each thread has a read and a write signature in each slice. A signature is two banks of SIG_BITS/2
+bits. SIG_BITS may be set from 64 to 160 in steps of 16. It sets most of the slice's area and the
+false-conflict rate, not the throughput. The built value is the default of the RTL parameter, 144,
+chosen after synthesis to bring the slice nearest its planned 25,000 cells, and the README gives
+the cell counts.
+
+Bank b is indexed by an H3 hash of the 43-bit line field. Hash bit j is the parity of the line
+field ANDed with a constant mask, giving an 8-bit value h_b. The index into a bank of N bits is
+(h_b x N) >> 8, which spreads the 256 hash values evenly over a bank whose size is not a power of
+two. The constants and the rule are generated by model/signature_hash.py, which also writes
+rtl/signature_hash.sv. The reference model imports the same constants.
+
+A fold of a line sets bit index_0 of bank 0 and bit index_1 of bank 1. A lookup hits when both bits
+are set. The two signatures of a thread are cleared in the cycle in which req_sweep pulses for it. A
+fold into a thread's signatures in the cycle of its clear or in the next cycle is dropped, because
+the folded bits belong to a transaction that has already ended (section 3.5).
+
+4 Pipelines
+===========
+
+4.1 Probe pipeline
+------------------
+
+A probe takes six cycles from its handshake to the probe response and the abort vector. With the
+handshake in cycle k, each stage works in the cycle shown below.
+
+=====  =====  ======  ====================================================================================
+Stage  Cycle  Place   Work
+=====  =====  ======  ====================================================================================
+P1     k+1    top     Port register, decoded by slice. req_probe_valid is high at the addressed slice only,
+                      and at none when no thread was active in cycle k (idle filter).
+P2     k+1    slice   H3 hash trees of both banks, from the slice's inputs. Input register loaded at the end
+                      of the cycle.
+P3     k+2    slice   SRAM P address. Bank indices scaled from the hashes. Signature lookup of all eight
+                      threads, with a fold in flight added.
+                      In-flight match of the line against the input queue, A3 and A4. Copy of the set's
+                      word from A5 or the write buffer, if either holds it.
+P4     k+3    slice   SRAM P data, or the copy taken in P3. Tag compare of both ways. Bit select by probe
+                      type with the live-bit rule. OR of signature hits and in-flight matches. AND NOT
+                      req_mask. Result register loaded. The top compares the requester's timestamp with
+                      each local thread's.
+P5     k+4    top     rsp_probe_valid and rsp_probe_hit of the addressed slice into the top's result
+                      register, keeping active threads only.
+P6     k+5    top     Age rule. Abort and response registers loaded.
+Port   k+6    top     probe_resp_valid, probe_resp_conflict, abort_vector and abort_cause at the ports.
+=====  =====  ======  ====================================================================================
+
+P2 shares the cycle of P1, so the slice returns its result three cycles after req_probe_valid. A
+probe answered by the idle filter passes through the same top registers and gets its response in
+cycle k+6 with probe_resp_conflict low. The local timestamps are compared in the cycle in which the
+slice applies the mask, so a thread that has begun since P1 is judged by its new timestamp.
+
+An access that reached the probe's slice before the probe did is seen in one of two ways. An
+access that is in the input queue, in A3 or in A4 while the probe is in P3 is found by the in-flight
+match, which counts its thread as a reader, and as a writer too when it writes. An access that
+reaches the input queue in the same cycle as the probe reaches the slice is left out, which orders
+it after the probe. An
+access that is further ahead has its new word in A5, in the write buffer or in SRAM P by then, and
+the word copied in P3 or read from SRAM P holds its bit. P4 therefore takes no word from A4 or
+from A5, and it selects only among registered candidates.
+
+4.2 Access pipeline
+-------------------
+
+The access pipeline has the same shape on SRAM A. With the handshake in cycle k and no wait, each
+stage holds the access in the cycle shown below.
+
+=====  =====  ======  ====================================================================================
+Stage  Cycle  Place   Work
+=====  =====  ======  ====================================================================================
+A1     k+1    top     Port registers of both ports. Slice decode, same-slice arbitration, credit count.
+                      req_acc_* to the addressed slice.
+A2     k+2    slice   Input queue of four entries. Both H3 hashes of the head. The head leaves the queue
+                      when a write-buffer credit allows it, and rsp_acc_credit follows.
+A3     k+3    slice   SRAM A address. Signature lookup of the other threads, with a fold in flight added.
+                      Copy of the set's word from A5 or the write buffer.
+A4     k+4    slice   Newest word: the A5 word when the access ahead is in A5 on the same set, else the copy
+                      taken in A3, else SRAM A data. Tag compare of both ways. Signature bits of A3 with the
+                      fold now in flight added. Conflict vector, masked. Mask bit of the accessing thread checked. New word and
+                      victim choice. Result register and A5 register loaded.
+A5     k+5    slice   rsp_acc_valid, rsp_acc_thread and rsp_acc_hit to the top. A changed word enters the
+                      write buffer and the victim folds into the signatures at the end of the cycle.
+              top     Result captured with the precedence of the accessing thread.
+A6     k+6    top     Age rule. Abort registers loaded.
+A7     k+7    top     abort_vector and abort_cause at the ports.
+=====  =====  ======  ====================================================================================
+
+An access waits in A2 while no credit is free, and in the top while its slice has no credit left
+or the other port's access to the same slice goes first. Each cycle of waiting delays the later
+stages by one cycle. Each access sent to a slice yields one result, at the earliest four
+cycles after its req_acc_valid, and the results of one slice come in the order in which the
+accesses were sent. The slice records each access in A5 without waiting for the top's decision.
+The bits of a thread that loses are masked at once and removed by its sweep.
+
+4.3 SRAM ports
+--------------
+
+Each SRAM copy is read or written once a cycle. The requests are served in the order of priority
+listed below.
+
+=========  ===================================================================================
+SRAM       Priority
+=========  ===================================================================================
+SRAM P     MBIST, zero initialization, probe lookup (P3), buffered write
+SRAM A     MBIST, zero initialization, access or sweep lookup (A3), buffered write
+=========  ===================================================================================
+
+MBIST and zero initialization run only while no functional request is present. An access goes
+into A3 ahead of a sweep read, and a sweep read goes only when no buffered write waits for SRAM A.
+A sweep read that has waited 15 cycles goes ahead of the next access, so that a stream of accesses
+to one slice cannot hold a sweep off.
+
+4.4 Write buffer and credits
+----------------------------
+
+All directory updates reach the SRAMs through the write buffer. The buffer has eight
+entries, each holding a set index, a word and a pending flag for each SRAM copy. It writes each
+copy when that copy's port is free, and an entry is freed when both copies hold its word. A new
+word for a set that is already buffered replaces that entry's word and makes both copies pending
+again, so each set has at most one entry.
+
+Credits are granted in A2. An access or a sweep read leaves A2 for A3 only while the free entries
+exceed the operations already in A3 to A5. An update that changes nothing writes no entry, but
+holds its credit until it has left A5. The buffer therefore cannot overflow.
+
+The newest word of a set is the word in A5 when A5 holds that set, else the buffered word of the
+set, else the SRAM word. A5 holds the word of each operation that passes it, changed or not.
+
+4.5 Victim entry
+----------------
+
+A line evicted in A4 is missing from the new word, and its fold into the signatures is written only
+at the end of A5. The write buffer keeps the victim's live bits and line in a victim entry during
+the evicting access's A5. Each signature lookup in that cycle (P3 and A3) adds the fold in flight
+to the bits it reads, and so does A4, whose signature bits were read in A3 a cycle before the fold.
+Each lookup therefore sees the signatures as they are once the eviction is complete, and an evicted
+line stays visible to all probes and accesses without a gap. Only bits that are live at the eviction
+fold, and a folding bit counts only for a thread whose mask bit is 0, like a signature bit.
+
+4.6 Probe hold
+--------------
+
+A probe in P3 takes SRAM P before the write buffer does, so a steady stream of probes to one slice
+would stop the buffer from writing SRAM P. When four or fewer entries are free and a write to SRAM
+P is waiting, the slice raises rsp_probe_hold in cycle n. The top holds probe_ready low in cycle
+n+1 for all slices, no probe reaches P3 of that slice in cycle n+3, and the waiting write takes
+SRAM P in that cycle. Successive holds are at least five cycles apart, so that one low-water episode
+takes one probe slot at a time.
+
+4.7 Accesses held in the top
+----------------------------
+
+The slice orders an access that reaches its inputs in the same cycle as a probe after that probe,
+and accesses that arrived earlier ahead of it. Accesses and probes normally reach the slice in the
+cycle after their handshake, so an access handshaken before the probe is counted and one handshaken
+in the same cycle is not. Two cases would let a later probe pass an accepted access, and the top closes
+both by holding probe_ready low:
+
+- While an accepted access waits in the top for a slice credit.
+- In the cycle after two accesses to one slice were taken together, since the second of them
+  reaches the slice a cycle late.
+
+5 Conflicts and thread state
+============================
+
+5.1 Age
+-------
+
+Timestamps are 32-bit and compared modulo 2^32. Thread a is older than thread b when (b - a) mod
+2^32 lies in [1, 2^31 - 1]. With equal timestamps neither is older. The core makes timestamps
+unique across the chip by putting its core number and thread number in the low 9 bits.
+
+Two local threads are compared as follows. A promoted thread wins against a thread that is not
+promoted. Between two promoted threads, or two threads that are not promoted, the older timestamp
+wins. With equal timestamps the accessing thread loses.
+
+5.2 Probe rule
+--------------
+
+The probe's conflict set is the set of local threads that conflict with it (section 3.4). The
+response is conflict when any thread of the set is older than the requester's timestamp probe_ts,
+and then no local thread aborts. Otherwise all threads of the set abort with cause 01 and the
+response is no conflict. With equal timestamps the local thread is not older, so it aborts.
+
+Promotion does not enter the probe rule. A promoted thread keeps an old timestamp, so it becomes the
+oldest live transaction and then wins probe conflicts too.
+
+5.3 Access rule
+---------------
+
+An access by thread a wins when a wins against each thread of its conflict vector (section 5.1).
+Then all threads of the vector abort with cause 10. Otherwise a aborts with cause 10.
+
+5.4 Decisions in one cycle
+--------------------------
+
+The age rule runs in the top, in P6 for probes and in A6 for accesses. In one cycle it may decide
+one probe result and one access result from each slice. All of them are decided against the thread
+states of that cycle, independently of each other, and the aborts are the union of the decisions.
+A thread aborted by a probe and by an access in the same cycle shows cause 01.
+
+The age rule considers only threads that are active in its cycle. A result's bit for a thread that
+has aborted since its lookup is dropped, and a result of an access whose thread is no longer
+active decides nothing. A thread whose commit is handshaken in the age rule's cycle neither aborts
+nor makes another thread lose. abort_vector[t] therefore pulses at most once for each transaction,
+and abort_cause[2t+1:2t] is 00 whenever abort_vector[t] is low.
+
+5.5 Promotion
+-------------
+
+Each thread counts its aborts since its last accepted commit. The count saturates at 15. A thread is
+promoted at an abort after which its count is at least the threshold held in CONTROL[3:0] (reset
+value 4, a written 0 is taken as 1). txn_promoted[t] rises in the cycle of that abort pulse.
+
+A promoted thread keeps the timestamp of the attempt that has just aborted. It ignores the txn_ts
+of its later begins until it commits, and the core sends the kept timestamp as the probe timestamp
+of the thread's outgoing requests. The thread stays promoted through further aborts. Its accepted
+commit clears the promotion and the count, and txn_promoted[t] is low from the next cycle.
+
+The kept timestamp stays older than new timestamps only while the core's timestamp counter has
+advanced less than 2^31 past it. The core therefore keeps the live transactions of the chip,
+promoted ones included, within 2^31 steps of its counter.
+
+5.6 Thread states
+-----------------
+
+Each thread is idle, active, aborted or sweeping (codes 00, 01, 10 and 11 in THREAD_STATE). The
+transitions are listed below. Each takes effect in the cycle after its event.
+
+=========  =====================================  ============================================
+State      Event                                  Next state and actions
+=========  =====================================  ============================================
+idle       Begin handshake                        active, epoch flipped, timestamp loaded
+active     Commit handshake                       sweeping, mask set, req_sweep pulses
+active     Abort decided by the age rule          aborted, mask set, abort_vector and
+                                                  req_sweep pulse
+aborted    Begin handshake                        active, epoch flipped, timestamp loaded
+aborted    No begin                               sweeping
+sweeping   Begin handshake                        active, epoch flipped, timestamp loaded
+sweeping   All sweeps of the thread finished      idle
+active     Begin handshake                        ignored, protocol error counted
+idle       Commit handshake                       discarded
+aborted    Commit handshake                       discarded
+sweeping   Commit handshake                       discarded
+=========  =====================================  ============================================
+
+A promoted thread loads no new timestamp at its begin. A thread already reads as aborted and masked
+in the cycle of its abort pulse, so an abort pulse in the cycle of a commit handshake means that the
+commit is discarded.
+
+The txn port takes one request at a time. The unit first registers the request and decides in the
+next cycle whether it can be taken. txn_ready is then high for the one cycle of the handshake. A
+begin of thread t waits, with txn_ready low, while either of the following holds:
+
+- A sweep of t for the epoch that the begin would flip into is unfinished in any slice. The flip
+  would make the stale bits of that epoch live again.
+- An access of t handshaken before the begin has not yet passed the age rule. It would otherwise
+  record a bit in the new transaction.
+
+The unit checks these conditions in the cycle before the handshake, so it relies on the core
+presenting no access of t from the cycle in which the begin is first presented until the cycle
+before its handshake. An access presented in the cycle of the begin handshake belongs to the new
+transaction. txn_busy[t] is high while a begin of t would wait for either reason, and low for an
+active thread. The core can then hold such a begin back and keep the port free for other threads. A begin
+judged while its thread is active is ignored and counted in PROTOCOL_ERROR_COUNT.
+
+A commit of t waits until no access of t is between its handshake and the age rule, and the core
+presents no access of t from the cycle in which the commit is first presented until its next begin
+handshake. The commit is final at its handshake. From the next cycle on, no abort of t pulses, and the results of probes and
+accesses still in flight ignore t. The transaction aborted if and only if abort_vector[t] pulsed in a
+cycle after its begin handshake and no later than its commit handshake. A commit of a thread whose
+transaction has aborted is accepted and discarded, and neither the count nor the promotion is
+cleared.
+
+An access of a thread that is not active is accepted and forwarded. It records nothing and its
+result is zero, because the thread's mask bit is set in A4.
+
+5.7 Sweeps
+----------
+
+A sweep removes a finished transaction's bits from the SRAMs. The top pulses req_sweep[t] at the
+commit or abort of t, in the first cycle in which req_mask[t] is high or later. The slice sweeps
+epoch req_epoch[t] as seen in the cycle of the pulse and clears t's two signatures in that cycle.
+
+The sweep engine walks the 256 sets in order, one sweep read at a time. Each sweep read takes a
+write-buffer credit and passes A3 to A5 like an access, with the same newest-word rule. In each way
+it clears the read and write bits of each thread with an unfinished sweep whose epoch bit in that
+way equals the sweep's epoch. A way left without bits stays valid. Because the sweep uses the access
+pipeline and its newest word, it cannot erase a bit that a newer access has set. A sweep has
+finished when 256 sweep reads have passed A5 since its start, which visits each set once.
+
+A slice answers each req_sweep[t] with one rsp_sweep_done[t] pulse. The top keeps at most one sweep
+of a thread in the slices. A second sweep of the same thread, for the other epoch, waits in the top
+until the first has finished in all eight slices, and req_sweep then pulses for it. A sweep takes at
+least 256 cycles, and about 1,000 under full access traffic. The top moves a sweeping thread to idle
+when no sweep of it is running or waiting.
+
+5.8 Zero initialization
+-----------------------
+
+After rst_n and after MBIST, the sweep engine writes zero into all sets of both SRAMs of its slice,
+one set a cycle, and then raises rsp_init_done. The top holds access0_ready, access1_ready and
+txn_ready low until all slices report rsp_init_done. Probes are answered by the idle filter
+meanwhile, since no thread can be active.
+
+6 Slice interface
+=================
+
+The slice ports are listed below. All outputs come from registers, except scan_out, which comes
+from a lockup latch.
+
+==================  ===  =====  ==============================================================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ==============================================================================
+clk                 in   1      Unit clock
+rst_n               in   1      The top's synchronized clk-domain reset
+test_mode           in   1      Test mode
+scan_en             in   1      Scan shift enable, also the test enable of the clock gates
+scan_in             in   8      Scan chain inputs
+scan_out            out  8      Scan chain outputs through lockup latches
+req_clk_en          in   1      Enable of the root clock gate u_root_gate, registered at the top
+req_probe_valid     in   1      Probe for this slice, from the top's P1 register
+req_probe_addr      in   43     Line address [45:3]
+req_probe_inv       in   1      1 invalidate, 0 share
+req_acc_valid       in   1      Access for this slice, at most one a cycle
+req_acc_addr        in   43     Line address [45:3]
+req_acc_thread      in   3      Accessing thread
+req_acc_write       in   1      1 write, 0 read
+req_mask            in   8      Aborted mask, a top register, in each cycle
+req_epoch           in   8      Current epoch bit of each thread, a top register
+req_sweep           in   8      One-cycle pulse: start the sweep of thread t for epoch req_epoch[t]
+rsp_probe_valid     out  1      Probe result, three cycles after req_probe_valid
+rsp_probe_hit       out  8      Conflicting threads of the probe, masked
+rsp_acc_valid       out  1      Access result, one for each access, in order
+rsp_acc_thread      out  3      Accessing thread of the result
+rsp_acc_hit         out  8      Conflicting other threads, masked, zero for a masked access
+rsp_acc_credit      out  1      One-cycle pulse: one input queue entry freed
+rsp_probe_hold      out  1      High in cycle n: req_probe_valid must be low in cycle n+2
+rsp_sweep_done      out  8      One-cycle pulse: the sweep of thread t started by req_sweep has finished
+rsp_drained         out  1      No request in the pipelines, queue and write buffer empty, no sweep, init or
+                                MBIST
+rsp_init_done       out  1      Zero initialization after rst_n or MBIST finished
+mbist_start         in   1      One-cycle pulse: start MBIST
+mbist_done          out  1      MBIST finished since the last start, cleared by mbist_start and rst_n
+mbist_fail          out  2      Bit 0 SRAM P failed, bit 1 SRAM A failed
+mbist_fail_addr     out  9      {SRAM (0 P, 1 A), address[7:0]} of the first failing read
+==================  ===  =====  ==============================================================================
+
+The top starts with four credits for each slice after rst_n. It takes one when it sends an access
+and gets one back with each rsp_acc_credit pulse.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The three clocks are asynchronous to each other in functional operation.
+
+======  ========  ======================================================
+Clock   Period    Domain
+======  ========  ======================================================
+clk     1.176 ns  Slices and all other top units
+pclk    10 ns     APB side of apb_bridge
+tck     20 ns     jtag_tap and the TAP side of mbist_crossing
+======  ========  ======================================================
+
+apb_bridge and mbist_crossing cross between domains with a request toggle and an acknowledge toggle
+through sync_2ff, and the data is held stable while a toggle crosses.
+
+7.2 Clock gating
+----------------
+
+Each slice has a clock gate at the root of its tree (u_root_gate), enabled by req_clk_en. The top
+raises req_clk_en while any thread is not idle, an access is on its way to the slice, the slice does
+not report rsp_drained or rsp_init_done, or an MBIST request is checked or running. Probes reach the
+slices only while a thread is not idle, so they need no term in it. The enable is registered
+and is high in the cycle in which an access reaches the slice's pins. Further gates serve each signature bank group and
+pipeline stage group, and the top stages behind the probe path have their own gates, so that only
+the probe path and the idle filter are clocked when no thread is active. All gates are ICGs with
+scan_en as their test enable.
+
+7.3 Resets
+----------
+
+Each domain has a reset of its own, asserted asynchronously. rst_n and presetn are released through
+reset_sync in their domains, and each reset is also synchronized into the far side of each
+crossing that it touches, so that both ends of a toggle pair are reset together and a lone reset
+never creates a request. The clk and pclk flops use a synchronous reset from these synchronizers,
+so clk and pclk must run while rst_n or presetn is low. rst_n and presetn are each held low for at
+least 20 ns (two pclk periods), and trst_n for at least 20 ns. The TAP is reset directly by
+trst_n. In test
+mode the reset synchronizers pass their raw resets, so that scan controls the resets.
+
+What each reset does alone is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 34 28
+
+   * - Reset
+     - Resets
+     - Other domains
+     - Ports
+   * - rst_n
+     - All clk flops: slices, thread states, epochs, timestamps, credits, registers, counters,
+       mbist_control and the clk ends of both crossings. A running MBIST stops.
+     - An APB transfer under way, or started while the clk domain is in reset, ends with pslverr.
+       The TAP keeps working. A TAP start that has not yet crossed is dropped, and if a TAP start
+       was on its way or a run was shown, INTERRUPTED is set in the TAP status.
+     - From the first clk edge after rst_n falls, all clk outputs are at their reset values and all
+       readies are low. Requests in flight are dropped without a response. probe_ready rises after
+       the release, the access ports and txn_ready after zero initialization.
+   * - presetn
+     - The pclk side of apb_bridge and the clk end of its toggle pair
+     - Register values, counters and all clk functions are kept.
+     - pready and pslverr are low while presetn is low. A transfer cut off gets no response, and
+       a transfer that starts after the release completes normally.
+   * - trst_n
+     - The TAP controller (to Test-Logic-Reset), its instruction and data registers, the TAP side of
+       mbist_crossing and the clk end of its start toggle
+     - The clk domain, MBIST included, keeps running. A start request that has not yet crossed is
+       dropped. INTERRUPTED is cleared.
+     - tdo and tdo_en are low. The TAP follows TMS from the first rising tck edge after trst_n
+       rises.
+
+A transfer or start request that a reset cuts off may or may not have taken effect, and it is never
+executed twice. rst_n ends all transactions without an abort pulse, so the core treats each
+transaction of the unit as aborted. The port behaviour during and after each reset, and in
+mid-transfer, is specified in doc/interface.rst.
+
+7.4 Modes
+---------
+
+Constraints and limits name the four modes below.
+
+=========  ========  =========  =========  ==========================================================
+Mode       clk       test_mode  scan_en    Notes
+=========  ========  =========  =========  ==========================================================
+func       1.176 ns  0          0          Functional operation
+shift      10 ns     1          timed      Scan shift, pclk driven in phase with clk at 10 ns
+capture    1.176 ns  1          0          Launch on capture at speed
+mbist      1.176 ns  0          0          SRAM inputs from mbist_engine
+=========  ========  =========  =========  ==========================================================
+
+8 Floorplan, layers and power
+=============================
+
+8.1 Slice
+---------
+
+The slice's signal pins lie on its north edge. SRAM P stands at the west core edge, mirrored so that
+its pins face east, and SRAM A stands at the east core edge with its pins facing west, so that both
+face the logic between them. Both macros sit flush with the south core edge, with halos and soft
+blockages where the placer would crowd their pin edges. The input and result registers lie along
+the north edge, above the macros, and the signature array fills the middle.
+
+8.2 Top
+-------
+
+The die is a 2:1 rectangle. The slices stand in two rows of four around a central spine that holds
+all top logic. The south row is placed R0 and the north row MX, so that the pins of all slices face
+the spine. The channels between slices are at most 10 um wide and hold no logic. A plain channel along
+the west edge carries the west pins to the spine.
+
+Pins are placed by function. The probe port is on the north edge, which faces the L2. The access,
+begin/commit and abort ports are on the south edge, which faces the core, and clk and rst_n are at
+the centre of the south edge. APB, TAP and scan pins are on the west edge. North and south pins are
+on M7 and run over the slice rows to the spine.
+
+8.3 Layers
+----------
+
+Slices route signals on M1 to M6 and have their pins on M6. The top routes signals on M1 to M7, and
+only on M7 over the slices. M8 and M9 carry power.
+
+8.4 Power grid
+--------------
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top grid
+has rails in the spine, M7 straps that land on the slices' M6 supply pins, and M8 and M9 straps.
+Bumps stand on a 50 um grid with VDD and VSS alternating in both directions, each a 20 um square pad
+on the M9 straps. Sign-off takes its supply sources at the M9 points under each pad.
+
+9 Derived sizes and margins
+===========================
+
+9.1 Slice outline
+-----------------
+
+The outline follows from 52% utilization, counting standard cells and macros over the core. The
+cell area assumes 0.14 um2 a cell on average. About one cell in five is a scan flop (SDFHx1,
+0.36 um2) and the other cells average 0.085 um2.
+
+=====================================  ====================
+Item                                   Value
+=====================================  ====================
+Macros, 2 x 16.72 x 84.0 um            2,809 um2
+Cells, 25,000 x 0.14 um2               3,500 um2
+Core at 52%, (2,809 + 3,500) / 0.52    12,133 um2
+Core outline                           117 x 104 um
+Block outline, 1.08 um margin          119 x 106 um
+=====================================  ====================
+
+The aspect ratio comes from the die. With two rows of four blocks of width w and height h, a 2:1
+die needs 4w + 34 = 2 (2h + 43) for the overheads of section 9.2, so w = h + 13. With w h =
+12,133 um2 this gives a core of 117 x 104 um (height to width 0.89). The 84 um macros leave a 20 um
+band along the north edge for the input and result registers.
+
+9.2 Top die
+-----------
+
+The die is sized from the slice blocks, the channels and the spine. The terms are listed below.
+
+=====================================  ====================
+Item                                   Value
+=====================================  ====================
+Width: west channel                    11 um
+Width: 4 slices x 119 um               476 um
+Width: 3 channels x 6 um               18 um
+Width: east margin                     5 um
+Die width                              510 um
+Height: 2 slices x 106 um              212 um
+Height: spine                          33 um
+Height: north and south margins        2 x 5 um
+Die height                             255 um
+=====================================  ====================
+
+The channels stay well under the 10 um limit. The spine is 33 x 486 um. The top's 12,000 cells take
+about 1,700 um2 of it, so the spine height is set by the die shape and by the wiring of the three
+request streams, not by cell area. The 50 um bump grid gives 10 x 5 pads, 25 for each rail. If the
+synthesized cell area moves the slice outline, the same terms give the new die, and the final
+outlines are in the README's results table.
+
+9.3 P4 and A4 cycle
+-------------------
+
+P4 and A4 hold the SRAM read, the newest-word selection, the 2-way tag compare, the bit select and
+the merge with signature hits and the mask in one cycle. Their budget at the SS corner is the
+following.
+
+============================================================  ========
+Item                                                          ps
+============================================================  ========
+Clock period                                                  1,176
+Setup uncertainty                                             -35
+Capture flop setup (SDFHx1, SS)                               -25
+Available                                                     1,116
+SRAM clock to output, 218 ps derated 10% (typical view only)  240
+Newest-word selection, prepared in P3 and A3                  40
+Tag compare, two ways                                         200
+Bit select, signature hits and mask                           80
+Wiring                                                        100
+Path before derate                                            660
+Path with 5% derate on the 420 ps of cells and nets           681
+Margin                                                        435
+============================================================  ========
+
+The margin also covers the skew between the SRAM clock pins and the result registers. A4 also
+builds the new word and the victim choice for the A5 register after the tag compare, which makes it
+the longer of the two cycles. The placed slack of both is in the README's results table. Forwarding a
+word from A4 into P4 in the same cycle would chain two reads and compares, about 1,080 ps before
+derate, so P4 takes no word from A4 (section 4.1). If SLVT cells are needed, they are kept to these
+two cycles.
+
+9.4 Probe latency
+-----------------
+
+The probe latency is 6 cycles, from the handshake to the response registers at the ports, against
+the specification's limit of 8. The two spare cycles are kept for further registers, should the
+slice inputs or the wires from the slices to the spine not close in one cycle.
+
+9.5 Static IR drop
+------------------
+
+The limit is 3% per rail at 1.25 times the peak workload. Drop scales with current, so this is
+3% / 1.25 = 2.4% at the workload's power. The levels' drops add, and the budget is shared as
+follows.
+
+=====================================  ========
+Level                                  Drop
+=====================================  ========
+Top: bumps to slice supply pins        1.6%
+Slice: supply pins to cells            0.8%
+Sum at workload power                  2.4%
+=====================================  ========
+
+Each SRAM counts 3.5 mW at one access a cycle.
+
+9.6 Slice port budgets
+----------------------
+
+Slice inputs are launched by top registers and arrive by 45% of the period. Slice outputs leave
+slice registers and reach the pin by 45% of the period, which leaves 55% to the top for the wire to
+the spine and its result registers. The delays of the slice's constraints are the following, counted
+from the mean clock arrival at the registers. Minimum delays are 0.
+
+=======================================  ==========  ==============  ==============
+Ports                                    Mode        Input delay     Output delay
+=======================================  ==========  ==============  ==============
+req_*, rst_n, test_mode, mbist_start     all         0.529 ns
+rsp_*, mbist_done, mbist_fail*           all                         0.647 ns
+scan_in, scan_en                         shift       6.0 ns
+scan_out (lockup latch)                  shift                       2.5 ns
+=======================================  ==========  ==============  ==============
+
+In shift mode the period is 10 ns. scan_in and scan_en come from unit pins with a 5 ns budget and
+reach the slice by 60% of the period. scan_out leaves its latch on the falling edge for a top flop
+on the next rising edge, so the top keeps a quarter of the period.
+
+9.7 Scan chain balance
+----------------------
+
+No chain may be longer than 1.05 times the mean of all chains. A slice chain holds a slice's flops
+in eighths plus the top exit flop. With L_s flops in a slice chain and L_t in a top chain, 72
+chains meet the rule only when L_t is at least 0.57 L_s, since 72 L_s must not exceed
+1.05 (64 L_s + 8 L_t). If the top has fewer flops than that, the flow stitches fewer top chains
+and leaves the unused pairs tied. The chain lengths are in the README's results table.
+
+10 Test
+=======
+
+10.1 MBIST
+----------
+
+Each slice's mbist_engine runs March C- on both of its SRAMs together at speed, one operation a
+cycle, the same operation on both. The elements are the following, with N = 256 words.
+
+=======  ==================  ==========
+Element  Order and ops       Operations
+=======  ==================  ==========
+M0       up, w0              N
+M1       up, r0 w1           2N
+M2       up, r1 w0           2N
+M3       down, r0 w1         2N
+M4       down, r1 w0         2N
+M5       up, r0              N
+=======  ==================  ==========
+
+This is 10N = 2,560 operations for each SRAM. Data 0 is the word 5555...5555 (hexadecimal) and
+data 1 its complement, so that neighbouring bits always hold opposite values. Each read compares
+all 128 bits one cycle later. The engine keeps a fail flag for each SRAM and the address of the
+first failing read. If both SRAMs fail on the same read, SRAM P is recorded. A run takes 2,560
+cycles, and zero initialization another 256.
+
+A start request comes from the TAP (MBIST_START) or from APB (MBIST_CONTROL). mbist_control checks
+it for eight cycles, holding the access ports and txn_ready low so that no request accepted in the
+meantime is missed. It then starts MBIST in all slices only if all threads are idle, no sweep is
+open, no access is on its way to a slice and all slices report rsp_drained and rsp_init_done.
+Otherwise the request is refused and the sticky REFUSED status bit is set. A second request during
+the check is merged with the first, and a request while MBIST runs is refused and changes nothing
+else. While MBIST and the following initialization run, the access ports and txn_ready stay low,
+probes are answered by the idle filter, and MBIST owns both ports of all SRAMs.
+
+The results are RUNNING, DONE and FAIL in MBIST_STATUS and the first failing address of each slice
+in MBIST_FAIL_ADDR0 to MBIST_FAIL_ADDR7, readable through APB and through the TAP's MBIST_STATUS
+register. Their layout is given in doc/interface.rst.
+
+10.2 Scan
+---------
+
+All clk and pclk flops are scan flops. ASAP7 has no scan flop with an asynchronous reset, so these
+flops use synchronous resets. The TAP domain holds the test setup and is not scanned.
+
+The unit has 72 scan_in and scan_out pairs. Each slice has eight placement-ordered chains, and
+chain c of slice s is unit chain 8s + c. Each slice chain ends in a lockup latch at the slice's
+scan_out, transparent while clk is low, and a rising-edge exit flop in the spine follows it and
+drives the unit's scan_out pin. The exit flop lets scan_out meet its 5 ns output budget and keeps
+half a cycle of hold margin at the slice boundary. Chains 64 to 71 belong to the top, with a lockup
+latch wherever a chain passes between pclk and clk flops. In the RTL the top chains' scan_out is
+tied low, and the project's scan scripts stitch all chains, because the stock scan insertion
+adds no lockup latches.
+
+In shift mode, test_mode and scan_en are 1, clk and pclk run in phase at 10 ns, the reset
+synchronizers pass their raw resets and all clock gates are open through their test enables.
+
+11 Verification
+===============
+
+11.1 Model checking
+-------------------
+
+The transaction protocol and the slice pipeline are model-checked in Murphi, and make model runs
+the models outside CI. One model covers the messages between the cores and two units: begins,
+commits, accesses, probes and aborts, with the age rule and promotion, where a message that a state
+does not expect is an error. The other covers one slice cycle by cycle, with the probe and access
+pipelines, the input queue, the write buffer and its credits, the victim, the newest-word rule,
+epochs, sweeps, signatures and probe hold, and with only the stalls and bypasses of this
+specification. Both are written at the smallest size at which requests collide, and each design
+rule that they depend on can be switched off to show the error that it prevents.
+
+The models check that no two conflicting transactions both commit, that no update is lost, that
+every lookup uses the newest word, that the oldest promoted thread always commits and that no two
+cores wait for each other. Being small, they leave out the full widths, most threads, lines and
+buffer entries, the shared txn port and the exact timing of the top. Their probe counts an access
+accepted one cycle after it, which this design does not, so the models allow a superset of the
+orders of section 4.7. doc/models.rst gives their sizes, state counts, run times and omissions.
+Their findings are rows R19 to R25 of doc/design_review.rst, and each counterexample is a case of
+the testbench.
+
+11.2 Testbench
+--------------
+
+The self-checking testbench tcu_tb is written from this specification and from doc/interface.rst,
+and compares the unit against the transaction-level reference model model/tcu_model.py. Its runs
+are listed below.
+
+=====================  ========================================================================
+Run                    Covers
+=====================  ========================================================================
+test=workload          One probe and two accesses a cycle, all threads in transactions. Prints
+                       FIGURE requests_per_cycle and FIGURE probe_latency_cycles, and gives the
+                       activity for power.
+test=conflict          Age rule with wrap-around, promotion at the APB threshold, probe and
+                       access rules, abort vector and cause, txn_promoted
+test=evict             Evictions, victim choice, live-bit folding, signature hits
+test=sweep             Sweeps and epochs, begins during a sweep, txn_busy, short transactions
+test=reset             Each reset alone in mid-traffic, and a request in the first cycle after it
+test=apb               All registers, strobes, pslverr, counters
+test=tap               IDCODE after trst_n, BYPASS, MBIST from the TAP, status, refusal
+test=cases             One case for each row of doc/design_review.rst that a unit bench can show
+=====================  ========================================================================
+
+The targets for the figures are at least 2.97 requests a cycle and at most 8 cycles of probe
+latency. The measured figures are in the README's results table. A four-state simulation checks
+that no control output is unknown after reset, and netlist simulations shift all chains and run
+MBIST from the TAP. make sim runs all bench runs with Verilator, and make xsim runs the four-state
+check.
