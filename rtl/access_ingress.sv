@@ -46,7 +46,6 @@ module access_ingress (
   logic [7:0][2:0]  credit_next;
   logic [7:0]       credit_ok;
   logic [7:0]       credit_ok_next;
-  logic [7:0]       credit_pair_next;
   logic [7:0]       collision_next;
   logic             stall_next;
 
@@ -84,9 +83,8 @@ module access_ingress (
   // Credits and next port contents
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      credit_next[s]      = credit[s] - {2'd0, req_acc_valid[s]} + {2'd0, slice_credit[s]};
-      credit_ok_next[s]   = credit_next[s] != 3'd0;
-      credit_pair_next[s] = credit_next[s] >= 3'd2;
+      credit_next[s]    = credit[s] - {2'd0, req_acc_valid[s]} + {2'd0, slice_credit[s]};
+      credit_ok_next[s] = credit_next[s] != 3'd0;
     end
 
     for (int p = 0; p < 2; p++) begin
@@ -106,13 +104,12 @@ module access_ingress (
                        || |collision_next;
 
   // Credit wait for the probe port
-  // A probe taken in the next cycle meets the slice's in-flight match two
-  // cycles later, so every access already taken must be sent within those two
-  // cycles. This fails when a held access has no credit, or when two accesses
-  // to one slice find fewer than two credits.
-  assign credit_wait = |(pending_next[0] & ~credit_ok_next)
-                    || |(pending_next[1] & ~credit_ok_next)
-                    || |(collision_next & ~credit_pair_next);
+  // A probe taken in the next cycle reaches its slice one cycle later, and the
+  // slice orders an access arriving in that same cycle after the probe. Every
+  // access already taken must therefore be sent in the next cycle. This fails
+  // when a held access has no credit, and after every same-slice pair, whose
+  // second access is sent a cycle late whatever the credits.
+  assign credit_wait = stall_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

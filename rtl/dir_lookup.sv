@@ -7,87 +7,84 @@ module dir_lookup
 #(
   parameter int INDEX_BITS = 6
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
-  input  logic [THREADS-1:0]    req_mask,
-  input  logic [THREADS-1:0]    req_epoch,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic [THREADS-1:0]           req_mask,
+  input  logic [THREADS-1:0]           req_epoch,
 
   // Probe in P3
-  input  logic                  p3_valid,
-  input  logic [LINE_BITS-1:0]  p3_line,
-  input  logic                  p3_inv,
-  input  logic [INDEX_BITS-1:0] p3_index0,
-  input  logic [INDEX_BITS-1:0] p3_index1,
-  input  logic [THREADS-1:0]    p3_inflight,
+  input  logic                         p3_valid,
+  input  logic [LINE_BITS-1:0]         p3_line,
+  input  logic                         p3_inv,
+  input  logic [INDEX_BITS-1:0]        p3_index0,
+  input  logic [INDEX_BITS-1:0]        p3_index1,
+  input  logic [THREADS-1:0]           p3_inflight,
 
   // Access or sweep read from A2
-  input  logic                  issue_valid,
-  input  logic                  issue_sweep,
-  input  logic [LINE_BITS-1:0]  issue_line,
-  input  logic [2:0]            issue_thread,
-  input  logic                  issue_write,
-  input  logic [INDEX_BITS-1:0] issue_index0,
-  input  logic [INDEX_BITS-1:0] issue_index1,
+  input  logic                         issue_valid,
+  input  logic                         issue_sweep,
+  input  logic [LINE_BITS-1:0]         issue_line,
+  input  logic [2:0]                   issue_thread,
+  input  logic                         issue_write,
+  input  logic [INDEX_BITS-1:0]        issue_index0,
+  input  logic [INDEX_BITS-1:0]        issue_index1,
 
   // Stage state
-  output logic                  a3_valid,
-  output logic                  a3_sweep,
-  output logic [LINE_BITS-1:0]  a3_line,
-  output logic [2:0]            a3_thread,
-  output logic                  a3_write,
+  output logic                         a3_valid,
+  output logic                         a3_sweep,
+  output logic [LINE_BITS-1:0]         a3_line,
+  output logic [2:0]                   a3_thread,
+  output logic                         a3_write,
 
   // Signature lookups
-  output logic [INDEX_BITS-1:0] sig_probe_index0,
-  output logic [INDEX_BITS-1:0] sig_probe_index1,
   input  logic [1:0][1:0][THREADS-1:0] sig_probe_bits,
-  output logic [INDEX_BITS-1:0] sig_access_index0,
-  output logic [INDEX_BITS-1:0] sig_access_index1,
+  output logic [INDEX_BITS-1:0]        sig_access_index0,
+  output logic [INDEX_BITS-1:0]        sig_access_index1,
   input  logic [1:0][1:0][THREADS-1:0] sig_access_bits,
 
   // Write buffer lookups
-  output logic [SET_BITS-1:0]   wb_probe_set,
-  input  logic                  wb_probe_match,
-  input  way_t [1:0]            wb_probe_ways,
-  input  logic [1:0][THREADS-1:0] wb_probe_epochs,
-  output logic [SET_BITS-1:0]   wb_access_set,
-  input  logic                  wb_access_match,
-  input  dir_word_t             wb_access_word,
+  input  logic                         wb_probe_match,
+  input  way_t [1:0]                   wb_probe_ways,
+  input  logic [1:0][THREADS-1:0]      wb_probe_epochs,
+  output logic [SET_BITS-1:0]          wb_access_set,
+  input  logic                         wb_access_match,
+  input  dir_word_t                    wb_access_word,
 
   // Newest word in A5
-  input  logic                  a5_valid,
-  input  logic [SET_BITS-1:0]   a5_set,
-  input  dir_word_t             a5_word,
+  input  logic                         a5_valid,
+  input  logic [SET_BITS-1:0]          a5_set,
+  input  dir_word_t                    a5_word,
 
   // Victim entry, folding at the end of this cycle
-  input  logic                  victim_valid,
-  input  logic [THREADS-1:0]    victim_read,
-  input  logic [THREADS-1:0]    victim_write,
-  input  logic [INDEX_BITS-1:0] fold_index0,
-  input  logic [INDEX_BITS-1:0] fold_index1,
+  input  logic                         victim_valid,
+  input  logic [THREADS-1:0]           victim_read,
+  input  logic [THREADS-1:0]           victim_write,
+  input  logic [INDEX_BITS-1:0]        fold_index0,
+  input  logic [INDEX_BITS-1:0]        fold_index1,
 
   // SRAM read data
-  input  way_t [1:0]            sram_p_ways,
-  input  logic [1:0][THREADS-1:0] sram_p_epochs,
-  input  dir_word_t             sram_a_data,
+  input  way_t [1:0]                   sram_p_ways,
+  input  logic [1:0][THREADS-1:0]      sram_p_epochs,
+  input  dir_word_t                    sram_a_data,
 
   // A4 towards the update
-  output logic                  a4_valid,
-  output logic                  a4_sweep,
-  output logic [LINE_BITS-1:0]  a4_line,
-  output logic [2:0]            a4_thread,
-  output logic                  a4_write,
-  output dir_word_t             a4_word,
-  output logic [1:0]            a4_hit,
+  output logic                         a4_valid,
+  output logic                         a4_sweep,
+  output logic [LINE_BITS-1:0]         a4_line,
+  output logic [2:0]                   a4_thread,
+  output logic                         a4_write,
+  output dir_word_t                    a4_word,
+  output logic [1:0]                   a4_hit,
 
   // Results
-  output logic                  rsp_probe_valid,
-  output logic [THREADS-1:0]    rsp_probe_hit,
-  output logic                  rsp_acc_valid,
-  output logic [2:0]            rsp_acc_thread,
-  output logic [THREADS-1:0]    rsp_acc_hit,
+  output logic                         rsp_probe_valid,
+  output logic [THREADS-1:0]           rsp_probe_hit,
+  output logic                         rsp_acc_valid,
+  output logic [2:0]                   rsp_acc_thread,
+  output logic [THREADS-1:0]           rsp_acc_hit,
 
-  output logic                  busy
+  output logic                         busy
 );
 
   // ==========================================================================
@@ -96,13 +93,13 @@ module dir_lookup
 
   // A lookup that reads the signatures while the victim entry is folding
   // adds the fold itself, so that it sees the signatures as they will be
-  // once the eviction is complete, aliased lines included
+  // once the eviction is complete, aliased lines included.
   function automatic logic [1:0][1:0][THREADS-1:0] with_fold(
-    input logic [1:0][1:0][THREADS-1:0] bits,
-    input logic [INDEX_BITS-1:0]        index0,
-    input logic [INDEX_BITS-1:0]        index1
+    input  logic [1:0][1:0][THREADS-1:0] bits,
+    input  logic [INDEX_BITS-1:0]        index0,
+    input  logic [INDEX_BITS-1:0]        index1
   );
-    logic [1:0][THREADS-1:0] folding;
+    logic [1:0][THREADS-1:0]      folding;
     logic [1:0][1:0][THREADS-1:0] merged;
     folding[0] = victim_valid ? victim_read  : '0;
     folding[1] = victim_valid ? victim_write : '0;
@@ -114,8 +111,8 @@ module dir_lookup
   endfunction
 
   function automatic logic [THREADS-1:0] signature_hit(
-    input logic [1:0][1:0][THREADS-1:0] bits,
-    input logic                         with_read
+    input  logic [1:0][1:0][THREADS-1:0] bits,
+    input  logic                         with_read
   );
     logic [THREADS-1:0] read_hit;
     logic [THREADS-1:0] write_hit;
@@ -130,19 +127,20 @@ module dir_lookup
 
   logic [SET_BITS-1:0] p3_set;
 
-  assign p3_set           = p3_line[SET_BITS-1:0];
-  assign sig_probe_index0 = p3_index0;
-  assign sig_probe_index1 = p3_index1;
-  assign wb_probe_set     = p3_set;
+  assign p3_set = p3_line[SET_BITS-1:0];
 
-  logic [THREADS-1:0] p3_signature;
-  logic               p3_copy_valid;
-  way_t [1:0]         p3_copy_ways;
+  logic [THREADS-1:0]      p3_signature;
+  logic                    p3_copy_valid;
+  way_t [1:0]              p3_copy_ways;
   logic [1:0][THREADS-1:0] p3_copy_epochs;
 
-  assign p3_signature = signature_hit(with_fold(sig_probe_bits, p3_index0, p3_index1), p3_inv);
+  // A signature hit also needs the thread unmasked at the read. A thread that
+  // ends and begins again between P3 and P4 would otherwise be charged with a
+  // line of its previous attempt.
+  assign p3_signature = signature_hit(with_fold(sig_probe_bits, p3_index0, p3_index1), p3_inv)
+                        & ~req_mask;
 
-  // The A5 word is newer than any buffered word of its set
+  // The A5 word is newer than any buffered word of its set.
   always_comb begin
     p3_copy_valid  = 1'b1;
     p3_copy_ways   = wb_probe_ways;
@@ -159,14 +157,14 @@ module dir_lookup
   // Probe P4: directory read, compare and result
   // ==========================================================================
 
-  logic               p4_valid;
-  logic [TAG_BITS-1:0] p4_tag;
-  logic               p4_inv;
-  logic               p4_copy_valid;
-  way_t [1:0]         p4_copy_ways;
+  logic                    p4_valid;
+  logic [TAG_BITS-1:0]     p4_tag;
+  logic                    p4_inv;
+  logic                    p4_copy_valid;
+  way_t [1:0]              p4_copy_ways;
   logic [1:0][THREADS-1:0] p4_copy_epochs;
-  logic [THREADS-1:0] p4_other;
-  logic               p4_clk;
+  logic [THREADS-1:0]      p4_other;
+  logic                    p4_clk;
 
   clock_gate u_p4_gate (
     .clk         (clk),
@@ -176,12 +174,12 @@ module dir_lookup
   );
 
   always_ff @(posedge p4_clk) begin
-    p4_tag        <= p3_line[LINE_BITS-1:SET_BITS];
-    p4_inv        <= p3_inv;
-    p4_copy_valid <= p3_copy_valid;
+    p4_tag         <= p3_line[LINE_BITS-1:SET_BITS];
+    p4_inv         <= p3_inv;
+    p4_copy_valid  <= p3_copy_valid;
     p4_copy_ways   <= p3_copy_ways;
     p4_copy_epochs <= p3_copy_epochs;
-    p4_other      <= p3_signature | p3_inflight;
+    p4_other       <= p3_signature | p3_inflight;
   end
 
   way_t [1:0]              p4_ways;
@@ -242,15 +240,23 @@ module dir_lookup
   assign sig_access_index1 = a3_index1;
   assign wb_access_set     = a3_line[SET_BITS-1:0];
 
-  logic [1:0][1:0][THREADS-1:0] a3_signature_bits;
-  logic               a3_from_a5;
-  logic               a3_copy_valid;
-  dir_word_t          a3_copy_word;
+  logic      [1:0][1:0][THREADS-1:0] a3_signature_bits;
+  logic                              a3_from_a5;
+  logic                              a3_copy_valid;
+  dir_word_t                         a3_copy_word;
 
-  assign a3_signature_bits = with_fold(sig_access_bits, a3_index0, a3_index1);
+  // Masked at the read as in P3. The fold added in A4 is masked there.
+  always_comb begin
+    a3_signature_bits = with_fold(sig_access_bits, a3_index0, a3_index1);
+    for (int d = 0; d < 2; d++) begin
+      for (int b = 0; b < 2; b++) begin
+        a3_signature_bits[d][b] = a3_signature_bits[d][b] & ~req_mask;
+      end
+    end
+  end
 
-  // The op now in A4 will be in A5 when this one reads, so its word is taken
-  // straight from the A5 register then
+  // The op now in A4 will be in A5 when this one reads, and its word is then
+  // taken straight from the A5 register.
   assign a3_from_a5 = a4_valid && a4_line[SET_BITS-1:0] == a3_line[SET_BITS-1:0];
 
   always_comb begin
@@ -267,13 +273,13 @@ module dir_lookup
   // Access A4: directory read, compare and result
   // ==========================================================================
 
-  logic               a4_from_a5;
-  logic               a4_copy_valid;
-  dir_word_t          a4_copy_word;
-  logic [INDEX_BITS-1:0]         a4_index0;
-  logic [INDEX_BITS-1:0]         a4_index1;
-  logic [1:0][1:0][THREADS-1:0]  a4_signature_bits;
-  logic               a4_clk;
+  logic                              a4_from_a5;
+  logic                              a4_copy_valid;
+  dir_word_t                         a4_copy_word;
+  logic      [INDEX_BITS-1:0]        a4_index0;
+  logic      [INDEX_BITS-1:0]        a4_index1;
+  logic      [1:0][1:0][THREADS-1:0] a4_signature_bits;
+  logic                              a4_clk;
 
   clock_gate u_a4_gate (
     .clk         (clk),
@@ -283,13 +289,13 @@ module dir_lookup
   );
 
   always_ff @(posedge a4_clk) begin
-    a4_sweep      <= a3_sweep;
-    a4_line       <= a3_line;
-    a4_thread     <= a3_thread;
-    a4_write      <= a3_write;
-    a4_from_a5    <= a3_from_a5;
-    a4_copy_valid <= a3_copy_valid;
-    a4_copy_word  <= a3_copy_word;
+    a4_sweep          <= a3_sweep;
+    a4_line           <= a3_line;
+    a4_thread         <= a3_thread;
+    a4_write          <= a3_write;
+    a4_from_a5        <= a3_from_a5;
+    a4_copy_valid     <= a3_copy_valid;
+    a4_copy_word      <= a3_copy_word;
     a4_index0         <= a3_index0;
     a4_index1         <= a3_index1;
     a4_signature_bits <= a3_signature_bits;
@@ -322,7 +328,7 @@ module dir_lookup
     end
   end
 
-  // The op now in A5 evicted after this lookup read the signatures
+  // The op now in A5 evicted after this lookup read the signatures.
   assign a4_signature = signature_hit(with_fold(a4_signature_bits, a4_index0, a4_index1), a4_write);
 
   assign a4_others = ~req_mask & ~(THREADS'(1) << a4_thread);

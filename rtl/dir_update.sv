@@ -5,40 +5,52 @@
 module dir_update
   import tcu_slice_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         rst_n,
-  input  logic                         scan_en,
-  input  logic [THREADS-1:0]           req_mask,
-  input  logic [THREADS-1:0]           req_epoch,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic [THREADS-1:0]      req_mask,
+  input  logic [THREADS-1:0]      req_epoch,
 
   // Op in A4 with its newest word and tag compare
-  input  logic                         a4_valid,
-  input  logic                         a4_sweep,
-  input  logic [LINE_BITS-1:0]         a4_line,
-  input  logic [2:0]                   a4_thread,
-  input  logic                         a4_write,
-  input  dir_word_t                    a4_word,
-  input  logic [1:0]                   a4_hit,
+  input  logic                    a4_valid,
+  input  logic                    a4_sweep,
+  input  logic [LINE_BITS-1:0]    a4_line,
+  input  logic [2:0]              a4_thread,
+  input  logic                    a4_write,
+  input  dir_word_t               a4_word,
+  input  logic [1:0]              a4_hit,
 
   // Sweeps in progress, by epoch value and thread
-  input  logic [1:0][THREADS-1:0]      sweep_clear,
+  input  logic [1:0][THREADS-1:0] sweep_clear,
 
   // Evicted way towards the victim entry
-  output logic                         victim_load,
-  output logic [LINE_BITS-1:0]         victim_line,
-  output logic [THREADS-1:0]           victim_read,
-  output logic [THREADS-1:0]           victim_write,
+  output logic                    victim_load,
+  output logic [LINE_BITS-1:0]    victim_line,
+  output logic [THREADS-1:0]      victim_read,
+  output logic [THREADS-1:0]      victim_write,
 
   // A5 register
-  output logic                         a5_valid,
-  output logic                         a5_write,
-  output logic [SET_BITS-1:0]          a5_set,
-  output dir_word_t                    a5_word
+  output logic                    a5_valid,
+  output logic                    a5_write,
+  output logic [SET_BITS-1:0]     a5_set,
+  output dir_word_t               a5_word
 );
 
   // ==========================================================================
   // Live bits and victim choice
   // ==========================================================================
+
+  // The update takes the aborted mask and the epochs of the previous cycle
+  // from flops here. Both inputs arrive late in the cycle, and the victim
+  // choice and new word cannot follow them in time. Lookup results still
+  // use the current values.
+  logic [THREADS-1:0] held_mask;
+  logic [THREADS-1:0] held_epoch;
+
+  always_ff @(posedge clk) begin
+    held_mask  <= req_mask;
+    held_epoch <= req_epoch;
+  end
 
   logic [1:0][THREADS-1:0] live_read;
   logic [1:0][THREADS-1:0] live_write;
@@ -49,8 +61,8 @@ module dir_update
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      live_read[w]  = a4_word.way[w].read  & ~(a4_word.epoch[w] ^ req_epoch) & ~req_mask;
-      live_write[w] = a4_word.way[w].write & ~(a4_word.epoch[w] ^ req_epoch) & ~req_mask;
+      live_read[w]  = a4_word.way[w].read  & ~(a4_word.epoch[w] ^ held_epoch) & ~held_mask;
+      live_write[w] = a4_word.way[w].write & ~(a4_word.epoch[w] ^ held_epoch) & ~held_mask;
       way_live[w]   = |(live_read[w] | live_write[w]);
     end
   end
@@ -60,61 +72,91 @@ module dir_update
   assign victim_way = !way_live[0] ? 1'b0 : !way_live[1] ? 1'b1 : a4_word.lru;
 
   // ==========================================================================
-  // New word
+  // Candidate words
   // ==========================================================================
 
-  logic               record;
-  logic               epoch_own;
-  logic [THREADS-1:0] own_bit;
-  dir_word_t          new_word;
-  logic               change;
+  logic                    epoch_own;
+  logic      [THREADS-1:0] own_bit;
+  logic                    restart;
+  logic                    hit_change;
+  dir_word_t               hit_word;
+  dir_word_t [1:0]         miss_word;
+  dir_word_t               sweep_word;
 
-  assign record    = a4_valid && !a4_sweep && !req_mask[a4_thread];
-  assign epoch_own = req_epoch[a4_thread];
+  assign epoch_own = held_epoch[a4_thread];
   assign own_bit   = THREADS'(1) << a4_thread;
+  assign restart   = a4_word.epoch[hit_way][a4_thread] != epoch_own;
 
+  // Hit: restart a stale epoch, then set the own bit and the LRU way
   always_comb begin
-    new_word       = a4_word;
-    new_word.spare = '0;
-    change         = 1'b0;
+    hit_word       = a4_word;
+    hit_word.spare = '0;
+    if (restart) begin
+      hit_word.way[hit_way].read  = a4_word.way[hit_way].read  & ~own_bit;
+      hit_word.way[hit_way].write = a4_word.way[hit_way].write & ~own_bit;
+      hit_word.epoch[hit_way]     = a4_word.epoch[hit_way] ^ own_bit;
+    end
+    if (a4_write) begin
+      hit_word.way[hit_way].write = hit_word.way[hit_way].write | own_bit;
+    end else begin
+      hit_word.way[hit_way].read  = hit_word.way[hit_way].read | own_bit;
+    end
+    hit_change   = restart || !(a4_write ? a4_word.way[hit_way].write[a4_thread]
+                                         : a4_word.way[hit_way].read[a4_thread]);
+    hit_word.lru = hit_change ? !hit_way : a4_word.lru;
+  end
 
-    if (a4_sweep) begin
-      // Sweep: clear the bits of each swept thread whose epoch is the swept one
-      for (int w = 0; w < 2; w++) begin
-        for (int t = 0; t < THREADS; t++) begin
-          if (sweep_clear[a4_word.epoch[w][t]][t]) begin
-            new_word.way[w].read[t]  = 1'b0;
-            new_word.way[w].write[t] = 1'b0;
-          end
+  // Miss: the line alone in way 0 or in way 1
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      miss_word[v]              = a4_word;
+      miss_word[v].spare        = '0;
+      miss_word[v].way[v].valid = 1'b1;
+      miss_word[v].way[v].tag   = a4_line[LINE_BITS-1:SET_BITS];
+      miss_word[v].way[v].read  = a4_write ? '0 : own_bit;
+      miss_word[v].way[v].write = a4_write ? own_bit : '0;
+      miss_word[v].epoch[v]     = epoch_own ? own_bit : '0;
+      miss_word[v].lru          = !v[0];
+    end
+  end
+
+  // Sweep: clear the bits of each swept thread whose epoch is the swept one
+  always_comb begin
+    sweep_word       = a4_word;
+    sweep_word.spare = '0;
+    for (int w = 0; w < 2; w++) begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (sweep_clear[a4_word.epoch[w][t]][t]) begin
+          sweep_word.way[w].read[t]  = 1'b0;
+          sweep_word.way[w].write[t] = 1'b0;
         end
       end
-      change = new_word.way != a4_word.way;
+    end
+  end
+
+  // ==========================================================================
+  // Selection
+  // ==========================================================================
+
+  logic      record;
+  logic      change;
+  dir_word_t new_word;
+
+  assign record = a4_valid && !a4_sweep && !held_mask[a4_thread];
+
+  always_comb begin
+    if (a4_sweep) begin
+      new_word = sweep_word;
+      change   = sweep_word.way != a4_word.way;
+    end else if (!record) begin
+      new_word = a4_word;
+      change   = 1'b0;
     end else if (hit) begin
-      // Hit: restart a stale epoch, then set the own bit
-      if (a4_word.epoch[hit_way][a4_thread] != epoch_own) begin
-        new_word.way[hit_way].read  = a4_word.way[hit_way].read  & ~own_bit;
-        new_word.way[hit_way].write = a4_word.way[hit_way].write & ~own_bit;
-        new_word.epoch[hit_way]     = a4_word.epoch[hit_way] ^ own_bit;
-        change                      = 1'b1;
-      end
-      if (a4_write) begin
-        change                      = change || !a4_word.way[hit_way].write[a4_thread];
-        new_word.way[hit_way].write = new_word.way[hit_way].write | own_bit;
-      end else begin
-        change                      = change || !a4_word.way[hit_way].read[a4_thread];
-        new_word.way[hit_way].read  = new_word.way[hit_way].read | own_bit;
-      end
-      new_word.lru = !hit_way;
-      change       = change && record;
+      new_word = hit_word;
+      change   = hit_change;
     end else begin
-      // Miss: allocate the victim way to this line alone
-      new_word.way[victim_way].valid = 1'b1;
-      new_word.way[victim_way].tag   = a4_line[LINE_BITS-1:SET_BITS];
-      new_word.way[victim_way].read  = a4_write ? '0 : own_bit;
-      new_word.way[victim_way].write = a4_write ? own_bit : '0;
-      new_word.epoch[victim_way]     = epoch_own ? own_bit : '0;
-      new_word.lru                   = !victim_way;
-      change                         = record;
+      new_word = miss_word[victim_way];
+      change   = 1'b1;
     end
   end
 
@@ -140,11 +182,11 @@ module dir_update
     .gated_clk   (a5_clk)
   );
 
-  // A word that does not change is still the newest for its set, so the A5
-  // register always carries the word that a later lookup should see
+  // A word that does not change is still the newest for its set. The A5
+  // register therefore always carries the word that a later lookup needs.
   always_ff @(posedge a5_clk) begin
     a5_set  <= a4_line[SET_BITS-1:0];
-    a5_word <= change ? new_word : a4_word;
+    a5_word <= new_word;
   end
 
   always_ff @(posedge clk) begin

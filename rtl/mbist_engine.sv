@@ -25,9 +25,10 @@ module mbist_engine
   output logic [8:0]           mbist_fail_addr
 );
 
-  // Elements: up w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
-  // up r0. Background 0 is 5555...5555 and background 1 its complement, so
-  // that neighbouring bits of a word always hold opposite values.
+  // March C- elements in order: up w0, up (r0, w1), up (r1, w0),
+  // down (r0, w1), down (r1, w0), up r0. Background 0 is 5555...5555 and
+  // background 1 its complement, which keeps neighbouring bits of a word at
+  // opposite values.
   localparam logic [WORD_BITS-1:0] BACKGROUND = {(WORD_BITS / 2){2'b01}};
   localparam logic [2:0]           LAST_ELEMENT = 3'd5;
 

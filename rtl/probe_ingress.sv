@@ -42,8 +42,9 @@ module probe_ingress (
 
   // Port ready and P1 valids
   // A slice's hold request frees its SRAM P slot for a buffered write. An
-  // access waiting here for a credit would be overtaken by a later probe,
-  // since the in-flight match finds only accesses inside the slice.
+  // access still held here, for a credit or behind the other port's access to
+  // its slice, would be overtaken by a later probe, since the in-flight match
+  // finds only accesses inside the slice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_ready     <= 1'b0;

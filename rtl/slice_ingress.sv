@@ -105,18 +105,19 @@ module slice_ingress
   // Probe hash (P2) and input register
   // ==========================================================================
 
-  logic [INDEX_BITS-1:0] probe_index0;
-  logic [INDEX_BITS-1:0] probe_index1;
-  logic                  probe_clk;
-  logic                  p3_with_access;
+  // The hash is computed ahead of the input register and scaled after it,
+  // to split the work between the input budget and P3.
+  logic [7:0] probe_hash0;
+  logic [7:0] probe_hash1;
+  logic [7:0] p3_hash0;
+  logic [7:0] p3_hash1;
+  logic       probe_clk;
+  logic       p3_with_access;
 
-  signature_hash #(
-    .BANK_BITS  (BANK_BITS),
-    .INDEX_BITS (INDEX_BITS)
-  ) u_probe_hash (
-    .line   (req_probe_addr),
-    .index0 (probe_index0),
-    .index1 (probe_index1)
+  signature_hash u_probe_hash (
+    .line  (req_probe_addr),
+    .hash0 (probe_hash0),
+    .hash1 (probe_hash1)
   );
 
   clock_gate u_probe_gate (
@@ -129,8 +130,8 @@ module slice_ingress
   always_ff @(posedge probe_clk) begin
     p3_line        <= req_probe_addr;
     p3_inv         <= req_probe_inv;
-    p3_index0      <= probe_index0;
-    p3_index1      <= probe_index1;
+    p3_hash0       <= probe_hash0;
+    p3_hash1       <= probe_hash1;
     p3_with_access <= req_acc_valid;
   end
 
@@ -141,6 +142,9 @@ module slice_ingress
       p3_valid <= req_probe_valid;
     end
   end
+
+  assign p3_index0 = INDEX_BITS'(bank_index(p3_hash0, 8'(BANK_BITS)));
+  assign p3_index1 = INDEX_BITS'(bank_index(p3_hash1, 8'(BANK_BITS)));
 
   // ==========================================================================
   // Access input queue (A2)
@@ -197,38 +201,37 @@ module slice_ingress
   // ==========================================================================
 
   // Accesses that reached the slice before the probe are ordered ahead of
-  // it. Those still in the queue, A3 or A4 have not updated the word that
-  // the probe reads, so their threads are counted here. An access that
-  // arrived together with the probe is the newest queue entry and is left
-  // out, which orders it after the probe.
-  logic [THREADS-1:0] inflight_read;
-  logic [THREADS-1:0] inflight_write;
+  // it. Those still in the queue, A3 or A4 have not yet updated the word
+  // that the probe reads, and their threads are counted here instead. An
+  // access that arrived together with the probe is the newest queue entry
+  // and is left out, which orders it after the probe.
+  logic    [THREADS-1:0] inflight_read;
+  logic    [THREADS-1:0] inflight_write;
+  logic    [2:0]         older_count;
+  access_t               queued;
+
+  assign older_count = count - 3'(p3_with_access);
 
   always_comb begin
     inflight_read  = '0;
     inflight_write = '0;
 
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (3'(e) < count - 3'(p3_with_access) && entry[2'(read_pointer + 2'(e))].line == p3_line) begin
-        inflight_read[entry[2'(read_pointer + 2'(e))].thread] = 1'b1;
-        if (entry[2'(read_pointer + 2'(e))].write) begin
-          inflight_write[entry[2'(read_pointer + 2'(e))].thread] = 1'b1;
-        end
+      queued = entry[2'(read_pointer + 2'(e))];
+      if (3'(e) < older_count && queued.line == p3_line) begin
+        inflight_read[queued.thread]  = 1'b1;
+        inflight_write[queued.thread] = inflight_write[queued.thread] || queued.write;
       end
     end
 
     if (a3_valid && !a3_sweep && a3_line == p3_line) begin
-      inflight_read[a3_thread] = 1'b1;
-      if (a3_write) begin
-        inflight_write[a3_thread] = 1'b1;
-      end
+      inflight_read[a3_thread]  = 1'b1;
+      inflight_write[a3_thread] = inflight_write[a3_thread] || a3_write;
     end
 
     if (a4_valid && !a4_sweep && a4_line == p3_line) begin
-      inflight_read[a4_thread] = 1'b1;
-      if (a4_write) begin
-        inflight_write[a4_thread] = 1'b1;
-      end
+      inflight_read[a4_thread]  = 1'b1;
+      inflight_write[a4_thread] = inflight_write[a4_thread] || a4_write;
     end
   end
 
@@ -238,8 +241,9 @@ module slice_ingress
   // Issue into A3
   // ==========================================================================
 
-  // A sweep read that has waited 15 cycles goes ahead of the next access, so
-  // that accesses streaming into one slice cannot hold a sweep off forever.
+  // A sweep read that has waited 15 cycles goes ahead of the next access.
+  // Without this, accesses streaming into one slice could hold a sweep off
+  // for ever.
   logic [3:0] sweep_wait;
   logic       sweep_urgent;
   logic       credit_ok;
@@ -275,14 +279,17 @@ module slice_ingress
   assign issue_thread = head.thread;
   assign issue_write  = head.write;
 
-  signature_hash #(
-    .BANK_BITS  (BANK_BITS),
-    .INDEX_BITS (INDEX_BITS)
-  ) u_access_hash (
-    .line   (head.line),
-    .index0 (issue_index0),
-    .index1 (issue_index1)
+  logic [7:0] access_hash0;
+  logic [7:0] access_hash1;
+
+  signature_hash u_access_hash (
+    .line  (head.line),
+    .hash0 (access_hash0),
+    .hash1 (access_hash1)
   );
+
+  assign issue_index0 = INDEX_BITS'(bank_index(access_hash0, 8'(BANK_BITS)));
+  assign issue_index1 = INDEX_BITS'(bank_index(access_hash1, 8'(BANK_BITS)));
 
   // ==========================================================================
   // SRAM port arbitration

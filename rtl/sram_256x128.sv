@@ -13,7 +13,7 @@ module sram_256x128 (
 );
 
   // Held off during scan shift, so that shifted patterns neither write the
-  // macro nor draw its read current
+  // macro nor draw its read current.
   logic chip_enable;
 
   assign chip_enable = enable & ~shift;

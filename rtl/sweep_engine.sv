@@ -35,7 +35,7 @@ module sweep_engine
   // ==========================================================================
 
   // Both SRAMs are written with zero, one set a cycle, straight after rst_n
-  // and again after MBIST
+  // and again after MBIST.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_active   <= 1'b1;
@@ -62,8 +62,8 @@ module sweep_engine
   // Sweep progress per thread and epoch
   // ==========================================================================
 
-  // Sweep reads run through A3 to A5 in set order, so 256 reads applied while
-  // a sweep is active have visited every set exactly once
+  // Sweep reads run through A3 to A5 in set order. The 256 reads applied
+  // while a sweep is active have therefore visited every set once.
   logic [1:0][THREADS-1:0]      active;
   logic [1:0][THREADS-1:0][7:0] applied;
   logic [1:0][THREADS-1:0]      finished;
@@ -111,8 +111,8 @@ module sweep_engine
   // Done pulses
   // ==========================================================================
 
-  // Two sweeps of one thread (both epochs) can end on the same read, so the
-  // second pulse waits a cycle
+  // Two sweeps of one thread, one for each epoch, can end on the same read.
+  // The second pulse then waits a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_sweep_done <= '0;

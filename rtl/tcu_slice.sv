@@ -5,42 +5,42 @@
 module tcu_slice
   import tcu_slice_pkg::*;
 #(
-  parameter int SIG_BITS = 160
+  parameter int SIG_BITS = 144
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 test_mode,
-  input  logic                 scan_en,
-  input  logic [7:0]           scan_in,
-  output logic [7:0]           scan_out,
-  input  logic                 req_clk_en,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out,
+  input  logic        req_clk_en,
 
-  input  logic                 req_probe_valid,
-  input  logic [42:0]          req_probe_addr,
-  input  logic                 req_probe_inv,
-  input  logic                 req_acc_valid,
-  input  logic [42:0]          req_acc_addr,
-  input  logic [2:0]           req_acc_thread,
-  input  logic                 req_acc_write,
-  input  logic [7:0]           req_mask,
-  input  logic [7:0]           req_epoch,
-  input  logic [7:0]           req_sweep,
+  input  logic        req_probe_valid,
+  input  logic [42:0] req_probe_addr,
+  input  logic        req_probe_inv,
+  input  logic        req_acc_valid,
+  input  logic [42:0] req_acc_addr,
+  input  logic [2:0]  req_acc_thread,
+  input  logic        req_acc_write,
+  input  logic [7:0]  req_mask,
+  input  logic [7:0]  req_epoch,
+  input  logic [7:0]  req_sweep,
 
-  output logic                 rsp_probe_valid,
-  output logic [7:0]           rsp_probe_hit,
-  output logic                 rsp_acc_valid,
-  output logic [2:0]           rsp_acc_thread,
-  output logic [7:0]           rsp_acc_hit,
-  output logic                 rsp_acc_credit,
-  output logic                 rsp_probe_hold,
-  output logic [7:0]           rsp_sweep_done,
-  output logic                 rsp_drained,
-  output logic                 rsp_init_done,
+  output logic        rsp_probe_valid,
+  output logic [7:0]  rsp_probe_hit,
+  output logic        rsp_acc_valid,
+  output logic [2:0]  rsp_acc_thread,
+  output logic [7:0]  rsp_acc_hit,
+  output logic        rsp_acc_credit,
+  output logic        rsp_probe_hold,
+  output logic [7:0]  rsp_sweep_done,
+  output logic        rsp_drained,
+  output logic        rsp_init_done,
 
-  input  logic                 mbist_start,
-  output logic                 mbist_done,
-  output logic [1:0]           mbist_fail,
-  output logic [8:0]           mbist_fail_addr
+  input  logic        mbist_start,
+  output logic        mbist_done,
+  output logic [1:0]  mbist_fail,
+  output logic [8:0]  mbist_fail_addr
 );
 
   localparam int BANK_BITS  = SIG_BITS / 2;
@@ -50,9 +50,9 @@ module tcu_slice
   // Root clock gate and scan exits
   // ==========================================================================
 
-  // The gate is also held open during rst_n, because every flop behind it
-  // resets synchronously, and while the slice is not drained, so that work
-  // in progress never stalls on the top's enable
+  // The gate is also held open while rst_n is low, because every flop behind
+  // it resets synchronously. It stays open while the slice is not drained,
+  // and work in progress does not depend on the top's enable.
   logic gclk;
 
   clock_gate u_root_gate (
@@ -61,6 +61,14 @@ module tcu_slice
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
+
+  // rst_n is retimed once, so that its fanout tree to the synchronous
+  // resets starts at a flop rather than late in the input budget.
+  logic reset_n;
+
+  always_ff @(posedge gclk) begin
+    reset_n <= rst_n;
+  end
 
   for (genvar c = 0; c < 8; c++) begin : g_scan
     lockup_latch u_lockup (
@@ -89,91 +97,88 @@ module tcu_slice
   logic [INDEX_BITS-1:0] issue_index0;
   logic [INDEX_BITS-1:0] issue_index1;
 
-  logic                  a3_valid;
-  logic                  a3_sweep;
-  logic [LINE_BITS-1:0]  a3_line;
-  logic [2:0]            a3_thread;
-  logic                  a3_write;
+  logic                 a3_valid;
+  logic                 a3_sweep;
+  logic [LINE_BITS-1:0] a3_line;
+  logic [2:0]           a3_thread;
+  logic                 a3_write;
 
-  logic                  a4_valid;
-  logic                  a4_sweep;
-  logic [LINE_BITS-1:0]  a4_line;
-  logic [2:0]            a4_thread;
-  logic                  a4_write;
-  dir_word_t             a4_word;
-  logic [1:0]            a4_hit;
+  logic                      a4_valid;
+  logic                      a4_sweep;
+  logic      [LINE_BITS-1:0] a4_line;
+  logic      [2:0]           a4_thread;
+  logic                      a4_write;
+  dir_word_t                 a4_word;
+  logic      [1:0]           a4_hit;
 
-  logic                  a5_valid;
-  logic                  a5_write;
-  logic [SET_BITS-1:0]   a5_set;
-  dir_word_t             a5_word;
+  logic                     a5_valid;
+  logic                     a5_write;
+  logic      [SET_BITS-1:0] a5_set;
+  dir_word_t                a5_word;
 
-  logic [INDEX_BITS-1:0] sig_probe_index0;
-  logic [INDEX_BITS-1:0] sig_probe_index1;
   logic [1:0][1:0][THREADS-1:0] sig_probe_bits;
-  logic [INDEX_BITS-1:0] sig_access_index0;
-  logic [INDEX_BITS-1:0] sig_access_index1;
+  logic [INDEX_BITS-1:0]        sig_access_index0;
+  logic [INDEX_BITS-1:0]        sig_access_index1;
   logic [1:0][1:0][THREADS-1:0] sig_access_bits;
-  logic [INDEX_BITS-1:0] fold_index0;
-  logic [INDEX_BITS-1:0] fold_index1;
+  logic [INDEX_BITS-1:0]        fold_index0;
+  logic [INDEX_BITS-1:0]        fold_index1;
 
-  logic [SET_BITS-1:0]   wb_probe_set;
-  logic                  wb_probe_match;
-  way_t [1:0]            wb_probe_ways;
-  logic [1:0][THREADS-1:0] wb_probe_epochs;
-  logic [SET_BITS-1:0]   wb_access_set;
-  logic                  wb_access_match;
-  dir_word_t             wb_access_word;
-  logic                  wb_write_p_valid;
-  logic [SET_BITS-1:0]   wb_write_p_set;
-  dir_word_t             wb_write_p_word;
-  logic                  wb_grant_p;
-  logic                  wb_write_a_valid;
-  logic [SET_BITS-1:0]   wb_write_a_set;
-  dir_word_t             wb_write_a_word;
-  logic                  wb_grant_a;
-  logic [3:0]            wb_free;
-  logic                  wb_pending_a;
-  logic                  wb_empty;
+  logic                         wb_probe_match;
+  way_t      [1:0]              wb_probe_ways;
+  logic      [1:0][THREADS-1:0] wb_probe_epochs;
+  logic      [SET_BITS-1:0]     wb_access_set;
+  logic                         wb_access_match;
+  dir_word_t                    wb_access_word;
+  logic                         wb_write_p_valid;
+  logic      [SET_BITS-1:0]     wb_write_p_set;
+  dir_word_t                    wb_write_p_word;
+  logic                         wb_grant_p;
+  logic                         wb_write_a_valid;
+  logic      [SET_BITS-1:0]     wb_write_a_set;
+  dir_word_t                    wb_write_a_word;
+  logic                         wb_grant_a;
+  logic      [3:0]              wb_free;
+  logic                         wb_pending_a;
+  logic                         wb_empty;
 
-  logic                  victim_load;
-  logic [LINE_BITS-1:0]  victim_line_new;
-  logic [THREADS-1:0]    victim_read_new;
-  logic [THREADS-1:0]    victim_write_new;
-  logic                  victim_valid;
-  logic [LINE_BITS-1:0]  victim_line;
-  logic [THREADS-1:0]    victim_read;
-  logic [THREADS-1:0]    victim_write;
+  logic                 victim_load;
+  logic [LINE_BITS-1:0] victim_line_new;
+  logic [THREADS-1:0]   victim_read_new;
+  logic [THREADS-1:0]   victim_write_new;
+  logic                 victim_valid;
+  logic [LINE_BITS-1:0] victim_line;
+  logic [THREADS-1:0]   victim_read;
+  logic [THREADS-1:0]   victim_write;
 
-  logic                  sweep_want;
-  logic [SET_BITS-1:0]   sweep_set;
-  logic                  sweep_issue;
+  logic                    sweep_want;
+  logic [SET_BITS-1:0]     sweep_set;
+  logic                    sweep_issue;
   logic [1:0][THREADS-1:0] sweep_clear;
-  logic                  init_active;
-  logic [SET_BITS-1:0]   init_set;
+  logic                    init_active;
+  logic [SET_BITS-1:0]     init_set;
 
-  logic                  mbist_active;
-  logic                  mbist_enable;
-  logic                  mbist_write;
-  logic [SET_BITS-1:0]   mbist_address;
-  logic [WORD_BITS-1:0]  mbist_data;
-  logic                  mbist_finished;
-  logic                  mbist_busy;
+  logic                 mbist_active;
+  logic                 mbist_enable;
+  logic                 mbist_write;
+  logic [SET_BITS-1:0]  mbist_address;
+  logic [WORD_BITS-1:0] mbist_data;
+  logic                 mbist_finished;
+  logic                 mbist_busy;
 
-  logic                  sram_p_enable;
-  logic                  sram_p_write;
-  logic [SET_BITS-1:0]   sram_p_address;
-  logic [WORD_BITS-1:0]  sram_p_wdata;
-  logic [WORD_BITS-1:0]  sram_p_rdata;
-  logic                  sram_a_enable;
-  logic                  sram_a_write;
-  logic [SET_BITS-1:0]   sram_a_address;
-  logic [WORD_BITS-1:0]  sram_a_wdata;
-  logic [WORD_BITS-1:0]  sram_a_rdata;
+  logic                 sram_p_enable;
+  logic                 sram_p_write;
+  logic [SET_BITS-1:0]  sram_p_address;
+  logic [WORD_BITS-1:0] sram_p_wdata;
+  logic [WORD_BITS-1:0] sram_p_rdata;
+  logic                 sram_a_enable;
+  logic                 sram_a_write;
+  logic [SET_BITS-1:0]  sram_a_address;
+  logic [WORD_BITS-1:0] sram_a_wdata;
+  logic [WORD_BITS-1:0] sram_a_rdata;
 
-  logic                  queue_empty;
-  logic                  lookup_busy;
-  logic                  sweep_busy;
+  logic queue_empty;
+  logic lookup_busy;
+  logic sweep_busy;
 
   // ==========================================================================
   // Units
@@ -184,7 +189,7 @@ module tcu_slice
     .BANK_BITS  (BANK_BITS)
   ) u_ingress (
     .clk              (gclk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .req_probe_valid  (req_probe_valid),
     .req_probe_addr   (req_probe_addr),
@@ -253,7 +258,7 @@ module tcu_slice
     .INDEX_BITS (INDEX_BITS)
   ) u_lookup (
     .clk                  (gclk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .scan_en              (scan_en),
     .req_mask             (req_mask),
     .req_epoch            (req_epoch),
@@ -275,13 +280,10 @@ module tcu_slice
     .a3_line              (a3_line),
     .a3_thread            (a3_thread),
     .a3_write             (a3_write),
-    .sig_probe_index0     (sig_probe_index0),
-    .sig_probe_index1     (sig_probe_index1),
     .sig_probe_bits       (sig_probe_bits),
     .sig_access_index0    (sig_access_index0),
     .sig_access_index1    (sig_access_index1),
     .sig_access_bits      (sig_access_bits),
-    .wb_probe_set         (wb_probe_set),
     .wb_probe_match       (wb_probe_match),
     .wb_probe_ways        (wb_probe_ways),
     .wb_probe_epochs      (wb_probe_epochs),
@@ -316,7 +318,7 @@ module tcu_slice
 
   dir_update u_update (
     .clk          (gclk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .req_mask     (req_mask),
     .req_epoch    (req_epoch),
@@ -340,7 +342,7 @@ module tcu_slice
 
   write_buffer u_buffer (
     .clk             (gclk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .a5_write        (a5_write),
     .a5_set          (a5_set),
@@ -353,7 +355,7 @@ module tcu_slice
     .victim_line     (victim_line),
     .victim_read     (victim_read),
     .victim_write    (victim_write),
-    .probe_set       (wb_probe_set),
+    .probe_set       (p3_line[SET_BITS-1:0]),
     .probe_match     (wb_probe_match),
     .probe_ways      (wb_probe_ways),
     .probe_epochs    (wb_probe_epochs),
@@ -380,15 +382,15 @@ module tcu_slice
     .INDEX_BITS (INDEX_BITS)
   ) u_signatures (
     .clk              (gclk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .clear            (req_sweep),
     .fold_valid       (victim_valid),
     .fold_line        (victim_line),
     .fold_read        (victim_read),
     .fold_write       (victim_write),
-    .probe_index0     (sig_probe_index0),
-    .probe_index1     (sig_probe_index1),
+    .probe_index0     (p3_index0),
+    .probe_index1     (p3_index1),
     .fold_index0      (fold_index0),
     .fold_index1      (fold_index1),
     .probe_bits       (sig_probe_bits),
@@ -399,7 +401,7 @@ module tcu_slice
 
   sweep_engine u_sweep (
     .clk            (gclk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .req_sweep      (req_sweep),
     .req_epoch      (req_epoch),
     .mbist_start    (mbist_start),
@@ -418,7 +420,7 @@ module tcu_slice
 
   mbist_engine u_mbist (
     .clk             (gclk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .mbist_start     (mbist_start),
     .active          (mbist_active),
     .sram_enable     (mbist_enable),
@@ -468,9 +470,9 @@ module tcu_slice
 
   // Low from the cycle after any request arrives until every stage, the
   // queue, the buffer, sweeps, initialization, MBIST and the result pulses
-  // are quiet
+  // are quiet.
   always_ff @(posedge gclk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rsp_drained <= 1'b0;
     end else begin
       rsp_drained <= !(req_probe_valid || req_acc_valid || |req_sweep || mbist_start

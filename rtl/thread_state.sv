@@ -61,6 +61,7 @@ module thread_state (
   logic            held_commit;
   logic [2:0]      held_thread;
   logic [31:0]     held_ts;
+  logic            held_active;
   logic [7:0]      held_select;
   logic            held_clk;
   logic            handshake;
@@ -87,7 +88,9 @@ module thread_state (
   // Request capture
   // The payload is held stable while txn_ready is low, so a copy taken in the
   // cycle before the handshake is the accepted request, and every decision in
-  // the handshake cycle comes from registers.
+  // the handshake cycle comes from registers. A begin is judged by its
+  // thread's state in that cycle too, so a begin handshaken in the cycle of
+  // the thread's abort pulse is ignored like any begin of an active thread.
   clock_gate u_held_gate (
     .clk         (clk),
     .enable      (txn_valid && !txn_ready),
@@ -99,6 +102,7 @@ module thread_state (
     held_commit <= txn_commit;
     held_thread <= txn_thread;
     held_ts     <= txn_ts;
+    held_active <= active[txn_thread];
   end
 
   assign held_select = 8'b1 << held_thread;
@@ -111,8 +115,8 @@ module thread_state (
       commit_handshake[t] = handshake && held_commit && held_select[t];
       begin_candidate[t]  = txn_ready && !held_commit && held_select[t];
       begin_handshake[t]  = handshake && !held_commit && held_select[t];
-      begin_accepted[t]   = begin_handshake[t] && !active[t];
-      stamp_load[t]       = begin_candidate[t] && !active[t] && !promoted[t];
+      begin_accepted[t]   = begin_handshake[t] && !held_active;
+      stamp_load[t]       = begin_candidate[t] && !held_active && !promoted[t];
     end
   end
 
@@ -137,7 +141,7 @@ module thread_state (
       state_next[t] = state[t];
       case (state[t])
         IDLE: begin
-          if (begin_handshake[t]) begin
+          if (begin_accepted[t]) begin
             state_next[t] = ACTIVE;
           end
         end
@@ -149,14 +153,14 @@ module thread_state (
           end
         end
         ABORTED: begin
-          if (begin_handshake[t]) begin
+          if (begin_accepted[t]) begin
             state_next[t] = ACTIVE;
           end else begin
             state_next[t] = SWEEPING;
           end
         end
         SWEEPING: begin
-          if (begin_handshake[t]) begin
+          if (begin_accepted[t]) begin
             state_next[t] = ACTIVE;
           end else if (!sweep_pending[t]) begin
             state_next[t] = IDLE;
@@ -244,9 +248,9 @@ module thread_state (
       end
       req_mask             <= ~active_next;
       accesses_pending     <= accesses_pending_next;
-      txn_busy             <= sweep_blocked | (accesses_pending_next & ~active_next);
+      txn_busy             <= (sweep_blocked | accesses_pending_next) & ~active_next;
       event_commit         <= |(commit_handshake & active);
-      event_protocol_error <= |(begin_handshake & active);
+      event_protocol_error <= |begin_handshake && held_active;
     end
   end
 

@@ -5,49 +5,49 @@
 module write_buffer
   import tcu_slice_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // New word from A5
-  input  logic                  a5_write,
-  input  logic [SET_BITS-1:0]   a5_set,
-  input  dir_word_t             a5_word,
+  input  logic                    a5_write,
+  input  logic [SET_BITS-1:0]     a5_set,
+  input  dir_word_t               a5_word,
 
   // Evicted way from A4, held through A5
-  input  logic                  victim_load,
-  input  logic [LINE_BITS-1:0]  victim_line_in,
-  input  logic [THREADS-1:0]    victim_read_in,
-  input  logic [THREADS-1:0]    victim_write_in,
-  output logic                  victim_valid,
-  output logic [LINE_BITS-1:0]  victim_line,
-  output logic [THREADS-1:0]    victim_read,
-  output logic [THREADS-1:0]    victim_write,
+  input  logic                    victim_load,
+  input  logic [LINE_BITS-1:0]    victim_line_in,
+  input  logic [THREADS-1:0]      victim_read_in,
+  input  logic [THREADS-1:0]      victim_write_in,
+  output logic                    victim_valid,
+  output logic [LINE_BITS-1:0]    victim_line,
+  output logic [THREADS-1:0]      victim_read,
+  output logic [THREADS-1:0]      victim_write,
 
   // Bypass lookups
-  input  logic [SET_BITS-1:0]   probe_set,
-  output logic                  probe_match,
-  output way_t [1:0]            probe_ways,
+  input  logic [SET_BITS-1:0]     probe_set,
+  output logic                    probe_match,
+  output way_t [1:0]              probe_ways,
   output logic [1:0][THREADS-1:0] probe_epochs,
-  input  logic [SET_BITS-1:0]   access_set,
-  output logic                  access_match,
-  output dir_word_t             access_word,
+  input  logic [SET_BITS-1:0]     access_set,
+  output logic                    access_match,
+  output dir_word_t               access_word,
 
   // Writes to the two copies
-  output logic                  write_p_valid,
-  output logic [SET_BITS-1:0]   write_p_set,
-  output dir_word_t             write_p_word,
-  input  logic                  grant_p,
-  output logic                  write_a_valid,
-  output logic [SET_BITS-1:0]   write_a_set,
-  output dir_word_t             write_a_word,
-  input  logic                  grant_a,
+  output logic                    write_p_valid,
+  output logic [SET_BITS-1:0]     write_p_set,
+  output dir_word_t               write_p_word,
+  input  logic                    grant_p,
+  output logic                    write_a_valid,
+  output logic [SET_BITS-1:0]     write_a_set,
+  output dir_word_t               write_a_word,
+  input  logic                    grant_a,
 
   // Occupancy
-  output logic [3:0]            free_count,
-  output logic                  pending_a,
-  output logic                  empty,
-  output logic                  rsp_probe_hold
+  output logic [3:0]              free_count,
+  output logic                    pending_a,
+  output logic                    empty,
+  output logic                    rsp_probe_hold
 );
 
   localparam int ENTRY_INDEX_BITS = 3;
@@ -64,8 +64,8 @@ module write_buffer
   // Entry choice for a new word
   // ==========================================================================
 
-  // A word for a set already buffered replaces that entry, so every set has
-  // at most one entry and the bypass needs no age order
+  // A word for a set that is already buffered replaces that entry. Every set
+  // then has at most one entry, and the bypass needs no age order.
   logic [WB_ENTRIES-1:0] same_set;
   logic [WB_ENTRIES-1:0] first_free;
   logic [WB_ENTRIES-1:0] load;
@@ -114,11 +114,11 @@ module write_buffer
   // ==========================================================================
 
   for (genvar e = 0; e < WB_ENTRIES; e++) begin : g_entry
-    logic                entry_clk;
-    logic                written_p;
-    logic                written_a;
-    logic [SET_BITS-1:0] stored_set;
-    dir_word_t           stored_word;
+    logic                     entry_clk;
+    logic                     written_p;
+    logic                     written_a;
+    logic      [SET_BITS-1:0] stored_set;
+    dir_word_t                stored_word;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -139,7 +139,7 @@ module write_buffer
     assign written_a = grant_a && select_a == ENTRY_INDEX_BITS'(e);
 
     // A load in the cycle of a write keeps the entry pending, since the copy
-    // received the older word
+    // received the older word.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pending_p_entry[e] <= 1'b0;
@@ -151,7 +151,7 @@ module write_buffer
     end
   end
 
-  // An entry lives until both copies hold its word
+  // An entry lives until both copies hold its word.
   assign valid = pending_p_entry | pending_a_entry;
 
   // ==========================================================================
@@ -218,9 +218,9 @@ module write_buffer
   assign pending_a = |pending_a_entry;
   assign empty     = !(|valid);
 
-  // A hold in cycle n keeps P3 empty in cycle n+3, which gives SRAM P to a
-  // buffered write. A new hold waits until that slot has passed, so that a
-  // low-water episode takes one probe slot at a time.
+  // rsp_probe_hold high in cycle n keeps P3 empty in cycle n+3, which gives
+  // SRAM P to a buffered write. A new hold waits until that slot has passed,
+  // so that a low-water episode takes one probe slot at a time.
   logic [2:0] hold_gap;
   logic       hold_next;
 
