@@ -26,31 +26,31 @@ RUNS = ("conflict", "evict", "sweep", "cases")
 # ----------------------------------------------------------------------------
 
 FIELDS = {
-    "op":           (0, 4),
-    "last":         (4, 1),
-    "flag":         (5, 1),
-    "late":         (6, 1),
-    "wait":         (7, 1),
-    "port":         (8, 1),
-    "thread":       (9, 3),
-    "addr":         (12, 46),
-    "data":         (58, 32),
-    "mask":         (90, 32),
-    "at":           (122, 16),
-    "exp_vector":   (138, 8),
-    "exp_cause":    (146, 16),
-    "exp_promoted": (162, 8),
-    "exp_busy":     (170, 8),
-    "busy_known":   (178, 8),
-    "alt":          (186, 1),
-    "alt_vector":   (187, 8),
-    "alt_cause":    (195, 16),
-    "exp_conflict": (211, 1),
-    "alt_conflict": (212, 1),
-    "settle":       (213, 16),
-    "strb":         (229, 4),
-    "exact":        (233, 1),
-    "flow":         (234, 1),
+    "op":                   (0, 4),
+    "last":                 (4, 1),
+    "flag":                 (5, 1),
+    "late":                 (6, 1),
+    "wait":                 (7, 1),
+    "port":                 (8, 1),
+    "thread":               (9, 3),
+    "address":              (12, 46),
+    "data":                 (58, 32),
+    "mask":                 (90, 32),
+    "at":                   (122, 16),
+    "expected_vector":      (138, 8),
+    "expected_cause":       (146, 16),
+    "expected_promoted":    (162, 8),
+    "expected_busy":        (170, 8),
+    "busy_known":           (178, 8),
+    "alternative":          (186, 1),
+    "alternative_vector":   (187, 8),
+    "alternative_cause":    (195, 16),
+    "expected_conflict":    (211, 1),
+    "alternative_conflict": (212, 1),
+    "settle":               (213, 16),
+    "strobe":               (229, 4),
+    "exact":                (233, 1),
+    "flow":                 (234, 1),
 }
 WORD_BITS = 256
 
@@ -187,10 +187,10 @@ class Scenario:
             step.setdefault("settle", settle)
         last = steps[-1]
         last["last"] = 1
-        last["exp_vector"] = vector
-        last["exp_cause"] = cause
-        last["exp_promoted"] = self.model.promoted_vector()
-        last["exp_busy"] = busy
+        last["expected_vector"] = vector
+        last["expected_cause"] = cause
+        last["expected_promoted"] = self.model.promoted_vector()
+        last["expected_busy"] = busy
         last["busy_known"] = known
         last["abort_text"] = describe_aborts(aborts)
         self.steps.extend(steps)
@@ -231,11 +231,11 @@ class Scenario:
             outcome = model.commit(step["thread"])
             step["text"] += f" -> {outcome}"
         elif op == OP_ACCESS:
-            found = model.access(step["thread"], step["addr"], bool(step["flag"]))
+            found = model.access(step["thread"], step["address"], bool(step["flag"]))
             self._merge(aborts, found)
         elif op == OP_PROBE:
-            conflict, found = model.probe(step["addr"], bool(step["flag"]), step["data"])
-            step["exp_conflict"] = int(conflict)
+            conflict, found = model.probe(step["address"], bool(step["flag"]), step["data"])
+            step["expected_conflict"] = int(conflict)
             step["text"] += f" -> conflict={int(conflict)}"
             self._merge(aborts, found)
 
@@ -266,7 +266,7 @@ class Scenario:
         self._access(thread, line, 1, at, port, (late, exact, flow))
 
     def _access(self, thread, line, write, at, port, timing):
-        step = {"op": OP_ACCESS, "thread": thread, "addr": line, "flag": write,
+        step = {"op": OP_ACCESS, "thread": thread, "address": line, "flag": write,
                 "text": f"{'write' if write else 'read'} t{thread} {line:#014x}"}
         if port is not None:
             step["port"] = port
@@ -274,7 +274,7 @@ class Scenario:
 
     def probe(self, line, invalidate, timestamp, at=0, late=False, exact=False, flow=False):
         kind = "inv" if invalidate else "share"
-        self._add(self._timed({"op": OP_PROBE, "addr": line, "flag": int(invalidate),
+        self._add(self._timed({"op": OP_PROBE, "address": line, "flag": int(invalidate),
                                "data": timestamp & MASK32,
                                "text": f"probe {kind} {line:#014x} ts={timestamp & MASK32:#010x}"},
                               at, late, exact, flow))
@@ -324,9 +324,9 @@ class Scenario:
             raise ScenarioError(f"{step['text']} cannot stand in a group")
         step["last"] = 1
         step.setdefault("settle", 0)
-        step["exp_promoted"] = self.model.promoted_vector()
+        step["expected_promoted"] = self.model.promoted_vector()
         busy, known = self.model.busy_expectation()
-        step["exp_busy"] = busy
+        step["expected_busy"] = busy
         step["busy_known"] = known
         step["abort_text"] = "none"
         self.steps.append(step)
@@ -346,13 +346,13 @@ class Scenario:
         self.apb_write(REG_CONTROL, value & 0xF)
 
     def apb_write(self, address, data, strobe=0xF):
-        self._solo({"op": OP_APB_WRITE, "addr": address, "data": data & MASK32, "strb": strobe,
+        self._solo({"op": OP_APB_WRITE, "address": address, "data": data & MASK32, "strobe": strobe,
                     "text": f"apb write {address:#05x} = {data & MASK32:#010x}"}, APB_CYCLES)
 
     def apb_read(self, address, data=None, mask=MASK32):
         if data is None:
             data, mask = self._register(address)
-        self._solo({"op": OP_APB_READ, "addr": address, "data": data & mask, "mask": mask,
+        self._solo({"op": OP_APB_READ, "address": address, "data": data & mask, "mask": mask,
                     "text": f"apb read {address:#05x} == {data & mask:#010x} mask {mask:#010x}"}, APB_CYCLES)
 
     def _register(self, address):
@@ -421,11 +421,11 @@ def comment(index, step):
     if step.get("flow"):
         text += " flow"
     if step.get("last"):
-        text += f" | aborts {step['abort_text']} promoted {step['exp_promoted']:#04x}"
+        text += f" | aborts {step['abort_text']} promoted {step['expected_promoted']:#04x}"
         if step.get("busy_known"):
-            text += f" busy {step['exp_busy']:#04x}/{step['busy_known']:#04x}"
-        if step.get("alt"):
-            text += f" | or aborts {step['alt_vector']:#04x}/{step['alt_cause']:#06x}"
+            text += f" busy {step['expected_busy']:#04x}/{step['busy_known']:#04x}"
+        if step.get("alternative"):
+            text += f" | or aborts {step['alternative_vector']:#04x}/{step['alternative_cause']:#06x}"
     return text
 
 
@@ -444,7 +444,7 @@ def build_steps(run, signature=None):
         scenario = Scenario(TcuModel(signature=signature), choices)
         builder(scenario)
         scenario.steps.append({"op": OP_END, "last": 1, "text": "end", "abort_text": "none",
-                               "exp_promoted": scenario.model.promoted_vector()})
+                               "expected_promoted": scenario.model.promoted_vector()})
         return scenario
 
     main = play()
@@ -455,14 +455,14 @@ def build_steps(run, signature=None):
         first, second = main.steps[position], main.steps[position + 1]
         last = next(s for s in main.steps[position:] if s.get("last"))
         other_last = next(s for s in other.steps[position:] if s.get("last"))
-        differs = (last["exp_vector"], last["exp_cause"]) != (other_last["exp_vector"], other_last["exp_cause"])
+        differs = (last["expected_vector"], last["expected_cause"]) != (other_last["expected_vector"], other_last["expected_cause"])
         for step, twin in zip((first, second), (other.steps[position], other.steps[position + 1])):
-            step["alt_conflict"] = twin.get("exp_conflict", 0)
-            differs = differs or step.get("exp_conflict", 0) != twin.get("exp_conflict", 0)
+            step["alternative_conflict"] = twin.get("expected_conflict", 0)
+            differs = differs or step.get("expected_conflict", 0) != twin.get("expected_conflict", 0)
         if differs:
-            last["alt"] = 1
-            last["alt_vector"] = other_last["exp_vector"]
-            last["alt_cause"] = other_last["exp_cause"]
+            last["alternative"] = 1
+            last["alternative_vector"] = other_last["expected_vector"]
+            last["alternative_cause"] = other_last["expected_cause"]
             last["abort_text"] += f" (or {other_last['abort_text']})"
         after = main.steps.index(last) + 1
         for mine, theirs in zip(main.steps[after:], other.steps[after:]):

@@ -187,6 +187,7 @@ class TcuModel:
         known = 0
         for t, thread in enumerate(self.threads):
             if thread.state == ACTIVE:
+                known |= 1 << t
                 continue
             target = thread.epoch ^ 1
             if target not in thread.sweeps:

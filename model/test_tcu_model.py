@@ -309,13 +309,13 @@ def test_group_expectations_and_alternatives():
         scenario.write(2, a, at=0, exact=True)
     last = scenario.steps[-1]
     assert last["last"] == 1
-    assert last["exp_vector"] == 0
+    assert last["expected_vector"] == 0
     other = gen_expected.Scenario(TcuModel(signature=TOY), choices={0})
     other.begin(2, 100)
     with other.group(unordered=True):
         other.probe(a, True, 10, at=0, exact=True)
         other.write(2, a, at=0, exact=True)
-    assert other.steps[-1]["exp_vector"] == 1 << 2
+    assert other.steps[-1]["expected_vector"] == 1 << 2
 
 
 def test_uncertain_begin_wait_is_refused():

@@ -67,6 +67,11 @@ module fakeram_256x128 (
       rd_out <= stored(addr_in);
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        if (tcu_tb_pkg::couple_enable && own_slice >= 0
+            && 32'(addr_in) + 32'h40 == tcu_tb_pkg::couple_victim(own_slice, own_sram_a)
+            && !memory[addr_in][tcu_tb_pkg::COUPLE_BIT] && wd_in[tcu_tb_pkg::COUPLE_BIT]) begin
+          memory[addr_in + 8'h40][tcu_tb_pkg::COUPLE_BIT] <= 1'b0;
+        end
       end
     end else begin
       rd_out <= ~rd_out;

@@ -10,7 +10,7 @@ module tcu_tb;
 
   localparam int THREADS       = 8;
   localparam int SCAN_CHAINS   = 72;
-  localparam int STEP_LIMIT    = 4096;
+  localparam int STEP_LIMIT    = 8192;
   localparam int PROBE_LATENCY = 6;
   localparam int PROMPT        = 2;
   localparam int ACCESS_WINDOW = 64;
@@ -25,9 +25,15 @@ module tcu_tb;
   real   period_ns = 1.176;
   string test_name = "workload";
 
-  logic clk  = 1'b0;
-  logic pclk = 1'b0;
-  logic tck  = 1'b0;
+  logic clk       = 1'b0;
+  logic pclk_free = 1'b0;
+  logic tck       = 1'b0;
+  logic pclk;
+
+  // In shift mode pclk runs in phase with clk
+  bit shifting = 1'b0;
+
+  assign pclk = shifting ? clk : pclk_free;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -38,7 +44,7 @@ module tcu_tb;
     end
   end
 
-  always #5.0 pclk = ~pclk;
+  always #5.0 pclk_free = ~pclk_free;
   always #10.0 tck = ~tck;
 
   // ==========================================================================
@@ -173,8 +179,8 @@ module tcu_tb;
   // ==========================================================================
 
   // Handshake counts and cycles, read by the drivers half a cycle later
-  int unsigned hs_count [4];
-  int unsigned hs_cycle [4];
+  int unsigned handshakes [4];
+  int unsigned handshake_cycle [4];
   localparam int P_PROBE = 0;
   localparam int P_ACC0  = 1;
   localparam int P_ACC1  = 2;
@@ -253,8 +259,8 @@ module tcu_tb;
   // Bench state starts known whatever the simulator fills variables with
   initial begin
     for (int p = 0; p < 4; p++) begin
-      hs_count[p] = 0;
-      hs_cycle[p] = 32'hFFFF_FFF0;
+      handshakes[p] = 0;
+      handshake_cycle[p] = 32'hFFFF_FFF0;
     end
     for (int t = 0; t < THREADS; t++) begin
       in_txn[t]            = 1'b0;
@@ -451,6 +457,11 @@ module tcu_tb;
     end
 
     for (int t = 0; t < THREADS; t++) begin
+      // Reported once when it starts, not in every cycle
+      if (in_txn[t] && cycle > begin_cycle[t] + 1 && txn_busy[t]
+          && (!busy_before[t] || cycle == begin_cycle[t] + 2)) begin
+        fail($sformatf("txn_busy[%0d] high while the thread is active", t));
+      end
       if (txn_promoted[t] != promoted_expected[t]) begin
         fail($sformatf("txn_promoted[%0d] is %b, expected %b (%0d losses, threshold %0d)",
                        t, txn_promoted[t], promoted_expected[t], losses[t], threshold));
@@ -469,8 +480,8 @@ module tcu_tb;
       return;
     end
     t = txn_thread;
-    hs_count[P_TXN]++;
-    hs_cycle[P_TXN] = cycle;
+    handshakes[P_TXN]++;
+    handshake_cycle[P_TXN] = cycle;
 
     if (txn_commit) begin
       if (in_txn[t]) begin
@@ -508,8 +519,8 @@ module tcu_tb;
     logic [48:0]   key;
     record_t       entry;
 
-    hs_count[port]++;
-    hs_cycle[port] = cycle;
+    handshakes[port]++;
+    handshake_cycle[port] = cycle;
     if (!in_txn[thread]) begin
       return;
     end
@@ -553,8 +564,8 @@ module tcu_tb;
     if (!(probe_valid && probe_ready)) begin
       return;
     end
-    hs_count[P_PROBE]++;
-    hs_cycle[P_PROBE] = cycle;
+    handshakes[P_PROBE]++;
+    handshake_cycle[P_PROBE] = cycle;
     count_probe++;
     entry.cycle    = cycle;
     entry.line     = probe_addr;
@@ -620,7 +631,9 @@ module tcu_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (shifting) begin
+      clear_thread_view();
+    end else if (!rst_n) begin
       if (rst_n_seen) begin
         check_reset_values();
       end
@@ -890,6 +903,41 @@ module tcu_tb;
     end
   endtask
 
+  // IDCODE read in two halves with Pause-DR between them, after an instruction
+  // scan paused the same way and a Capture-DR left without a shift
+  task automatic tap_scan_with_pauses();
+    logic [3:0]  captured;
+    logic [31:0] value;
+    bit          bit_out;
+
+    tap_moves(8'b00110, 5);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 1 || i == 3, IR_IDCODE[i], bit_out);
+      captured[i] = bit_out;
+      if (i == 1) begin
+        tap_moves(8'b0100, 4);
+      end
+    end
+    tap_moves(8'b01, 2);
+    if (captured != 4'b0101) begin
+      fail($sformatf("a paused instruction scan captured %b", captured));
+    end
+
+    tap_moves(8'b01101, 5);
+    tap_moves(8'b0010, 4);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 15 || i == 31, 1'b0, bit_out);
+      value[i] = bit_out;
+      if (i == 15) begin
+        tap_moves(8'b0100, 4);
+      end
+    end
+    tap_moves(8'b01, 2);
+    if (value != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE read across Pause-DR is %h", value));
+    end
+  endtask
+
   task automatic tap_status(output logic [103:0] status);
     logic [3:0]   captured;
     logic [127:0] out;
@@ -966,19 +1014,19 @@ module tcu_tb;
     case (step[F_OP +: 4])
       OP_PROBE: begin
         probe_valid = 1'b1;
-        probe_addr  = step[F_ADDR +: 46];
+        probe_addr  = step[F_ADDRESS +: 46];
         probe_inv   = step[F_FLAG];
         probe_ts    = step[F_DATA +: 32];
       end
       OP_ACCESS: begin
         if (step[F_PORT]) begin
           access1_valid  = 1'b1;
-          access1_addr   = step[F_ADDR +: 46];
+          access1_addr   = step[F_ADDRESS +: 46];
           access1_thread = step[F_THREAD +: 3];
           access1_write  = step[F_FLAG];
         end else begin
           access0_valid  = 1'b1;
-          access0_addr   = step[F_ADDR +: 46];
+          access0_addr   = step[F_ADDRESS +: 46];
           access0_thread = step[F_THREAD +: 3];
           access0_write  = step[F_FLAG];
         end
@@ -1047,8 +1095,8 @@ module tcu_tb;
     while (remaining > 0) begin
       // Handshakes of the last cycle
       for (int p = 0; p < 4; p++) begin
-        if (port_step[p] >= 0 && hs_count[p] != port_seen[p]) begin
-          handshake[port_step[p]] = hs_cycle[p];
+        if (port_step[p] >= 0 && handshakes[p] != port_seen[p]) begin
+          handshake[port_step[p]] = handshake_cycle[p];
           done[port_step[p]]      = 1'b1;
           port_step[p]            = -1;
           remaining--;
@@ -1086,7 +1134,7 @@ module tcu_tb;
             present[i]   = cycle;
             presented[i] = 1'b1;
             port_step[p] = i;
-            port_seen[p] = hs_count[p];
+            port_seen[p] = handshakes[p];
           end
           break;
         end
@@ -1123,13 +1171,13 @@ module tcu_tb;
   task automatic check_outcome(input int first, input int last, input int unsigned probe_count);
     logic [STEP_BITS-1:0] closing;
     bit main_ok;
-    bit alt_ok;
+    bit alternative_ok;
     int probe_index;
 
     closing = steps[last];
-    main_ok = group_vector == closing[F_EXP_VECTOR +: 8] && group_cause == closing[F_EXP_CAUSE +: 16];
-    alt_ok  = closing[F_ALT] && group_vector == closing[F_ALT_VECTOR +: 8]
-              && group_cause == closing[F_ALT_CAUSE +: 16];
+    main_ok = group_vector == closing[F_EXPECTED_VECTOR +: 8] && group_cause == closing[F_EXPECTED_CAUSE +: 16];
+    alternative_ok  = closing[F_ALTERNATIVE] && group_vector == closing[F_ALTERNATIVE_VECTOR +: 8]
+              && group_cause == closing[F_ALTERNATIVE_CAUSE +: 16];
     if (probe_results.size() != probe_count) begin
       fail($sformatf("steps %0d to %0d: %0d probe responses for %0d probes",
                      first, last, probe_results.size(), probe_count));
@@ -1137,8 +1185,8 @@ module tcu_tb;
       probe_index = 0;
       for (int i = first; i <= last; i++) begin
         if (step_op(steps[i]) == OP_PROBE) begin
-          main_ok &= probe_results[probe_index] == steps[i][F_EXP_CONFLICT];
-          alt_ok  &= probe_results[probe_index] == steps[i][F_ALT_CONFLICT];
+          main_ok &= probe_results[probe_index] == steps[i][F_EXPECTED_CONFLICT];
+          alternative_ok  &= probe_results[probe_index] == steps[i][F_ALTERNATIVE_CONFLICT];
           probe_index++;
         end
       end
@@ -1146,7 +1194,7 @@ module tcu_tb;
     if (group_double) begin
       fail($sformatf("steps %0d to %0d: a thread aborted twice", first, last));
     end
-    if (!main_ok && !alt_ok) begin
+    if (!main_ok && !alternative_ok) begin
       string responses;
       string wanted;
       responses = "";
@@ -1156,12 +1204,12 @@ module tcu_tb;
       wanted = "";
       for (int i = first; i <= last; i++) begin
         if (step_op(steps[i]) == OP_PROBE) begin
-          wanted = {wanted, steps[i][F_EXP_CONFLICT] ? "1" : "0"};
+          wanted = {wanted, steps[i][F_EXPECTED_CONFLICT] ? "1" : "0"};
         end
       end
       fail($sformatf("steps %0d to %0d: aborts %h cause %h responses %s, expected aborts %h cause %h responses %s",
                      first, last, group_vector, group_cause, responses,
-                     closing[F_EXP_VECTOR +: 8], closing[F_EXP_CAUSE +: 16], wanted));
+                     closing[F_EXPECTED_VECTOR +: 8], closing[F_EXPECTED_CAUSE +: 16], wanted));
     end
     check_thread_outputs(closing, $sformatf("after step %0d", last));
   endtask
@@ -1169,13 +1217,13 @@ module tcu_tb;
   task automatic check_thread_outputs(input logic [STEP_BITS-1:0] closing, input string where);
     logic [7:0] known;
     known = closing[F_BUSY_KNOWN +: 8];
-    if (txn_promoted != closing[F_EXP_PROMOTED +: 8]) begin
+    if (txn_promoted != closing[F_EXPECTED_PROMOTED +: 8]) begin
       fail($sformatf("%s: txn_promoted %h, expected %h", where, txn_promoted,
-                     closing[F_EXP_PROMOTED +: 8]));
+                     closing[F_EXPECTED_PROMOTED +: 8]));
     end
-    if ((txn_busy & known) != (closing[F_EXP_BUSY +: 8] & known)) begin
+    if ((txn_busy & known) != (closing[F_EXPECTED_BUSY +: 8] & known)) begin
       fail($sformatf("%s: txn_busy %h, expected %h under %h", where, txn_busy,
-                     closing[F_EXP_BUSY +: 8], known));
+                     closing[F_EXPECTED_BUSY +: 8], known));
     end
   endtask
 
@@ -1193,10 +1241,10 @@ module tcu_tb;
         clocks(step[F_DATA +: 32]);
       end
       OP_APB_WRITE: begin
-        apb_write(step[F_ADDR +: 12], step[F_DATA +: 32], step[F_STRB +: 4]);
+        apb_write(step[F_ADDRESS +: 12], step[F_DATA +: 32], step[F_STROBE +: 4]);
       end
       OP_APB_READ: begin
-        apb_expect(step[F_ADDR +: 12], step[F_DATA +: 32], step[F_MASK +: 32]);
+        apb_expect(step[F_ADDRESS +: 12], step[F_DATA +: 32], step[F_MASK +: 32]);
       end
       OP_CORE_RESET: begin
         core_reset(8);
@@ -1383,16 +1431,16 @@ module tcu_tb;
     end
 
     // Handshakes of the last cycle free the ports
-    if (probe_valid && hs_cycle[P_PROBE] == cycle - 1) begin
+    if (probe_valid && handshake_cycle[P_PROBE] == cycle - 1) begin
       probe_valid = 1'b0;
     end
-    if (access0_valid && hs_cycle[P_ACC0] == cycle - 1) begin
+    if (access0_valid && handshake_cycle[P_ACC0] == cycle - 1) begin
       access0_valid = 1'b0;
     end
-    if (access1_valid && hs_cycle[P_ACC1] == cycle - 1) begin
+    if (access1_valid && handshake_cycle[P_ACC1] == cycle - 1) begin
       access1_valid = 1'b0;
     end
-    if (txn_valid && hs_cycle[P_TXN] == cycle - 1) begin
+    if (txn_valid && handshake_cycle[P_TXN] == cycle - 1) begin
       txn_valid = 1'b0;
       if (txn_commit) begin
         driver_state[txn_thread] = D_IDLE;
@@ -1490,7 +1538,7 @@ module tcu_tb;
     int guard;
     traffic_txn = 1'b0;
     guard = 0;
-    probe_valid = probe_valid && hs_cycle[P_PROBE] != cycle - 1;
+    probe_valid = probe_valid && handshake_cycle[P_PROBE] != cycle - 1;
     while (access0_valid || access1_valid || probe_valid || txn_valid) begin
       @(negedge clk);
       traffic_on = 1'b0;
@@ -1513,7 +1561,7 @@ module tcu_tb;
             fail("a final commit was not taken");
             return;
           end
-        end while (hs_cycle[P_TXN] != cycle - 1);
+        end while (handshake_cycle[P_TXN] != cycle - 1);
         txn_valid = 1'b0;
         driver_state[t] = D_IDLE;
       end
@@ -1598,13 +1646,13 @@ module tcu_tb;
     guard = 0;
     while (txn_valid || access0_valid || probe_valid) begin
       @(negedge clk);
-      if (txn_valid && hs_cycle[P_TXN] == cycle - 1 && hs_count[P_TXN] != 0) begin
+      if (txn_valid && handshake_cycle[P_TXN] == cycle - 1 && handshakes[P_TXN] != 0) begin
         txn_valid = 1'b0;
       end
-      if (access0_valid && hs_cycle[P_ACC0] == cycle - 1 && hs_count[P_ACC0] != 0) begin
+      if (access0_valid && handshake_cycle[P_ACC0] == cycle - 1 && handshakes[P_ACC0] != 0) begin
         access0_valid = 1'b0;
       end
-      if (probe_valid && hs_cycle[P_PROBE] == cycle - 1 && hs_count[P_PROBE] != 0) begin
+      if (probe_valid && handshake_cycle[P_PROBE] == cycle - 1 && handshakes[P_PROBE] != 0) begin
         probe_valid = 1'b0;
       end
       if (++guard > INIT_LIMIT) begin
@@ -1624,7 +1672,7 @@ module tcu_tb;
     access0_write  = 1'b1;
     access0_addr   = line;
     @(negedge clk);
-    while (!(hs_cycle[P_ACC0] == cycle - 1)) @(negedge clk);
+    while (!(handshake_cycle[P_ACC0] == cycle - 1)) @(negedge clk);
     access0_valid = 1'b0;
     clocks(12);
     probe_valid = 1'b1;
@@ -1632,7 +1680,7 @@ module tcu_tb;
     probe_inv   = 1'b0;
     probe_ts    = time_stamp(0, {3'd2, 3'd1, 3'd0});
     @(negedge clk);
-    while (!(hs_cycle[P_PROBE] == cycle - 1)) @(negedge clk);
+    while (!(handshake_cycle[P_PROBE] == cycle - 1)) @(negedge clk);
     probe_valid = 1'b0;
     clocks(10);
     if (probe_results.size() == 0 || probe_results[$] != 1'b1) begin
@@ -1642,7 +1690,7 @@ module tcu_tb;
     txn_commit = 1'b1;
     txn_thread = 3'd2;
     @(negedge clk);
-    while (!(hs_cycle[P_TXN] == cycle - 1)) @(negedge clk);
+    while (!(handshake_cycle[P_TXN] == cycle - 1)) @(negedge clk);
     txn_valid = 1'b0;
   endtask
 
@@ -1816,6 +1864,66 @@ module tcu_tb;
     if (status[STATUS_RUNNING] || status[STATUS_DONE]) begin
       fail($sformatf("TAP status %h after rst_n", status[31:0]));
     end
+
+    // Scan shift through every chain, then resets and a first transaction
+    scan_shift();
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    traffic_reset();
+    wait_ports(INIT_LIMIT);
+    first_requests_after_reset();
+    apb_expect(REG_CONTROL, 32'h4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan shift
+  // --------------------------------------------------------------------------
+
+  localparam int SHIFT_CYCLES = 4096;
+  localparam int SHIFT_MATCH  = 256;
+
+  // A random stream enters every chain in shift mode, with both resets held. The
+  // stream must come out of each chain unchanged after some delay of at least one
+  // cycle: one exit flop in RTL, the whole chain in a netlist. Top chains are tied
+  // low in RTL, so a constant 0 is accepted there.
+  task automatic scan_shift();
+    logic [SHIFT_CYCLES-1:0] sent [SCAN_CHAINS];
+    logic [SHIFT_CYCLES-1:0] seen [SCAN_CHAINS];
+
+    @(negedge clk);
+    idle_ports();
+    rst_n     = 1'b0;
+    presetn   = 1'b0;
+    shifting  = 1'b1;
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    for (int t = 0; t < SHIFT_CYCLES; t++) begin
+      @(negedge clk);
+      for (int c = 0; c < SCAN_CHAINS; c++) begin
+        seen[c][t] = scan_out[c];
+        sent[c][t] = 1'($urandom_range(0, 1));
+      end
+      for (int c = 0; c < SCAN_CHAINS; c++) begin
+        scan_in[c] = sent[c][t];
+      end
+    end
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    clocks(4);
+    shifting  = 1'b0;
+    clocks(4);
+
+    for (int c = 0; c < SCAN_CHAINS; c++) begin
+      bit found;
+      found = c >= 64 && seen[c][SHIFT_CYCLES-1 -: SHIFT_MATCH] == '0;
+      for (int d = 2; d + SHIFT_MATCH <= SHIFT_CYCLES && !found; d++) begin
+        found = seen[c][d +: SHIFT_MATCH] == sent[c][1 +: SHIFT_MATCH];
+      end
+      if (!found) begin
+        fail($sformatf("scan chain %0d does not pass the shifted stream", c));
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1853,7 +1961,7 @@ module tcu_tb;
         fail("a begin or commit was not taken");
         break;
       end
-    end while (hs_cycle[P_TXN] != cycle - 1);
+    end while (handshake_cycle[P_TXN] != cycle - 1);
     txn_valid = 1'b0;
     clocks(10);
   endtask
@@ -1864,7 +1972,7 @@ module tcu_tb;
     access0_thread = thread;
     access0_addr   = line;
     access0_write  = write;
-    do @(negedge clk); while (hs_cycle[P_ACC0] != cycle - 1);
+    do @(negedge clk); while (handshake_cycle[P_ACC0] != cycle - 1);
     access0_valid = 1'b0;
     clocks(12);
   endtask
@@ -1875,7 +1983,7 @@ module tcu_tb;
     probe_addr  = line;
     probe_inv   = inv;
     probe_ts    = ts;
-    do @(negedge clk); while (hs_cycle[P_PROBE] != cycle - 1);
+    do @(negedge clk); while (handshake_cycle[P_PROBE] != cycle - 1);
     probe_valid = 1'b0;
     clocks(10);
   endtask
@@ -1983,6 +2091,8 @@ module tcu_tb;
       fail($sformatf("IDCODE after Test-Logic-Reset reads %h", out[31:0]));
     end
 
+    tap_scan_with_pauses();
+
     // BYPASS and an unused code
     tap_instruction(IR_BYPASS, captured);
     tap_data(16, 128'h0000_B5A3, out);
@@ -2020,7 +2130,7 @@ module tcu_tb;
     apb_expect(REG_MBIST_FAIL_ADDR0 + 12'd20, 32'h137);
     apb_expect(REG_MBIST_FAIL_ADDR0, 32'h0);
 
-    // A clean run clears the result; the first access after it finds nothing
+    // A second run clears the result of the first
     fault_slice = 2;
     fault_sram_a = 1'b0;
     fault_address = 8'hC8;
@@ -2029,6 +2139,27 @@ module tcu_tb;
     tap_status(status);
     check_mbist_status(status, 32'h2000_0010, 2, 9'h0C8);
     fault_slice = 8;
+
+    // Coupling faults in all sixteen SRAMs, found in the descending elements
+    couple_enable = 1'b1;
+    tap_mbist_start();
+    mbist_wait_run();
+    couple_enable = 1'b0;
+    // Each capture is a copy that the clk domain refreshes, so it is read at
+    // several phases of tck against clk.
+    tap_status(status);
+    check_coupling_status(status);
+    for (int read = 1; read < 8; read++) begin
+      logic [127:0] out;
+      clocks(read);
+      tap_data(104, '0, out);
+      check_coupling_status(out[103:0]);
+    end
+    for (int s = 0; s < 8; s++) begin
+      apb_expect(REG_MBIST_FAIL_ADDR0 + 12'(4 * s), 32'h100 | couple_victim(s, 1'b1));
+    end
+
+    // A clean run, a start during it, and the first access after it finds nothing
     apb_write(REG_MBIST_CONTROL, 32'h1);
     fork
       mbist_wait_run();
@@ -2062,6 +2193,19 @@ module tcu_tb;
     tap_status(status);
     if (status[STATUS_INTERRUPTED]) begin
       fail("INTERRUPTED survived trst_n");
+    end
+  endtask
+
+  task automatic check_coupling_status(input logic [103:0] status);
+    if (status[31:0] != 32'h2000_FFFF) begin
+      fail($sformatf("TAP MBIST status %h after coupling faults", status[31:0]));
+    end
+    for (int s = 0; s < 8; s++) begin
+      logic [8:0] field;
+      field = status[32 + 9 * s +: 9];
+      if (field != 9'(32'h100 | couple_victim(s, 1'b1))) begin
+        fail($sformatf("TAP failing address of slice %0d is %h after coupling faults", s, field));
+      end
     end
   endtask
 

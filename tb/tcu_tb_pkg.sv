@@ -10,31 +10,31 @@ package tcu_tb_pkg;
 
   localparam int STEP_BITS = 256;
 
-  localparam int F_OP           = 0;
-  localparam int F_LAST         = 4;
-  localparam int F_FLAG         = 5;
-  localparam int F_LATE         = 6;
-  localparam int F_WAIT         = 7;
-  localparam int F_PORT         = 8;
-  localparam int F_THREAD       = 9;
-  localparam int F_ADDR         = 12;
-  localparam int F_DATA         = 58;
-  localparam int F_MASK         = 90;
-  localparam int F_AT           = 122;
-  localparam int F_EXP_VECTOR   = 138;
-  localparam int F_EXP_CAUSE    = 146;
-  localparam int F_EXP_PROMOTED = 162;
-  localparam int F_EXP_BUSY     = 170;
-  localparam int F_BUSY_KNOWN   = 178;
-  localparam int F_ALT          = 186;
-  localparam int F_ALT_VECTOR   = 187;
-  localparam int F_ALT_CAUSE    = 195;
-  localparam int F_EXP_CONFLICT = 211;
-  localparam int F_ALT_CONFLICT = 212;
-  localparam int F_SETTLE       = 213;
-  localparam int F_STRB         = 229;
-  localparam int F_EXACT        = 233;
-  localparam int F_FLOW         = 234;
+  localparam int F_OP                     = 0;
+  localparam int F_LAST                   = 4;
+  localparam int F_FLAG                   = 5;
+  localparam int F_LATE                   = 6;
+  localparam int F_WAIT                   = 7;
+  localparam int F_PORT                   = 8;
+  localparam int F_THREAD                 = 9;
+  localparam int F_ADDRESS                = 12;
+  localparam int F_DATA                   = 58;
+  localparam int F_MASK                   = 90;
+  localparam int F_AT                     = 122;
+  localparam int F_EXPECTED_VECTOR        = 138;
+  localparam int F_EXPECTED_CAUSE         = 146;
+  localparam int F_EXPECTED_PROMOTED      = 162;
+  localparam int F_EXPECTED_BUSY          = 170;
+  localparam int F_BUSY_KNOWN             = 178;
+  localparam int F_ALTERNATIVE            = 186;
+  localparam int F_ALTERNATIVE_VECTOR     = 187;
+  localparam int F_ALTERNATIVE_CAUSE      = 195;
+  localparam int F_EXPECTED_CONFLICT      = 211;
+  localparam int F_ALTERNATIVE_CONFLICT   = 212;
+  localparam int F_SETTLE                 = 213;
+  localparam int F_STROBE                 = 229;
+  localparam int F_EXACT                  = 233;
+  localparam int F_FLOW                   = 234;
 
   localparam logic [3:0] OP_END        = 4'd0;
   localparam logic [3:0] OP_BEGIN      = 4'd1;
@@ -87,10 +87,20 @@ package tcu_tb_pkg;
   // SRAM fault injection, read by every fakeram_256x128 instance
   // --------------------------------------------------------------------------
 
-  // A slice number of 8 or more disables the fault.
+  // Stuck-at-1 bit on reads of one word; a slice number of 8 or more disables it.
   int unsigned fault_slice   = 8;
   bit          fault_sram_a  = 1'b0;
   int unsigned fault_address = 0;
   int unsigned fault_bit     = 0;
+
+  // Coupling fault in every SRAM: a 0 to 1 write of bit COUPLE_BIT at the aggressor
+  // word clears that bit of the victim word, 64 words above it. Only descending
+  // March elements find it.
+  bit          couple_enable = 1'b0;
+  localparam int COUPLE_BIT  = 5;
+
+  function automatic int unsigned couple_victim(input int slice, input bit sram_a);
+    return 32'h80 + 9 * slice + (sram_a ? 1 : 0);
+  endfunction
 
 endpackage

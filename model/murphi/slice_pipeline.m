@@ -5,14 +5,22 @@
 -- One set of two ways, three lines that map to it, two threads, an input
 -- queue of one entry and a write buffer of two. One rule firing is one clk
 -- cycle: the state holds the registers, and the rule's parameters are the
--- requests the top presents in that cycle. Probes invalidate.
+-- requests the top presents in that cycle. Probes invalidate line 0.
+-- Thread 0 begins, ends and writes all three lines. Thread 1 stays active
+-- from reset and reads line 0, which thread 0 can evict. A begin or an end
+-- of thread 0 comes in a cycle without an access.
+
+-- An SRAM read in P3 or A3 keeps its port busy, so the copy cannot change
+-- before P4 or A4 uses the data, and the model reads the copy there. An
+-- epoch bit is kept at zero while its thread has no bit in the way, which
+-- no lookup, update or sweep can tell apart.
 
 const
   THREADS:         2;
   LINES:           3;
   BUFFER:          2;
   HOLD_FREE:       1;
-  MAX_WAIT:        12;
+  MAX_WAIT:        8;
 
   -- design rules that the variants in run.py switch off one at a time
   CREDIT_COUNTS_PIPELINE: true;
@@ -21,8 +29,10 @@ const
   P4_BYPASS:              true;
   SWEEP_BYPASS:           true;
   VICTIM_ENTRY:           true;
+  VICTIM_IN_A5:           true;
   VICTIM_KEEPS_EPOCH:     true;
   SWEEP_CLEAR_WINS:       true;
+  SIGNATURE_READ_MASKED:  true;
   BEGIN_WAITS:            true;
 
 type
@@ -73,10 +83,9 @@ type
     needed:  hits_t;
   end;
 
-  -- A4 also holds the SRAM A data and the signature hits read in A3
+  -- A4 also holds the signature hits read in A3
   lookup_t: record
     request:    access_t;
-    data:       word_t;
     signature:  hits_t;
   end;
 
@@ -96,7 +105,6 @@ type
 
   probe_lookup_t: record
     probe:      probe_t;
-    data:       word_t;
     signature:  hits_t;
     queued:     hits_t;
   end;
@@ -180,9 +188,33 @@ begin
   undefine v.epoch;
 end;
 
+function conflicts(read_bit: boolean; write_bit: boolean; write: boolean): boolean;
+begin
+  return write_bit | (write & read_bit);
+end;
+
 function victim_live(v: victim_t; t: thread_t): boolean;
 begin
   return !mask[t] & (!VICTIM_KEEPS_EPOCH | v.epoch[t] = epoch[t]);
+end;
+
+-- The evicted way is compared as a third way from the cycle its update is
+-- in A5, when the A5 bypass already hides it, until the fold is readable.
+function victim_hit(t: thread_t; l: line_t; write: boolean): boolean;
+var
+  found: boolean;
+begin
+  found := false;
+  if VICTIM_ENTRY & victim.valid & victim.tag = l & victim_live(victim, t)
+     & conflicts(victim.read[t], victim.write[t], write) then
+    found := true;
+  end;
+  if VICTIM_ENTRY & VICTIM_IN_A5 & a5.request.kind != EMPTY & a5.victim.valid
+     & a5.victim.tag = l & victim_live(a5.victim, t)
+     & conflicts(a5.victim.read[t], a5.victim.write[t], write) then
+    found := true;
+  end;
+  return found;
 end;
 
 function live(w: way_data_t; t: thread_t): boolean;
@@ -242,11 +274,6 @@ begin
        | (a5.request.kind = ACCESS & a5.request.thread = t);
 end;
 
-function conflicts(read_bit: boolean; write_bit: boolean; write: boolean): boolean;
-begin
-  return write_bit | (write & read_bit);
-end;
-
 -- Victim bits fold into the signatures at the end of A5.
 procedure fold_victim();
 begin
@@ -279,6 +306,7 @@ begin
       sweep_issued[t][e] := false;
     end;
   end;
+  mask[1] := false;
   credits := 1;
   credit_return := false;
   hold := false;
@@ -289,7 +317,6 @@ begin
   clear_access(queue);
   clear_access(a3);
   clear_access(a4.request);
-  undefine a4.data;
   undefine a4.signature;
   clear_access(a5.request);
   undefine a5.changed;
@@ -305,7 +332,6 @@ begin
   p4.probe.valid := false;
   undefine p4.probe.line;
   undefine p4.probe.needed;
-  undefine p4.data;
   undefine p4.signature;
   undefine p4.queued;
 
@@ -325,15 +351,18 @@ end;
 -- One clk cycle
 -- ============================================================================
 
--- probe_in and access_in use the last value for no request; event 0 is
--- none, 1 + t a begin of thread t and 1 + THREADS + t an end (commit or
--- abort) of thread t.
+-- probe_in and access_line take LINES for no request. Event 0 is none,
+-- 1 + t a begin of thread t and 1 + THREADS + t an end (commit or abort).
 ruleset probe_in: 0..LINES; access_line: 0..LINES; access_thread: thread_t;
         access_write: boolean; event: 0..2*THREADS do
 rule "cycle"
-  (probe_in = LINES | !PROBE_HOLD | !hold_2)
+  (probe_in = LINES | probe_in = 0)
+  & (probe_in = LINES | !PROBE_HOLD | !hold_2)
   & (access_line = LINES | credits > 0)
   & (access_line != LINES | (access_thread = 0 & !access_write))
+  & (access_line = LINES | access_thread = 0 | (!access_write & access_line = 0))
+  & (access_line = LINES | access_thread = 1 | access_write)
+  & (event = 0 | ((event = 1 | event = THREADS + 1) & access_line = LINES))
   & (event = 0
      | (event <= THREADS & mask[event - 1] & !sweep_pending[event - 1][!epoch[event - 1]]
         & (!BEGIN_WAITS | !thread_busy(event - 1)))
@@ -366,9 +395,9 @@ begin
   if p4.probe.valid then
     l := p4.probe.line;
     if P4_BYPASS then
-      word := newest_word(p4.data, true);
+      word := newest_word(sram_p, true);
     else
-      word := p4.data;
+      word := sram_p;
     end;
     for u: thread_t do
       result[u] := p4.signature[u] | p4.queued[u];
@@ -378,8 +407,7 @@ begin
           result[u] := true;
         end;
       end;
-      if VICTIM_ENTRY & victim.valid & victim.tag = l & victim_live(victim, u)
-         & (victim.read[u] | victim.write[u]) then
+      if victim_hit(u, l, true) then
         result[u] := true;
       end;
       result[u] := result[u] & !mask[u];
@@ -396,9 +424,9 @@ begin
   clear_word(next_a5.word);
   if a4.request.kind != EMPTY then
     if a4.request.kind = ACCESS | SWEEP_BYPASS then
-      word := newest_word(a4.data, true);
+      word := newest_word(sram_a, true);
     else
-      word := a4.data;
+      word := sram_a;
     end;
     assert word = newest "lookup in A4 does not use the newest word";
     next_a5.word := word;
@@ -425,8 +453,7 @@ begin
             result[u] := true;
           end;
         end;
-        if VICTIM_ENTRY & victim.valid & victim.tag = l & victim_live(victim, u)
-           & conflicts(victim.read[u], victim.write[u], a4.request.write) then
+        if victim_hit(u, l, a4.request.write) then
           result[u] := true;
         end;
         result[u] := result[u] & !mask[u];
@@ -495,6 +522,16 @@ begin
     next_a5.changed := next_a5.word != word;
   end;
 
+  if a4.request.kind != EMPTY then
+    for v: way_t do
+      for u: thread_t do
+        if !next_a5.word.way[v].read[u] & !next_a5.word.way[v].write[u] then
+          next_a5.word.way[v].epoch[u] := false;
+        end;
+      end;
+    end;
+    next_a5.changed := next_a5.word != word;
+  end;
   if next_a5.changed then
     newest := next_a5.word;
   end;
@@ -537,29 +574,30 @@ begin
 
   -- A3 to A4: SRAM A read and signature lookup
   next_a4.request := a3;
-  next_a4.data := sram_a;
   clear_hits(next_a4.signature);
   if a3.kind = ACCESS then
     for u: thread_t do
-      next_a4.signature[u] := signature_w[u][a3.line] | (a3.write & signature_r[u][a3.line]);
+      -- A thread that ends and begins again between A3 and A4 would see a
+      -- hit from its previous attempt, so the read is masked as well.
+      next_a4.signature[u] := (signature_w[u][a3.line] | (a3.write & signature_r[u][a3.line]))
+                              & (!SIGNATURE_READ_MASKED | !mask[u]);
     end;
   end;
 
   -- P3 to P4: SRAM P read, signature lookup, match against accepted accesses
   next_p4.probe := p3;
-  next_p4.data := sram_p;
   clear_hits(next_p4.signature);
   clear_hits(next_p4.queued);
   if p3.valid then
     for u: thread_t do
-      next_p4.signature[u] := signature_r[u][p3.line] | signature_w[u][p3.line];
+      next_p4.signature[u] := (signature_r[u][p3.line] | signature_w[u][p3.line])
+                              & (!SIGNATURE_READ_MASKED | !mask[u]);
       next_p4.queued[u] := PROBE_SEES_QUEUE
         & ((queue.kind = ACCESS & queue.thread = u & queue.line = p3.line)
            | (a3.kind = ACCESS & a3.thread = u & a3.line = p3.line)
            | (a4.request.kind = ACCESS & a4.request.thread = u & a4.request.line = p3.line));
     end;
   else
-    undefine next_p4.data;
     undefine next_p4.signature;
     undefine next_p4.queued;
   end;
@@ -694,15 +732,11 @@ begin
   end;
   a4 := next_a4;
   if a4.request.kind = EMPTY then
-    undefine a4.data;
     undefine a4.signature;
   end;
   a3 := next_a3;
   queue := next_queue;
   p4 := next_p4;
-  if !p4.probe.valid then
-    undefine p4.data;
-  end;
 
   -- top: begin flips the epoch and unmasks, end masks and starts the sweep
   if event >= 1 & event <= THREADS then
@@ -764,9 +798,10 @@ invariant "no update lost"
              & (newest.way[v].read[t] | newest.way[v].write[t])
            end)
           | signature_r[t][l] | signature_w[t][l]
-          | (victim.valid & victim.tag = l & (victim.read[t] | victim.write[t]))
+          | (victim.valid & victim.tag = l & victim_live(victim, t)
+             & (victim.read[t] | victim.write[t]))
           | (a5.request.kind != EMPTY & a5.victim.valid & a5.victim.tag = l
-             & (a5.victim.read[t] | a5.victim.write[t]))
+             & victim_live(a5.victim, t) & (a5.victim.read[t] | a5.victim.write[t]))
           | (queue.kind = ACCESS & queue.thread = t & queue.line = l)
           | (a3.kind = ACCESS & a3.thread = t & a3.line = l)
           | (a4.request.kind = ACCESS & a4.request.thread = t & a4.request.line = l)))

@@ -16,7 +16,7 @@ const
   THREADS:          3;
   LINES:            2;
   TS_MODULUS:       16;
-  THRESHOLD:        2;
+  THRESHOLD:        1;
 
   -- design rules that the variants in run.py switch off one at a time
   KEPT_TS_OUTGOING: true;
@@ -171,7 +171,7 @@ begin
 end;
 
 -- ============================================================================
--- Abort, commit and sweep start
+-- Abort and commit
 -- ============================================================================
 
 -- Bits of an ended attempt stop counting at once, which is what the epoch

@@ -45,6 +45,9 @@ def build(s):
     r10_probe_and_access_in_one_cycle(s)
     probe_after_access_at_every_distance(s)
     two_accesses_to_one_slice(s)
+    back_to_back_on_one_set(s)
+    probes_behind_queued_accesses(s)
+    queue_match_in_every_slice(s)
 
 
 def r1_evicted_line_in_flight(s):
@@ -347,4 +350,75 @@ def two_accesses_to_one_slice(s):
         s.write(2, second, at=0, port=0, exact=True)
         s.read(1, second, at=0, port=1, exact=True)
     s.commit(1)
+    s.drain()
+
+
+def back_to_back_on_one_set(s):
+    """Accesses of one slice in consecutive cycles: on one set the second sees the
+    first's word, and on sets one bit apart neither takes the other's word."""
+    s.begin(1, local(0x1400, 1))
+    for slice_index in range(8):
+        base = 0x20 + 8 * slice_index
+        same = [make_line(slice_index, base, 0x170 + i) for i in range(3)]
+        with s.group():
+            for i, line in enumerate(same):
+                s.write(1, line, at=i, port=0, exact=True)
+            s.probe(same[0], False, YOUNG, at=4, exact=True)
+            for bit in range(8):
+                near = make_line(slice_index, base ^ (1 << bit), 0x178)
+                s.read(1, make_line(slice_index, base, 0x179 + bit), at=5 + 2 * bit, port=1, exact=True)
+                s.read(1, near, at=6 + 2 * bit, port=1, exact=True)
+        with s.group():
+            at = 0
+            for line in same:
+                s.probe(line, False, YOUNG, at=at, flow=True)
+                at += 1
+            for bit in range(8):
+                s.probe(make_line(slice_index, base ^ (1 << bit), 0x179 + bit), True, YOUNG, at=at, flow=True)
+                s.probe(make_line(slice_index, base, 0x178), True, YOUNG, at=at + 1, flow=True)
+                s.probe(make_line(slice_index, base ^ (1 << bit), 0x178), True, YOUNG, at=at + 2, flow=True)
+                at += 3
+    s.commit(1)
+    s.drain()
+
+
+def probes_behind_queued_accesses(s):
+    """A storm fills the queue of one slice; each probe follows the access to its line
+    by one cycle and must count it wherever it waits."""
+    for slice_index, thread in ((0, 2), (5, 3)):
+        s.begin(thread, local(0x1500 + thread, thread))
+        with s.group(settle=60):
+            for i in range(24):
+                line = make_line(slice_index, 0xA0 + i, 0x180)
+                if i % 3 == 2:
+                    s.read(thread, line, at=i, port=0, late=True)
+                    s.probe(line, True, YOUNG, at=i + 1, flow=True)
+                else:
+                    s.write(thread, line, at=i, port=0, late=True)
+                    s.probe(line, False, YOUNG, at=i + 1, flow=True)
+                s.read(thread, make_line(slice_index, 0xC0 + i, 0x181), at=i, port=1, flow=True)
+        s.commit(thread)
+        s.drain()
+
+
+def queue_match_in_every_slice(s):
+    """In every slice, accesses every cycle keep SRAM A busy, the write buffer fills and
+    the input queue with it. Probes then find the newest accesses while they still wait
+    in the queue. Every access is checked afterwards, so none may be lost."""
+    for slice_index in range(8):
+        thread = slice_index % 7 + 1
+        s.begin(thread, local(0x1600 + thread, thread))
+        for kind, tag in (("write", 0x190), ("read", 0x191)):
+            lines = [make_line(slice_index, 0x80 + i, tag) for i in range(25)]
+            access = s.write if kind == "write" else s.read
+            with s.group(settle=60):
+                for i in range(24):
+                    access(thread, lines[i], at=i, port=0, flow=True)
+                access(thread, lines[24], at=24, port=0, late=True)
+                for i in range(4):
+                    s.probe(lines[24 - i], kind == "read", YOUNG, at=25 + i, flow=True)
+            with s.group(settle=30):
+                for i in range(24):
+                    s.probe(lines[i], kind == "read", YOUNG, at=i, flow=True)
+        s.commit(thread)
     s.drain()

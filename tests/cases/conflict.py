@@ -153,7 +153,50 @@ def build(s):
     s.commit(2)
     s.drain()
     s.threshold(4)
+    equal_timestamps(s)
+    age_matrix(s)
     s.check_counters()
+
+
+def equal_timestamps(s):
+    """Neither of two equal timestamps is older: the accessing thread or the local
+    thread of a probe loses."""
+    same = local(0x20000, 3)
+    a = make_line(3, 0x40, 0xB00)
+    b = make_line(4, 0x41, 0xB01)
+    s.begin(3, same)
+    s.begin(4, same)
+    s.read(3, a)
+    s.write(4, a)
+    s.write(3, b)
+    s.probe(b, False, same)
+    s.drain()
+
+
+def age_matrix(s):
+    """Every thread writes a line that another thread reads, at each distance between
+    their numbers, with a new order of timestamps in every round, across the wrap."""
+    orders = [
+        [3, 7, 1, 6, 0, 4, 2, 5],
+        [6, 2, 5, 0, 7, 1, 3, 4],
+        [1, 4, 7, 3, 5, 0, 6, 2],
+        [5, 0, 2, 7, 1, 6, 4, 3],
+        [0, 6, 3, 2, 4, 7, 5, 1],
+        [7, 5, 4, 1, 2, 3, 0, 6],
+        [2, 1, 6, 5, 3, 4, 7, 0],
+    ]
+    for distance, order in enumerate(orders, start=1):
+        base = 0x7FFFFC - 2 * distance
+        for thread in range(8):
+            s.begin(thread, local(base + order[thread], thread))
+        lines = [make_line(thread, 0xD0 + distance, 0xC00 + thread) for thread in range(8)]
+        for thread in range(8):
+            s.read(thread, lines[thread])
+        for thread in range(8):
+            s.write((thread + distance) % 8, lines[thread])
+        for thread in range(8):
+            s.commit(thread)
+        s.drain()
 
 
 def fresh_start(s, time):

@@ -101,4 +101,115 @@ def build(s):
     s.write(1, lines[0])
     s.probe(lines[2], True, OLD)
     s.drain()
+    every_signature(s)
+    fold_meets_clear(s)
     s.check_counters()
+
+
+def fold_sequence(slice_index, set_index, thread):
+    """Writes then reads in one set: ten writes and ten reads fold into the signatures."""
+    writes = [make_line(slice_index, set_index, 0x4000 + 0x40 * thread + i) for i in range(10)]
+    reads = [make_line(slice_index, set_index, 0x4020 + 0x40 * thread + i) for i in range(12)]
+    return writes, reads
+
+
+def every_signature(s):
+    """Each thread alone folds into both signatures of every slice, so that a probe
+    sees that thread's signatures only; an older thread then hits one through the
+    access path of one slice."""
+    checked = []
+    for thread in range(8):
+        s.begin(thread, local(0x3000 + thread, thread))
+        folded = {}
+        with s.group():
+            for slice_index in range(8):
+                writes, reads = fold_sequence(slice_index, 0x60 + thread, thread)
+                folded[slice_index] = (writes, reads)
+                port = slice_index % 2
+                start = 22 * (slice_index // 2)
+                for i, line in enumerate(writes):
+                    s.write(thread, line, at=start + i, port=port)
+                for i, line in enumerate(reads):
+                    s.read(thread, line, at=start + 10 + i, port=port)
+        with s.group(settle=30):
+            at = 0
+            for slice_index in range(8):
+                writes, reads = folded[slice_index]
+                for line in writes[:8]:
+                    s.probe(line, False, YOUNG, at=at, flow=True)
+                    at += 1
+                for line in reads[:10]:
+                    s.probe(line, True, YOUNG, at=at, flow=True)
+                    at += 1
+                for line in reads[:4]:
+                    s.probe(line, False, YOUNG, at=at, flow=True)
+                    at += 1
+        checked.append((thread, folded))
+
+        # The access path of slice `thread` against the signatures of this thread
+        other = (thread + 1) % 8
+        writes, reads = folded[thread]
+        s.begin(other, local(0x2F00 + other, other))
+        if thread % 2:
+            s.write(other, reads[0])
+        else:
+            s.read(other, writes[0])
+        s.commit(other)
+        s.commit(thread)
+        s.drain()
+
+    # Commits and aborts cleared every signature
+    for thread in range(8):
+        s.begin(thread, local(0x3100 + thread, thread))
+    with s.group(settle=30):
+        at = 0
+        for thread, folded in checked:
+            for slice_index in range(8):
+                writes, reads = folded[slice_index]
+                s.probe(writes[thread % 8], False, YOUNG, at=at, flow=True)
+                s.probe(reads[(thread + slice_index) % 10], True, YOUNG, at=at + 1, flow=True)
+                at += 2
+    for thread in range(8):
+        s.commit(thread)
+    s.drain()
+
+
+def fold_meets_clear(s):
+    """An eviction folds a thread's live bits in the cycles around its commit. Whatever
+    the order of the fold and the clear, the thread's next transaction starts with
+    empty signatures."""
+    s.begin(7, local(0x10, 7))
+    for slice_index in range(8):
+        plans = ((2, False, 0x10), (5, False, 0x18), (3, True, 0x20))
+        victims = {}
+        for thread, write, base in plans:
+            s.begin(thread, local(0x3200 + thread, thread))
+            victims[thread] = []
+            for i in range(5):
+                victim = make_line(slice_index, base + i, 0x500 + thread)
+                keeper = make_line(slice_index, base + i, 0x510 + thread)
+                victims[thread].append(victim)
+                if write:
+                    s.write(thread, victim)
+                    s.write(thread, keeper)
+                else:
+                    s.read(thread, victim)
+                    s.read(thread, keeper)
+        for thread, write, base in plans:
+            with s.group():
+                for i in range(5):
+                    s.read(7, make_line(slice_index, base + i, 0x520 + slice_index), at=1 + i, exact=True)
+                s.commit(thread, at=8, exact=True)
+        for thread, write, base in plans:
+            s.begin(thread, local(0x3300 + thread, thread))
+        with s.group():
+            at = 0
+            for thread, write, base in plans:
+                for victim in victims[thread]:
+                    s.probe(victim, not write, YOUNG, at=at, flow=True)
+                    at += 1
+        for thread, write, base in plans:
+            s.commit(thread)
+        s.drain(600)
+    s.commit(7)
+    s.drain()

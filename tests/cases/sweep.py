@@ -97,4 +97,56 @@ def build(s):
     s.apb_read(REG_THREAD_STATE)
     s.drain()
     s.apb_read(REG_THREAD_STATE)
+    every_slice(s)
+    evictions_during_sweep(s)
     s.check_counters()
+
+
+def every_slice(s):
+    """A begin during its own sweep in every slice: bits of the new epoch on sets the
+    sweep has not reached survive it, and hits on stale ways restart their bits."""
+    old = [make_line(slice_index, 0xF0 + slice_index, 0x60) for slice_index in range(8)]
+    new = [make_line(slice_index, 0xF8 + (slice_index % 8), 0x61) for slice_index in range(8)]
+    s.begin(2, local(0xB00, 2))
+    with s.group():
+        for i, line in enumerate(old):
+            s.write(2, line, at=i // 2)
+        s.commit(2, at=5, late=True)
+        s.begin(2, local(0xB10, 2), at=6)
+        for i, line in enumerate(old):
+            s.read(2, line, at=8 + i // 2)
+        for i, line in enumerate(new):
+            s.write(2, line, at=12 + i // 2)
+    s.drain()
+    with s.group():
+        for i in range(8):
+            s.probe(new[i], False, YOUNG, at=3 * i, exact=True)
+            s.probe(old[i], False, YOUNG, at=3 * i + 1, exact=True)
+            s.probe(old[i], True, YOUNG, at=3 * i + 2, exact=True)
+    s.probe(new[5], True, OLD)
+    s.drain()
+
+
+def evictions_during_sweep(s):
+    """Misses in sets that the sweep has not reached evict ways holding only stale bits:
+    nothing folds, so the thread's next transaction sees no false conflict."""
+    victims = []
+    s.begin(4, local(0xC00, 4))
+    s.begin(5, local(0xC10, 5))
+    with s.group():
+        for slice_index in range(8):
+            set_index = 0xE8 + slice_index
+            victims.append(make_line(slice_index, set_index, 0x70))
+            s.write(4, victims[-1], at=slice_index, port=0)
+            s.read(4, make_line(slice_index, set_index, 0x71), at=slice_index, port=1)
+    s.commit(4)
+    s.begin(4, local(0xC20, 4))
+    with s.group():
+        for slice_index in range(8):
+            s.read(5, make_line(slice_index, 0xE8 + slice_index, 0x72), at=slice_index)
+    with s.group():
+        for i, line in enumerate(victims):
+            s.probe(line, False, YOUNG, at=i, exact=True)
+    s.commit(4)
+    s.commit(5)
+    s.drain()
