@@ -66,7 +66,7 @@ var
   used_write:  array [thread_t] of array [line_t] of boolean;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 function unit_of(t: thread_t): unit_t;
