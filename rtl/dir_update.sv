@@ -25,7 +25,8 @@ module dir_update
 
   // Evicted way towards the victim entry
   output logic                    victim_load,
-  output logic [LINE_BITS-1:0]    victim_line,
+  output logic [7:0]              victim_hash0,
+  output logic [7:0]              victim_hash1,
   output logic [THREADS-1:0]      victim_read,
   output logic [THREADS-1:0]      victim_write,
 
@@ -164,8 +165,23 @@ module dir_update
   // Victim towards the fold
   // ==========================================================================
 
+  // Both ways are hashed alongside the tag compare, and the victim choice
+  // only selects a result. The fold in A5 then starts from registered hashes
+  // rather than from a line.
+  logic [1:0][7:0] way_hash0;
+  logic [1:0][7:0] way_hash1;
+
+  for (genvar w = 0; w < 2; w++) begin : g_way_hash
+    signature_hash u_hash (
+      .line  ({a4_word.way[w].tag, a4_line[SET_BITS-1:0]}),
+      .hash0 (way_hash0[w]),
+      .hash1 (way_hash1[w])
+    );
+  end
+
   assign victim_load  = record && !hit && way_live[victim_way];
-  assign victim_line  = {a4_word.way[victim_way].tag, a4_line[SET_BITS-1:0]};
+  assign victim_hash0 = way_hash0[victim_way];
+  assign victim_hash1 = way_hash1[victim_way];
   assign victim_read  = live_read[victim_way];
   assign victim_write = live_write[victim_way];
 

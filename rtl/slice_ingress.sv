@@ -99,6 +99,8 @@ module slice_ingress
     logic [LINE_BITS-1:0] line;
     logic [2:0]           thread;
     logic                 write;
+    logic [7:0]           hash0;
+    logic [7:0]           hash1;
   } access_t;
 
   // ==========================================================================
@@ -107,12 +109,15 @@ module slice_ingress
 
   // The hash is computed ahead of the input register and scaled after it,
   // to split the work between the input budget and P3.
-  logic [7:0] probe_hash0;
-  logic [7:0] probe_hash1;
-  logic [7:0] p3_hash0;
-  logic [7:0] p3_hash1;
-  logic       probe_clk;
-  logic       p3_with_access;
+  logic [7:0]             probe_hash0;
+  logic [7:0]             probe_hash1;
+  logic [7:0]             p3_hash0;
+  logic [7:0]             p3_hash1;
+  logic                   probe_clk;
+  logic [QUEUE_DEPTH-1:0] queue_load;
+  logic [QUEUE_DEPTH-1:0] slot_match;
+  logic [QUEUE_DEPTH-1:0] p3_skip;
+  logic [QUEUE_DEPTH-1:0] p3_slot_match;
 
   signature_hash u_probe_hash (
     .line  (req_probe_addr),
@@ -128,11 +133,12 @@ module slice_ingress
   );
 
   always_ff @(posedge probe_clk) begin
-    p3_line        <= req_probe_addr;
-    p3_inv         <= req_probe_inv;
-    p3_hash0       <= probe_hash0;
-    p3_hash1       <= probe_hash1;
-    p3_with_access <= req_acc_valid;
+    p3_line       <= req_probe_addr;
+    p3_inv        <= req_probe_inv;
+    p3_hash0      <= probe_hash0;
+    p3_hash1      <= probe_hash1;
+    p3_skip       <= queue_load;
+    p3_slot_match <= slot_match;
   end
 
   always_ff @(posedge clk) begin
@@ -150,10 +156,22 @@ module slice_ingress
   // Access input queue (A2)
   // ==========================================================================
 
+  // Both hashes are taken at the queue input, as for the probe, and stored
+  // with the entry. The issue path then only scales the head's hashes.
+  logic [7:0] access_hash0;
+  logic [7:0] access_hash1;
+
+  signature_hash u_access_hash (
+    .line  (req_acc_addr),
+    .hash0 (access_hash0),
+    .hash1 (access_hash1)
+  );
+
   access_t [QUEUE_DEPTH-1:0] entry;
+  logic    [QUEUE_DEPTH-1:0] slot_valid;
+  logic    [QUEUE_DEPTH-1:0] slot_issue;
   logic    [1:0]             write_pointer;
   logic    [1:0]             read_pointer;
-  logic    [2:0]             count;
   access_t                   head;
   logic                      head_valid;
   logic                      access_issue;
@@ -162,25 +180,33 @@ module slice_ingress
     logic    entry_clk;
     access_t stored;
 
+    assign queue_load[e] = req_acc_valid && write_pointer == 2'(e);
+    assign slot_issue[e] = access_issue && read_pointer == 2'(e);
+
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (req_acc_valid && write_pointer == 2'(e)),
+      .enable      (queue_load[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= '{line: req_acc_addr, thread: req_acc_thread, write: req_acc_write};
+      stored <= '{line:   req_acc_addr,
+                  thread: req_acc_thread,
+                  write:  req_acc_write,
+                  hash0:  access_hash0,
+                  hash1:  access_hash1};
     end
 
-    assign entry[e] = stored;
+    assign entry[e]      = stored;
+    assign slot_match[e] = stored.line == req_probe_addr;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
+      slot_valid    <= '0;
     end else begin
       if (req_acc_valid) begin
         write_pointer <= write_pointer + 2'd1;
@@ -188,12 +214,12 @@ module slice_ingress
       if (access_issue) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      count <= count + 3'(req_acc_valid) - 3'(access_issue);
+      slot_valid <= (slot_valid & ~slot_issue) | queue_load;
     end
   end
 
   assign head        = entry[read_pointer];
-  assign head_valid  = count != 3'd0;
+  assign head_valid  = |slot_valid;
   assign queue_empty = !head_valid;
 
   // ==========================================================================
@@ -203,35 +229,45 @@ module slice_ingress
   // Accesses that reached the slice before the probe are ordered ahead of
   // it. Those still in the queue, A3 or A4 have not yet updated the word
   // that the probe reads, and their threads are counted here instead. An
-  // access that arrived together with the probe is the newest queue entry
-  // and is left out, which orders it after the probe.
-  logic    [THREADS-1:0] inflight_read;
-  logic    [THREADS-1:0] inflight_write;
-  logic    [2:0]         older_count;
-  access_t               queued;
+  // access that arrived together with the probe is left out, which orders
+  // it after the probe. Queue slots are compared with the probe line in P2
+  // and matched in place, which keeps the read pointer off this path. The
+  // only slot written at the P3 edge is the skipped one, and an entry that
+  // has left by P3 is dropped by its valid bit.
+  localparam int SOURCES = QUEUE_DEPTH + 2;
 
-  assign older_count = count - 3'(p3_with_access);
+  logic [SOURCES-1:0]      source_match;
+  logic [SOURCES-1:0][2:0] source_thread;
+  logic [SOURCES-1:0]      source_write;
+  logic [THREADS-1:0]      inflight_read;
+  logic [THREADS-1:0]      inflight_write;
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      source_match[e]  = slot_valid[e] && !p3_skip[e] && p3_slot_match[e];
+      source_thread[e] = entry[e].thread;
+      source_write[e]  = entry[e].write;
+    end
+
+    source_match[QUEUE_DEPTH]  = a3_valid && !a3_sweep && a3_line == p3_line;
+    source_thread[QUEUE_DEPTH] = a3_thread;
+    source_write[QUEUE_DEPTH]  = a3_write;
+
+    source_match[QUEUE_DEPTH+1]  = a4_valid && !a4_sweep && a4_line == p3_line;
+    source_thread[QUEUE_DEPTH+1] = a4_thread;
+    source_write[QUEUE_DEPTH+1]  = a4_write;
+  end
 
   always_comb begin
     inflight_read  = '0;
     inflight_write = '0;
-
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      queued = entry[2'(read_pointer + 2'(e))];
-      if (3'(e) < older_count && queued.line == p3_line) begin
-        inflight_read[queued.thread]  = 1'b1;
-        inflight_write[queued.thread] = inflight_write[queued.thread] || queued.write;
+    for (int t = 0; t < THREADS; t++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (source_match[s] && source_thread[s] == 3'(t)) begin
+          inflight_read[t]  = 1'b1;
+          inflight_write[t] = inflight_write[t] || source_write[s];
+        end
       end
-    end
-
-    if (a3_valid && !a3_sweep && a3_line == p3_line) begin
-      inflight_read[a3_thread]  = 1'b1;
-      inflight_write[a3_thread] = inflight_write[a3_thread] || a3_write;
-    end
-
-    if (a4_valid && !a4_sweep && a4_line == p3_line) begin
-      inflight_read[a4_thread]  = 1'b1;
-      inflight_write[a4_thread] = inflight_write[a4_thread] || a4_write;
     end
   end
 
@@ -279,17 +315,8 @@ module slice_ingress
   assign issue_thread = head.thread;
   assign issue_write  = head.write;
 
-  logic [7:0] access_hash0;
-  logic [7:0] access_hash1;
-
-  signature_hash u_access_hash (
-    .line  (head.line),
-    .hash0 (access_hash0),
-    .hash1 (access_hash1)
-  );
-
-  assign issue_index0 = INDEX_BITS'(bank_index(access_hash0, 8'(BANK_BITS)));
-  assign issue_index1 = INDEX_BITS'(bank_index(access_hash1, 8'(BANK_BITS)));
+  assign issue_index0 = INDEX_BITS'(bank_index(head.hash0, 8'(BANK_BITS)));
+  assign issue_index1 = INDEX_BITS'(bank_index(head.hash1, 8'(BANK_BITS)));
 
   // ==========================================================================
   // SRAM port arbitration

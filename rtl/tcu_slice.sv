@@ -120,8 +120,6 @@ module tcu_slice
   logic [INDEX_BITS-1:0]        sig_access_index0;
   logic [INDEX_BITS-1:0]        sig_access_index1;
   logic [1:0][1:0][THREADS-1:0] sig_access_bits;
-  logic [INDEX_BITS-1:0]        fold_index0;
-  logic [INDEX_BITS-1:0]        fold_index1;
 
   logic                         wb_probe_match;
   way_t      [1:0]              wb_probe_ways;
@@ -141,14 +139,16 @@ module tcu_slice
   logic                         wb_pending_a;
   logic                         wb_empty;
 
-  logic                 victim_load;
-  logic [LINE_BITS-1:0] victim_line_new;
-  logic [THREADS-1:0]   victim_read_new;
-  logic [THREADS-1:0]   victim_write_new;
-  logic                 victim_valid;
-  logic [LINE_BITS-1:0] victim_line;
-  logic [THREADS-1:0]   victim_read;
-  logic [THREADS-1:0]   victim_write;
+  logic                  victim_load;
+  logic [7:0]            victim_hash0;
+  logic [7:0]            victim_hash1;
+  logic [THREADS-1:0]    victim_read_new;
+  logic [THREADS-1:0]    victim_write_new;
+  logic                  victim_valid;
+  logic [INDEX_BITS-1:0] victim_index0;
+  logic [INDEX_BITS-1:0] victim_index1;
+  logic [THREADS-1:0]    victim_read;
+  logic [THREADS-1:0]    victim_write;
 
   logic                    sweep_want;
   logic [SET_BITS-1:0]     sweep_set;
@@ -296,8 +296,8 @@ module tcu_slice
     .victim_valid         (victim_valid),
     .victim_read          (victim_read),
     .victim_write         (victim_write),
-    .fold_index0          (fold_index0),
-    .fold_index1          (fold_index1),
+    .fold_index0          (victim_index0),
+    .fold_index1          (victim_index1),
     .sram_p_ways          (sram_p_rdata[103:0]),
     .sram_p_epochs        (sram_p_rdata[120:105]),
     .sram_a_data          (sram_a_rdata),
@@ -331,7 +331,8 @@ module tcu_slice
     .a4_hit       (a4_hit),
     .sweep_clear  (sweep_clear),
     .victim_load  (victim_load),
-    .victim_line  (victim_line_new),
+    .victim_hash0 (victim_hash0),
+    .victim_hash1 (victim_hash1),
     .victim_read  (victim_read_new),
     .victim_write (victim_write_new),
     .a5_valid     (a5_valid),
@@ -340,7 +341,10 @@ module tcu_slice
     .a5_word      (a5_word)
   );
 
-  write_buffer u_buffer (
+  write_buffer #(
+    .INDEX_BITS (INDEX_BITS),
+    .BANK_BITS  (BANK_BITS)
+  ) u_buffer (
     .clk             (gclk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),
@@ -348,11 +352,13 @@ module tcu_slice
     .a5_set          (a5_set),
     .a5_word         (a5_word),
     .victim_load     (victim_load),
-    .victim_line_in  (victim_line_new),
+    .victim_hash0_in (victim_hash0),
+    .victim_hash1_in (victim_hash1),
     .victim_read_in  (victim_read_new),
     .victim_write_in (victim_write_new),
     .victim_valid    (victim_valid),
-    .victim_line     (victim_line),
+    .victim_index0   (victim_index0),
+    .victim_index1   (victim_index1),
     .victim_read     (victim_read),
     .victim_write    (victim_write),
     .probe_set       (p3_line[SET_BITS-1:0]),
@@ -386,13 +392,12 @@ module tcu_slice
     .scan_en          (scan_en),
     .clear            (req_sweep),
     .fold_valid       (victim_valid),
-    .fold_line        (victim_line),
+    .fold_index0      (victim_index0),
+    .fold_index1      (victim_index1),
     .fold_read        (victim_read),
     .fold_write       (victim_write),
     .probe_index0     (p3_index0),
     .probe_index1     (p3_index1),
-    .fold_index0      (fold_index0),
-    .fold_index1      (fold_index1),
     .probe_bits       (sig_probe_bits),
     .access_index0    (sig_access_index0),
     .access_index1    (sig_access_index1),

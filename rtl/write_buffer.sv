@@ -4,7 +4,10 @@
 
 module write_buffer
   import tcu_slice_pkg::*;
-(
+#(
+  parameter int INDEX_BITS = 6,
+  parameter int BANK_BITS  = 64
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
@@ -16,11 +19,13 @@ module write_buffer
 
   // Evicted way from A4, held through A5
   input  logic                    victim_load,
-  input  logic [LINE_BITS-1:0]    victim_line_in,
+  input  logic [7:0]              victim_hash0_in,
+  input  logic [7:0]              victim_hash1_in,
   input  logic [THREADS-1:0]      victim_read_in,
   input  logic [THREADS-1:0]      victim_write_in,
   output logic                    victim_valid,
-  output logic [LINE_BITS-1:0]    victim_line,
+  output logic [INDEX_BITS-1:0]   victim_index0,
+  output logic [INDEX_BITS-1:0]   victim_index1,
   output logic [THREADS-1:0]      victim_read,
   output logic [THREADS-1:0]      victim_write,
 
@@ -181,7 +186,9 @@ module write_buffer
   // Victim entry
   // ==========================================================================
 
-  logic victim_clk;
+  logic       victim_clk;
+  logic [7:0] victim_hash0;
+  logic [7:0] victim_hash1;
 
   clock_gate u_victim_gate (
     .clk         (clk),
@@ -191,10 +198,14 @@ module write_buffer
   );
 
   always_ff @(posedge victim_clk) begin
-    victim_line  <= victim_line_in;
+    victim_hash0 <= victim_hash0_in;
+    victim_hash1 <= victim_hash1_in;
     victim_read  <= victim_read_in;
     victim_write <= victim_write_in;
   end
+
+  assign victim_index0 = INDEX_BITS'(bank_index(victim_hash0, 8'(BANK_BITS)));
+  assign victim_index1 = INDEX_BITS'(bank_index(victim_hash1, 8'(BANK_BITS)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
