@@ -29,9 +29,9 @@ named by their plusargs.
        share probe for V reads thread 3's signature before the fold is written and takes the new
        word without V, so it misses the conflict. A write of V by thread 7 fails the same way.
      - High
-     - The write buffer keeps the victim's line and live bits in a victim entry while the fold is
-       written, and each lookup that read the signatures before the fold adds it to the bits it
-       read.
+     - The write buffer keeps the victim's live bits and the two H3 hashes of its line, taken in
+       A4, in a victim entry while the fold is written, and each lookup that read the signatures
+       before the fold adds it to the bits it read.
      - Murphi pipeline model. test=cases (eviction with a probe and an access to the victim in
        flight). test=evict.
    * - R2
@@ -152,8 +152,8 @@ named by their plusargs.
      - High
      - The probe matches its line against each access in the input queue, A3 and A4, and sees the
        later stages through the newest word. probe_ready is low while an accepted access waits in
-       the top for a slice credit. A probe and an access handshaken in the same cycle may be
-       ordered either way.
+       the top for a slice credit, and in the cycle after two accesses to one slice were taken
+       together. A probe and an access handshaken in the same cycle may be ordered either way.
      - test=cases (probe while an earlier access waits for a credit). Murphi pipeline model.
    * - R15
      - Thread 4's commit is handshaken in the cycle in which a probe's age rule aborts thread 4.
@@ -208,8 +208,9 @@ named by their plusargs.
        conflicts on a line that it never touched. A3 and A4 fail the same way.
      - Medium
      - A signature hit counts only if the thread's mask bit is 0 when the signature is read (P3,
-       A3) and in P4 or A4. A begin is also judged in the cycle before its handshake, so a thread
-       cannot begin again within two cycles of its end.
+       A3) and in P4 or A4. A begin is also judged by its thread's state in the cycle before its
+       handshake, so a begin handshaken in the cycle of the abort pulse is ignored, and the mask bit
+       of a thread that ends stays high for at least two cycles.
      - Murphi slice model (fails without the mask at the read). test=cases.
    * - R21
      - A victim held without epoch bits keeps thread 0's bit of an attempt that has just ended. If
@@ -224,16 +225,19 @@ named by their plusargs.
        once. The access reaches A4 and the age rule in the new attempt, records a bit that the new
        attempt never made and can abort another thread.
      - Medium
-     - A begin is handshaken only when no access of its thread is between its handshake and the age
-       rule, the same condition as for a commit. txn_busy[t] is high meanwhile.
+     - A begin of a thread that is not active is handshaken only when no access of its thread is
+       between its handshake and the age rule, the same condition as for a commit, and txn_busy[t]
+       is high meanwhile. A begin of an active thread does not wait and is ignored.
      - Murphi message and slice models (fail without the wait). test=cases.
    * - R23
      - A fold of thread 0's victim bits and thread 0's req_sweep fall in one cycle. If the fold is
        written after the clear, the cleared signature holds a bit of the finished attempt, and the
        next attempt gets false conflicts.
      - Medium
-     - The clear at req_sweep wins over a fold of the same thread in that cycle. A fold in the next
-       cycle is dropped too, because the update sees the mask one cycle late.
+     - The signatures are cleared in the cycle after req_sweep, and lookups read them as zero in
+       that cycle. The clear drops a fold of the same thread in the cycle of the pulse and in the
+       next cycle, which can still carry the finished attempt's bits because the update sees the
+       mask one cycle late.
      - Murphi slice model (fails without the precedence). test=cases.
    * - R24
      - A promoted thread keeps timestamp T. Once the core's timestamp counter has advanced 2^31 past
@@ -249,7 +253,7 @@ named by their plusargs.
        in every cycle never sweeps, and a begin that waits for that sweep waits as long as the
        stream lasts.
      - Medium
-     - A sweep read that has waited 15 cycles takes SRAM A ahead of the next access, which waits
-       one cycle.
+     - A sweep read that has waited 15 cycles takes SRAM A ahead of the next access and of a
+       waiting buffered write, which wait one cycle.
      - test=cases (one slice accessed in every cycle while a begin waits for its sweep). Not in the
        models, whose buffer has two entries.

@@ -192,9 +192,11 @@ after it is presented, and the port takes at most one request every two cycles.
 A begin of thread t waits while txn_busy[t] is high. txn_busy[t] is high while a sweep of t for the
 epoch that the begin would flip into is unfinished, or while an access of t handshaken earlier has
 not passed the age rule. While a begin or a commit of t waits, the core presents no access of t. An
-access handshaken in the cycle of a begin handshake belongs to the new transaction. It is low for an active thread. A begin of an active thread is taken,
-ignored and counted in PROTOCOL_ERROR_COUNT. txn_ts is read only at a begin, and not for a promoted
-thread.
+access handshaken in the cycle of a begin handshake belongs to the new transaction. txn_busy[t] is
+low for an active thread. A begin of an active thread is taken, ignored and counted in
+PROTOCOL_ERROR_COUNT. The thread's state is taken from the cycle before the handshake, so this
+includes a begin handshaken in the cycle of t's abort pulse. txn_ts is read only at a begin, and not
+for a promoted thread.
 
 A commit of thread t waits until none of t's accesses is between its handshake and the age rule. It
 is final at its handshake. A commit of a thread whose transaction has aborted is taken and
@@ -414,6 +416,8 @@ Commit presented while accesses of t are in flight     The commit waits until th
 Begin presented after an abort, accesses of the old    The begin waits (txn_busy[t]) until they have
 transaction still in flight                            passed the age rule. They record nothing.
 Begin presented while t is active                      Taken, ignored and counted as a protocol error
+Begin handshaken in the cycle of abort_vector[t]       Taken, ignored and counted as a protocol error. t goes
+                                                       on to sweeping.
 =====================================================  ======================================================
 
 5.4 Sweep and new access
