@@ -66,7 +66,6 @@ OP_DRAIN = 8
 OP_CORE_RESET = 9
 OP_MBIST = 10
 OP_WAIT_READY = 11
-OP_TAP_STATUS = 12
 
 PORT_OPS = (OP_BEGIN, OP_COMMIT, OP_ACCESS, OP_PROBE)
 
@@ -83,8 +82,9 @@ REG_PROBE_COUNT = 0x048
 REG_PROBE_CONFLICT_COUNT = 0x04C
 REG_PROTOCOL_ERROR_COUNT = 0x050
 
-# Cycles a group is assumed to take on top of its own offsets. Sweep certainty
-# rests on these being generous, so they overstate the bench's real timing.
+# Cycles that a group or a transfer is assumed to take on top of its own offsets.
+# A sweep is known to run only while this estimate says it is young, so the
+# estimates are kept above the bench's real timing.
 GROUP_CYCLES = 8
 APB_CYCLES = 150
 SETTLE = 24
@@ -167,6 +167,13 @@ class Scenario:
                     raise ScenarioError(f"{step['text']}: presented with or before an access of its thread")
             if step.get("late"):
                 anchor = index
+
+        # A probe may count an access of its line handshaken in its own cycle or the next
+        if not unordered:
+            for probe in (step for step in steps if step["op"] == OP_PROBE):
+                for access in (step for step in steps if step["op"] == OP_ACCESS):
+                    if access["address"] == probe["address"] and access["at"] - probe["at"] in (0, 1):
+                        raise ScenarioError(f"{access['text']}: its order against {probe['text']} is free")
 
         order = list(range(len(steps)))
         index = self.unordered

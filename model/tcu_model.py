@@ -2,8 +2,6 @@
 # tcu_model.py  Transaction-level reference model of the conflict unit
 # ============================================================================
 
-import copy
-
 THREADS = 8
 SLICES = 8
 SETS = 256
@@ -59,9 +57,6 @@ class Way:
         self.read = 0
         self.write = 0
         self.epoch = 0
-
-    def fields(self):
-        return (self.valid, self.tag, self.read, self.write, self.epoch)
 
 
 class DirectorySet:
@@ -140,9 +135,6 @@ class TcuModel:
         self.mbist_refused = False
         self.mbist_done = False
 
-    def clone(self):
-        return copy.deepcopy(self)
-
     def advance(self, cycles):
         self.time += cycles
 
@@ -182,7 +174,7 @@ class TcuModel:
         return word
 
     def busy_expectation(self):
-        """(value, known) bit vectors of txn_busy; unknown where a sweep may just have ended."""
+        """(value, known) bit vectors of txn_busy, left unknown where a sweep may just have ended."""
         value = 0
         known = 0
         for t, thread in enumerate(self.threads):
@@ -198,7 +190,7 @@ class TcuModel:
         return value, known
 
     def state_expectation(self):
-        """(value, known) of THREAD_STATE; a thread whose sweep may have ended is left out."""
+        """(value, known) of THREAD_STATE, leaving out a thread whose sweep may have ended."""
         value = self.thread_state_word()
         known = 0
         for t, thread in enumerate(self.threads):
@@ -290,12 +282,6 @@ class TcuModel:
                     if ((way.epoch >> thread) & 1) == epoch:
                         way.read &= ~(1 << thread)
                         way.write &= ~(1 << thread)
-
-    def sweep_done(self, thread, epoch):
-        state = self.threads[thread]
-        state.sweeps.pop(epoch, None)
-        if state.state in (ABORTED, SWEEPING) and not state.sweeps:
-            state.state = IDLE
 
     # ------------------------------------------------------------------
     # Lookups
@@ -421,7 +407,7 @@ class TcuModel:
         return older(a.timestamp, b.timestamp)
 
     def access(self, thread, line, write):
-        """Apply one access; returns {thread: cause} of the aborts it causes."""
+        """Applies one access and returns {thread: cause} of the aborts it causes."""
         aborts = {}
         if not self.active(thread):
             return aborts
@@ -440,7 +426,7 @@ class TcuModel:
         return aborts
 
     def probe(self, line, invalidate, timestamp):
-        """Apply one probe; returns (conflict response, {thread: cause})."""
+        """Applies one probe and returns (conflict response, {thread: cause})."""
         aborts = {}
         self.probe_count += 1
         if not self.any_active():

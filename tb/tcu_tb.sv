@@ -199,6 +199,7 @@ module tcu_tb;
   int unsigned threshold = 4;
   logic [7:0]  ended_by_abort [logic [39:0]];
   logic [7:0]  busy_before = '0;
+  bit          active_before [THREADS];
 
   // Event counts for the counters of the register map
   int unsigned count_commit = 0;
@@ -219,11 +220,11 @@ module tcu_tb;
   record_t records [logic [48:0]];
 
   typedef struct packed {
-    logic [31:0] cycle;
-    logic [45:0] line;
-    logic        inv;
-    logic [31:0] ts;
-    logic [7:0]  must;
+    logic [31:0]  cycle;
+    logic [45:0]  line;
+    logic         inv;
+    logic [31:0]  ts;
+    logic [7:0]   must;
     logic [255:0] attempts;
   } probe_entry_t;
 
@@ -247,9 +248,7 @@ module tcu_tb;
   bit          group_double = 1'b0;
   int unsigned worst_latency = 0;
 
-  // Monitor switches
-  bit check_latency = 1'b1;
-  bit core_in_reset = 1'b1;
+  // Handshakes and outcomes printed with +trace
   bit trace = 1'b0;
 
   initial begin
@@ -378,7 +377,7 @@ module tcu_tb;
     if (latency > worst_latency) begin
       worst_latency = latency;
     end
-    if (check_latency && latency != PROBE_LATENCY) begin
+    if (latency != PROBE_LATENCY) begin
       fail($sformatf("probe response after %0d cycles", latency));
     end
     probe_results.push_back(probe_resp_conflict);
@@ -495,7 +494,8 @@ module tcu_tb;
       return;
     end
 
-    if (in_txn[t]) begin
+    // A begin is judged in the cycle before its handshake
+    if (active_before[t]) begin
       count_protocol_error++;
       return;
     end
@@ -637,12 +637,11 @@ module tcu_tb;
       if (rst_n_seen) begin
         check_reset_values();
       end
-      rst_n_seen    = 1'b1;
-      core_in_reset = 1'b1;
+      rst_n_seen = 1'b1;
       clear_thread_view();
     end else begin
-      core_in_reset = 1'b0;
       rst_n_seen    = 1'b0;
+      active_before = in_txn;
       if (trace) begin
         show_cycle();
       end
@@ -965,7 +964,7 @@ module tcu_tb;
     end
   endtask
 
-  // Waits for a run to start and end; the access ports stay low throughout.
+  // A run starts and ends, with the access ports low throughout
   task automatic mbist_wait_run();
     int waited;
     waited = 0;
@@ -1337,11 +1336,9 @@ module tcu_tb;
   int unsigned target [THREADS];
   bit          traffic_on = 1'b0;
   bit          traffic_txn = 1'b1;
-  int unsigned traffic_cycles = 0;
   int unsigned window_start = 0;
   int unsigned window_end = 0;
   int unsigned window_requests = 0;
-  int unsigned txn_waited = 0;
 
   function automatic logic [31:0] time_stamp(input int unsigned offset, input logic [8:0] low);
     logic [31:0] now;
@@ -1455,7 +1452,6 @@ module tcu_tb;
     if (!traffic_on) begin
       return;
     end
-    traffic_cycles++;
 
     // Probe every cycle
     if (!probe_valid) begin
@@ -1620,6 +1616,57 @@ module tcu_tb;
   task automatic run_directed(input string name);
     start_up();
     play($sformatf("tests/cases/%s.hex", name));
+    if (name == "cases") begin
+      sweep_under_access_stream();
+    end
+  endtask
+
+  // One slice takes an access every cycle, none of which writes, while a begin waits
+  // for that slice's sweep. The sweep must still end, so the begin is taken while the
+  // stream goes on.
+  task automatic sweep_under_access_stream();
+    logic [45:0] line;
+    int          waited;
+    bit          taken;
+
+    line = {35'h3C0, 8'h11, 3'd3};
+    txn_request(3'd6, 1'b0, 32'h0000_0106);
+    access_request(3'd6, line, 1'b0);
+    txn_request(3'd5, 1'b0, 32'h0000_0205);
+    txn_request(3'd5, 1'b1, 32'h0);
+    txn_request(3'd5, 1'b0, 32'h0000_0305);
+    txn_request(3'd5, 1'b1, 32'h0);
+
+    @(negedge clk);
+    access0_valid  = 1'b1;
+    access0_thread = 3'd6;
+    access0_write  = 1'b0;
+    access0_addr   = line;
+    clocks(20);
+    if (!txn_busy[5]) begin
+      fail("txn_busy[5] low while the sweep of its next epoch runs");
+    end
+    txn_valid  = 1'b1;
+    txn_thread = 3'd5;
+    txn_commit = 1'b0;
+    txn_ts     = 32'h0000_0405;
+    waited     = 0;
+    taken      = 1'b0;
+    while (!taken && waited < 8000) begin
+      @(negedge clk);
+      waited++;
+      taken = handshake_cycle[P_TXN] == cycle - 1;
+    end
+    txn_valid     = 1'b0;
+    access0_valid = 1'b0;
+    if (!taken) begin
+      fail("a begin waited for ever behind a sweep starved by accesses");
+    end
+    $display("the begin waited %0d cycles for the sweep under the access stream", waited);
+    clocks(20);
+    txn_request(3'd5, 1'b1, 32'h0);
+    txn_request(3'd6, 1'b1, 32'h0);
+    clocks(1300);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1705,7 +1752,8 @@ module tcu_tb;
     end
   endtask
 
-  // An APB read in the first pclk cycle; pslverr is allowed while the far side leaves reset
+  // An APB read in the first pclk cycle, which may end with pslverr while the far
+  // side leaves reset
   task automatic apb_read_first(input string when);
     logic [31:0] data;
     bit          error;
@@ -1931,7 +1979,8 @@ module tcu_tb;
   // --------------------------------------------------------------------------
 
   task automatic make_events();
-    // Two commits, one abort by a probe, one protocol error, four probes
+    // Two commits, the second discarded after an abort by a probe, one protocol
+    // error and four probes
     logic [45:0] line;
     line = {35'h777, 8'h12, 3'd4};
     txn_request(3'd0, 1'b0, 32'h0000_1008);
@@ -2117,7 +2166,7 @@ module tcu_tb;
     txn_request(3'd4, 1'b1, 32'h0);
     clocks(1300);
 
-    // A run on all sixteen SRAMs with two faults
+    // A run on all sixteen SRAMs with a stuck bit in one
     fault_slice   = 5;
     fault_sram_a  = 1'b1;
     fault_address = 8'h37;

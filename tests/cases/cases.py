@@ -1,5 +1,5 @@
 # ============================================================================
-# cases.py  Review cases R1 to R8, R10 and R13 to R17
+# cases.py  Review and model-checking cases for one unit
 # ============================================================================
 
 from model.gen_expected import (
@@ -48,6 +48,14 @@ def build(s):
     back_to_back_on_one_set(s)
     probes_behind_queued_accesses(s)
     queue_match_in_every_slice(s)
+    r19_victim_in_its_a5_cycle(s)
+    r20_signature_read_masked(s)
+    r21_victim_entry_counts_live_bits(s)
+    r22_begin_waits_for_accesses(s)
+    r23_clear_wins_over_fold(s)
+    same_slice_pair_then_probe(s)
+    begin_judged_before_handshake(s)
+    r24_kept_timestamp_window(s)
 
 
 def r1_evicted_line_in_flight(s):
@@ -63,7 +71,7 @@ def r1_evicted_line_in_flight(s):
         with s.group():
             s.read(1, make_line(6, set_index, 0x82), at=0, exact=True)
             s.probe(victim, False, YOUNG, at=delay, exact=True)
-            s.write(writer, victim, at=delay + 1, exact=True)
+            s.write(writer, victim, at=delay + 2, exact=True)
     s.probe(make_line(6, 0x20, 0x80), True, OLD)
     s.commit(1)
     s.drain()
@@ -383,7 +391,7 @@ def back_to_back_on_one_set(s):
 
 
 def probes_behind_queued_accesses(s):
-    """A storm fills the queue of one slice; each probe follows the access to its line
+    """A storm fills the queue of one slice, and each probe follows the access to its line
     by one cycle and must count it wherever it waits."""
     for slice_index, thread in ((0, 2), (5, 3)):
         s.begin(thread, local(0x1500 + thread, thread))
@@ -421,4 +429,200 @@ def queue_match_in_every_slice(s):
                 for i in range(24):
                     s.probe(lines[i], kind == "read", YOUNG, at=i, flow=True)
         s.commit(thread)
+    s.drain()
+
+
+YOUNGER = (2, 3, 4, 5, 6, 7, 2)
+HOLDERS = (0, 2, 3, 4, 5, 6, 7)
+
+
+def r19_victim_in_its_a5_cycle(s):
+    """An evicted line stays visible to a probe and to an access at every offset after
+    the evicting access."""
+    s.begin(1, local(0x1800, 1))
+    s.begin(0, local(0x1810, 0))
+    for kind in ("probe", "access"):
+        for offset in range(7):
+            set_index = (0x10 if kind == "probe" else 0x20) + offset
+            a, b, c = (make_line(2, set_index, 0x200 + tag) for tag in range(3))
+            writer = YOUNGER[offset]
+            if kind == "access":
+                if offset == 6:
+                    s.drain()
+                s.begin(writer, local(0x1900 + 0x10 * offset + writer, writer))
+            s.read(1, a)
+            s.write(0, b)
+            with s.group(unordered=(kind == "probe" and offset < 2)):
+                if kind == "probe":
+                    if offset < 2:
+                        s.probe(a, True, YOUNG, at=offset, exact=True)
+                        s.write(0, c, at=0, port=0, exact=True)
+                    else:
+                        s.write(0, c, at=0, port=0, exact=True)
+                        s.probe(a, True, YOUNG, at=offset, exact=True)
+                else:
+                    s.write(0, c, at=0, port=0, exact=True)
+                    s.write(writer, a, at=offset, port=1, exact=True)
+    s.commit(0)
+    s.commit(1)
+    s.drain()
+
+
+def r20_signature_read_masked(s, slices=(3,), offsets=range(-4, 5)):
+    """A thread ends, by a commit or by an abort, and begins again at once. Its old
+    signature never counts for the new attempt, whatever the offset of a probe or of
+    another thread's read."""
+    holders = (0, 2, 3, 4, 5, 6, 7)
+    for slice_index in slices:
+        for kind in ("probe", "read"):
+            for ending in ("commit", "abort"):
+                if kind == "read":
+                    s.begin(1, local(0x1A00 + slice_index, 1))
+                for number, offset in enumerate(offsets):
+                    holder = holders[number % len(holders)]
+                    if number and number % len(holders) == 0:
+                        s.drain(900)
+                    set_index = 0x30 + 32 * (kind == "read") + 16 * (ending == "abort") + number
+                    a, b, c, d = (make_line(slice_index, set_index, 0x210 + tag) for tag in range(4))
+                    s.begin(holder, local(0x1A10 + 0x10 * number + holder, holder))
+                    s.write(holder, a)
+                    s.write(holder, b)
+                    s.write(holder, c)
+                    s.write(holder, d)
+                    with s.group():
+                        if ending == "commit":
+                            s.commit(holder, at=2, exact=True)
+                            start = 4
+                        else:
+                            s.probe(d, True, OLD, at=0, exact=True)
+                            start = 7
+                        s.begin(holder, local(0x1B10 + 0x10 * number + holder, holder), at=start, exact=True)
+                        if kind == "probe":
+                            s.probe(a, True, YOUNG, at=start + offset, exact=True)
+                        else:
+                            s.read(1, a, at=start + offset, exact=True)
+                    s.commit(holder)
+                if kind == "read":
+                    s.commit(1)
+                s.drain(900)
+
+
+def r21_victim_entry_counts_live_bits(s):
+    """The victim entry holds the bit of an attempt that has just committed, and the next
+    attempt of that thread never sees it."""
+    s.begin(1, local(0x1C00, 1))
+    for offset in range(7):
+        holder = HOLDERS[offset]
+        set_index = 0x40 + offset
+        a, b, c = (make_line(4, set_index, 0x220 + tag) for tag in range(3))
+        s.begin(holder, local(0x1C10 + 0x10 * offset + holder, holder))
+        s.write(holder, a)
+        s.read(1, b)
+        with s.group():
+            s.read(1, c, at=0, exact=True)
+            s.commit(holder, at=4, exact=True)
+            s.begin(holder, local(0x1D10 + 0x10 * offset + holder, holder), at=6, exact=True)
+            s.probe(a, True, YOUNG, at=offset, exact=True)
+        s.commit(holder)
+    s.commit(1)
+    s.drain()
+
+
+def r22_begin_waits_for_accesses(s):
+    """An access handshaken in the cycle of its thread's abort records nothing, and the
+    begin that follows waits for it."""
+    a = make_line(5, 0x50, 0x230)
+    d = make_line(6, 0x51, 0x231)
+    s.begin(1, local(0x1E00, 1))
+    s.begin(0, local(0x1E10, 0))
+    s.read(1, a)
+    s.write(0, d)
+    with s.group():
+        s.probe(d, True, OLD, at=0, exact=True)
+        s.write(0, a, at=6, exact=True)
+        s.begin(0, local(0x1E20, 0), at=8, late=True)
+    s.probe(a, False, YOUNG)
+    s.probe(a, True, YOUNG)
+    s.commit(0)
+    s.commit(1)
+    s.drain()
+
+
+def r23_clear_wins_over_fold(s):
+    """A fold of a thread's victim and the clear of its signatures meet at some offset
+    of its commit. The next attempt starts with empty signatures."""
+    s.begin(1, local(0x1F00, 1))
+    for offset in range(7):
+        holder = HOLDERS[offset]
+        set_index = 0x58 + offset
+        a, b, c = (make_line(6, set_index, 0x240 + tag) for tag in range(3))
+        s.begin(holder, local(0x1F10 + 0x10 * offset + holder, holder))
+        s.write(holder, a)
+        s.write(holder, b)
+        with s.group():
+            s.read(1, c, at=0, exact=True)
+            s.commit(holder, at=max(offset, 1), exact=True)
+        s.begin(holder, local(0x2010 + 0x10 * offset + holder, holder))
+        s.probe(a, True, YOUNG)
+        s.probe(a, False, YOUNG)
+        s.commit(holder)
+    s.commit(1)
+    s.drain()
+
+
+def same_slice_pair_then_probe(s):
+    """Both ports take accesses to one slice and line in one cycle, and a probe of the line
+    in the next cycle counts both, with plenty of credits and with few."""
+    for few in (False, True):
+        line = make_line(7, 0x60 + few, 0x250)
+        s.begin(2, local(0x2100 + 2, 2))
+        s.begin(3, local(0x2110 + 3, 3))
+        s.begin(4, local(0x2120 + 4, 4))
+        with s.group(settle=40):
+            if few:
+                for i in range(12):
+                    s.write(4, make_line(7, 0x70 + i, 0x251), at=i, port=0, flow=True)
+                s.write(4, make_line(7, 0x7C, 0x251), at=12, port=0, late=True)
+            s.read(2, line, at=13, port=0, flow=True)
+            s.write(3, line, at=13, port=1, late=True)
+            s.probe(line, True, YOUNG, at=14, flow=True)
+        for thread in (2, 3, 4):
+            s.commit(thread)
+        s.drain()
+
+
+def begin_judged_before_handshake(s):
+    """A begin of an active thread handshaken in the cycle of its abort pulse was judged
+    while the thread was still active: it is ignored and the thread stays aborted."""
+    line = make_line(0, 0x68, 0x260)
+    other = make_line(0, 0x69, 0x261)
+    s.begin(5, local(0x2200, 5))
+    s.write(5, line)
+    with s.group():
+        s.begin(5, local(0x2210, 5), at=6, exact=True)
+        s.probe(line, True, OLD, at=0, exact=True)
+    s.write(5, other)
+    s.probe(other, True, YOUNG)
+    s.apb_read(REG_THREAD_STATE)
+    s.drain()
+
+
+def r24_kept_timestamp_window(s):
+    """A promoted thread keeps its timestamp T. A requester at T + 2^31 - 1 is younger,
+    one at T + 2^31 is not."""
+    kept = local(0x2300, 0)
+    line = make_line(1, 0x6A, 0x270)
+    s.threshold(1)
+    s.begin(0, kept)
+    s.begin(6, local(0x10, 6))
+    s.write(0, make_line(1, 0x6B, 0x271))
+    s.write(6, make_line(1, 0x6B, 0x271))
+    s.drain()
+    s.begin(0, local(0x2400, 0))
+    s.write(0, line)
+    s.probe(line, True, (kept + 0x7FFFFFFF) & 0xFFFFFFFF)
+    s.probe(line, True, (kept + 0x80000000) & 0xFFFFFFFF)
+    s.apb_read(REG_PROMOTED)
+    s.commit(6)
+    s.threshold(4)
     s.drain()

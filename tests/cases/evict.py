@@ -115,7 +115,7 @@ def fold_sequence(slice_index, set_index, thread):
 
 def every_signature(s):
     """Each thread alone folds into both signatures of every slice, so that a probe
-    sees that thread's signatures only; an older thread then hits one through the
+    sees that thread's signatures only. An older thread then hits one through the
     access path of one slice."""
     checked = []
     for thread in range(8):
@@ -210,6 +210,6 @@ def fold_meets_clear(s):
                     at += 1
         for thread, write, base in plans:
             s.commit(thread)
-        s.drain(600)
+        s.drain(900)
     s.commit(7)
     s.drain()
