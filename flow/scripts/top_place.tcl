@@ -1,0 +1,44 @@
+# ============================================================================
+# top_place.tcl  Top cells drawn into the spine before repair and legalizing
+# ============================================================================
+
+source [file join [file dirname [info script]] place_settings.tcl]
+
+# The placer leaves port buffers and a few hundred other cells on top of the
+# slice rows, pulled there by the north and south pins. Each is moved straight
+# north or south to the nearest spine row, where repair sees its real wire and
+# the detailed placer needs only a short move. The spine is the band between
+# the two slice rows.
+set block [ord::get_db_block]
+set spine_low 0
+set spine_high [[$block getDieArea] yMax]
+set middle [expr {$spine_high / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tcu_slice"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] <= $middle} {
+        set spine_low [expr {max($spine_low, [$box yMax])}]
+    } else {
+        set spine_high [expr {min($spine_high, [$box yMin])}]
+    }
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set height [$master getHeight]
+    if {$y < $spine_low} {
+        $inst setLocation $x $spine_low
+        incr moved
+    } elseif {$y + $height > $spine_high} {
+        $inst setLocation $x [expr {$spine_high - $height}]
+        incr moved
+    }
+}
+utl::report "Cells moved into the spine: $moved"

@@ -1,0 +1,107 @@
+# ============================================================================
+# config.mk  ORFS settings of the tcu unit top level
+# ============================================================================
+
+PROJECT_ROOT           := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS           := $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = tcu
+export DESIGN_NICKNAME  = tcu
+
+# ----------------------------------------------------------------------------
+# Sources, hardened slice and constraints
+# ----------------------------------------------------------------------------
+# The sources are those of design.json that the unit reaches without entering
+# tcu_slice. The slice is a hardened block: its Liberty among ADDITIONAL_LIBS
+# makes synthesis keep it as a black box.
+ifneq ($(TOP_VERILOG),)
+export VERILOG_FILES    = $(TOP_VERILOG)
+else
+export VERILOG_FILES    = $(shell cd $(PROJECT_ROOT) && python3 scripts/rtl_files.py design.json \
+                            --top tcu --blackbox tcu_slice --prefix $(PROJECT_ROOT)/)
+endif
+export SYNTH_HDL_FRONTEND = slang
+
+SLICE_VIEWS            ?= $(PROJECT_ROOT)/build/flow/tcu_slice/views/base
+export ADDITIONAL_LEFS  = $(SLICE_VIEWS)/tcu_slice.lef
+export ADDITIONAL_LIBS  = $(SLICE_VIEWS)/tcu_slice_slow.lib
+
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/tcu.sdc
+export SDC_MODE         = flow
+export TCU_SDC_FILE     = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# ----------------------------------------------------------------------------
+# Corners and threshold voltages
+# ----------------------------------------------------------------------------
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tcu_slice_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tcu_slice_fast.lib
+export ASAP7_USE_VT     = LVT RVT
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins and power grid
+# ----------------------------------------------------------------------------
+# Spine, channels and margins as assumed by SLICE_WIDTH_EXCESS of the slice.
+export SPINE_HEIGHT     = 32.4
+export SLICE_CHANNEL    = 5.4
+export DIE_MARGIN       = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_slices.tcl
+export IO_CONSTRAINTS   = $(FLOW_SCRIPTS)/top_pins.tcl
+export PDN_TCL          = $(FLOW_SCRIPTS)/top_pdn.tcl
+export IO_PLACER_H      = M6
+export IO_PLACER_V      = M7
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 64 to 71 are the top's own. The exit flops that follow each slice
+# chain (scan_out[63:0] in the RTL) stay plain, since their D input carries
+# the slice chain in shift. Flops of the TAP and the reset synchronizers have
+# asynchronous resets and no scan twin.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CLOCKS      = clk pclk
+export SCAN_EXCLUDE     = scan_out*
+export SCAN_FIRST_CHAIN = 64
+export SCAN_CHAIN_COUNT = 8
+export SCAN_AVOID_END   = *first_sync_reg*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The placer's 10% overflow leaves a few hundred cells on top of the slices,
+# pulled there by the north and south pins. A 2% target did not converge, and
+# legalizing them across a slice row took over ten minutes, so top_place.tcl
+# moves them to the spine edge before repair and legalizing. Routability mode
+# is off because its estimate counts the slices' blocked M1 to M6 as
+# congestion.
+export PLACE_DENSITY    = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_settings.tcl
+export PRE_RESIZE_TCL   = $(FLOW_SCRIPTS)/top_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
+export HOLD_SLACK_MARGIN = 20
+export SKIP_LAST_GASP   = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -1,0 +1,159 @@
+# ============================================================================
+# flow.mk  Implementation targets per level and stage
+# ============================================================================
+
+FLOW_HOME          ?= /opt/orfs/flow
+FLOW_WORK          := $(CURDIR)/build/flow
+FLOW_CORES         ?= 8
+FLOW_VARIANT       ?= base
+MODES              := func shift capture mbist
+
+# The platform sets DONT_USE_CELLS with '=', so it is given on the command line.
+# DFFHQx4 has no scan twin and stays out of the netlist.
+FLOW_DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS                = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                      FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+                      NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+OPENROAD            = openroad -no_init -threads $(FLOW_CORES) -exit
+
+SLICE_CONFIG       := $(CURDIR)/flow/tcu_slice/config.mk
+TOP_CONFIG         := $(CURDIR)/flow/tcu/config.mk
+SLICE_WORK         := $(FLOW_WORK)/tcu_slice
+TOP_WORK           := $(FLOW_WORK)/tcu
+SLICE_RESULTS      := $(SLICE_WORK)/results/asap7/tcu_slice/$(FLOW_VARIANT)
+SLICE_REPORTS      := $(SLICE_WORK)/reports/asap7/tcu_slice/$(FLOW_VARIANT)
+TOP_RESULTS        := $(TOP_WORK)/results/asap7/tcu/$(FLOW_VARIANT)
+TOP_REPORTS        := $(TOP_WORK)/reports/asap7/tcu/$(FLOW_VARIANT)
+SLICE_VIEWS        := $(SLICE_WORK)/views/$(FLOW_VARIANT)
+SLICE_ORFS          = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
+
+# ----------------------------------------------------------------------------
+# Slice stages
+# ----------------------------------------------------------------------------
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-views
+slice-synth:
+	$(SLICE_ORFS) synth
+	python3 scripts/cell_report.py $(SLICE_REPORTS)/synth_stat.txt > $(SLICE_REPORTS)/cells.txt
+	cat $(SLICE_REPORTS)/cells.txt
+
+slice-floorplan: slice-synth
+	$(SLICE_ORFS) floorplan
+
+slice-gpl: slice-floorplan
+	$(SLICE_ORFS) $(SLICE_RESULTS)/3_3_place_gp.odb
+
+slice-place: slice-floorplan
+	$(SLICE_ORFS) place
+
+slice-cts: slice-place
+	$(SLICE_ORFS) cts
+
+# Each corner's Liberty is written in a session of its own. CI takes the views
+# from the global placement, which is enough for the top's black box.
+SLICE_VIEW_STAGE   ?= 3_place
+slice-views: $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),slice-place,slice-gpl)
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_ODB=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
+	    VIEW_SDC=constraints/tcu_slice.sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_REPORTS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Top stages
+# ----------------------------------------------------------------------------
+TOP_ORFS            = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-place
+top-synth: slice-views
+	$(TOP_ORFS) synth
+	python3 scripts/cell_report.py $(TOP_REPORTS)/synth_stat.txt > $(TOP_REPORTS)/cells.txt
+	cat $(TOP_REPORTS)/cells.txt
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+# ----------------------------------------------------------------------------
+# Timing at placement, one session per mode
+# ----------------------------------------------------------------------------
+.PHONY: slice-timing top-timing
+slice-timing:
+	for mode in $(MODES); do \
+	    SDC_MODE=$$mode FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(SLICE_RESULTS) SDC_FILE=constraints/tcu_slice.sdc \
+	    $(OPENROAD) flow/scripts/mode_timing.tcl > $(SLICE_REPORTS)/timing_$$mode.log 2>&1 || exit 1; \
+	    grep '^MODE' $(SLICE_REPORTS)/timing_$$mode.log; \
+	done
+
+top-timing:
+	for mode in $(MODES); do \
+	    SDC_MODE=$$mode FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(TOP_RESULTS) SDC_FILE=constraints/tcu.sdc \
+	    EXTRA_LIBS="slow=$(SLICE_VIEWS)/tcu_slice_slow.lib fast=$(SLICE_VIEWS)/tcu_slice_fast.lib" \
+	    $(OPENROAD) flow/scripts/mode_timing.tcl > $(TOP_REPORTS)/timing_$$mode.log 2>&1 || exit 1; \
+	    grep '^MODE' $(TOP_REPORTS)/timing_$$mode.log; \
+	done
+
+# ----------------------------------------------------------------------------
+# Congestion and pictures at placement
+# ----------------------------------------------------------------------------
+.PHONY: slice-review top-review
+slice-review:
+	QT_QPA_PLATFORM=offscreen REVIEW_ODB=$(SLICE_RESULTS)/3_place.odb REVIEW_DIR=$(SLICE_REPORTS)/review \
+	    REVIEW_TOP_LAYER=M6 FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(FLOW_CORES) -gui -exit \
+	    flow/scripts/place_review.tcl > $(SLICE_REPORTS)/review.log 2>&1
+
+top-review:
+	QT_QPA_PLATFORM=offscreen REVIEW_ODB=$(TOP_RESULTS)/3_place.odb REVIEW_DIR=$(TOP_REPORTS)/review \
+	    REVIEW_TOP_LAYER=M7 FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(FLOW_CORES) -gui -exit \
+	    flow/scripts/place_review.tcl > $(TOP_REPORTS)/review.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Floorplan checks and supply points
+# ----------------------------------------------------------------------------
+.PHONY: slice-floorplan-check top-floorplan-check top-bump-sources
+slice-floorplan-check:
+	python3 scripts/check_floorplan.py --level tcu_slice --odb $(SLICE_RESULTS)/3_place.odb \
+	    --synth $(SLICE_RESULTS)/1_synth.odb --config flow/tcu_slice/config.mk
+
+top-floorplan-check:
+	python3 scripts/check_floorplan.py --level tcu --odb $(TOP_RESULTS)/3_place.odb \
+	    --slice-odb $(SLICE_RESULTS)/3_place.odb --config flow/tcu/config.mk
+
+top-bump-sources:
+	python3 scripts/bump_sources.py $(TOP_RESULTS)/2_floorplan.odb --out $(TOP_REPORTS)/bump_sources.toml
+
+# ----------------------------------------------------------------------------
+# Checks run in CI
+# ----------------------------------------------------------------------------
+.PHONY: ci-slice-gpl ci-floorplan-check ci-early-slice ci-early-top floorplan-check-test
+ci-slice-gpl: slice-gpl
+
+ci-floorplan-check: slice-gpl floorplan-check-test
+	python3 scripts/check_floorplan.py --level tcu_slice --odb $(SLICE_RESULTS)/3_3_place_gp.odb \
+	    --synth $(SLICE_RESULTS)/1_synth.odb --config flow/tcu_slice/config.mk
+
+# The checker must reject a copy of the placed slice with SRAM A turned and
+# rst_n on the south edge, on exactly those two checks.
+floorplan-check-test: slice-gpl
+	mkdir -p $(FLOW_WORK)/cases
+	GOOD_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb BAD_ODB=$(FLOW_WORK)/cases/bad_slice.odb \
+	    $(OPENROAD) tests/cases/floorplan_bad_slice.tcl > $(FLOW_WORK)/cases/bad_slice.log 2>&1
+	! python3 scripts/check_floorplan.py --level tcu_slice --odb $(FLOW_WORK)/cases/bad_slice.odb \
+	    --config flow/tcu_slice/config.mk > $(FLOW_WORK)/cases/bad_slice_check.log 2>&1
+	test "$$(grep -c '^FAIL' $(FLOW_WORK)/cases/bad_slice_check.log)" = 2
+	grep -q '^FAIL u_sram_a orientation' $(FLOW_WORK)/cases/bad_slice_check.log
+	grep -q '^FAIL signal pin side' $(FLOW_WORK)/cases/bad_slice_check.log
+	@echo "floorplan check rejects the bad slice: PASS"
+
+ci-early-slice: slice-gpl
+	signoff run signoff/tcu_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
+
+ci-early-top:
+	$(MAKE) -f mk/flow.mk top-synth SLICE_VIEW_STAGE=3_3_place_gp
+	signoff run signoff/tcu.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(SLICE_WORK) $(TOP_WORK) $(FLOW_WORK)/cases
