@@ -1,0 +1,86 @@
+Implementation runs
+===================
+
+1. Runs
+-------
+
+Every flow run that decided something has a record in this folder. The table below gives each
+run's last stage and its figures at that stage. Timing is at the SS corner with placement
+parasitics. Before the clock tree the clocks are ideal, so hold is not yet meaningful. Overflow
+comes from a global route of the placed database. DRC is counted only after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - rtl1
+     - tcu_slice
+     - detailed placement
+     - 0 / 0, worst +39, all modes
+     - -2.8, ideal clocks
+     - 0
+     - not routed
+     - 6,311 on a 115.56 x 106.92 core
+     - slice_rtl1_place.rst
+   * - base, 05:00 RTL
+     - tcu_slice
+     - detailed placement, scan stitched
+     - 0 / 0, worst +4.5, all modes
+     - -0.1, ideal clocks
+     - 0
+     - not routed
+     - 6,653 on a 118.80 x 109.08 core
+     - slice_scan_place.rst
+   * - base, 05:45 RTL
+     - tcu_slice
+     - detailed placement, scan stitched
+     - 0 / 0, worst +41, all modes
+     - +1.5, ideal clocks
+     - 0
+     - not routed
+     - 7,250 on a 123.12 x 114.48 core
+     - slice_sig160_place.rst
+   * - base, 05:45 slice
+     - tcu
+     - detailed placement, scan stitched
+     - 0 / 0, worst +23.5, all modes
+     - +0.4, ideal clocks
+     - 0
+     - not routed
+     - 2,240 of cells in a 535.68 x 32.40 spine
+     - top_base_place.rst
+   * - base, 07:10 RTL
+     - tcu_slice
+     - detailed placement, scan stitched
+     - 0 / 0, worst +95, all modes
+     - +1.2, ideal clocks
+     - 0
+     - not routed
+     - 6,908 on a 120.96 x 111.24 core
+     - unit_chain_place.rst
+   * - base, 07:10 RTL
+     - tcu
+     - detailed placement, scan stitched
+     - 0 / 0, worst +34, all modes
+     - +1.0, ideal clocks
+     - 0
+     - not routed
+     - 2,262 of cells in a 522.72 x 32.40 spine
+     - unit_chain_place.rst
+   * - base, 07:10 RTL
+     - tcu_slice
+     - clock tree, repaired
+     - 0 / 0, worst +16.5, func and shift
+     - +19.3, propagated clocks
+     - not run
+     - not routed
+     - 7,292 on a 120.96 x 111.24 core
+     - slice_first_cts.rst
