@@ -90,7 +90,8 @@
   "spec": "doc/spec.rst",
   "model": "model/tcu_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "tcu_slice"
   ],
   "platform": "asap7",
   "flow": {
