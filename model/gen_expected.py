@@ -66,6 +66,7 @@ OP_DRAIN = 8
 OP_CORE_RESET = 9
 OP_MBIST = 10
 OP_WAIT_READY = 11
+OP_FAULT = 12
 
 PORT_OPS = (OP_BEGIN, OP_COMMIT, OP_ACCESS, OP_PROBE)
 
@@ -392,6 +393,14 @@ class Scenario:
 
     def wait_ready(self):
         self._solo({"op": OP_WAIT_READY, "text": "wait for the ports"}, 600)
+
+    def sram_fault(self, slice_index, set_index, bit, sram_a=False, enable=True):
+        """Plants a stuck-at-1 bit in the reads of one SRAM word, or removes it. The model
+        knows nothing of it: the scenario sets the expected outcomes itself."""
+        text = (f"sram fault slice {slice_index} {'A' if sram_a else 'P'} set {set_index:#04x} bit {bit}"
+                if enable else "sram fault off")
+        self._solo({"op": OP_FAULT, "flag": int(enable), "port": int(sram_a),
+                    "address": (slice_index << 8) | set_index, "data": bit, "text": text}, 0)
 
     def mbist(self, through_apb=False):
         runs = self.model.mbist_request()

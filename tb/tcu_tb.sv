@@ -9,7 +9,7 @@ module tcu_tb;
   import tcu_tb_pkg::*;
 
   localparam int THREADS       = 8;
-  localparam int SCAN_CHAINS   = 72;
+  localparam int SCAN_CHAINS   = 68;
   localparam int STEP_LIMIT    = 8192;
   localparam int PROBE_LATENCY = 6;
   localparam int PROMPT        = 2;
@@ -572,8 +572,9 @@ module tcu_tb;
     entry.inv      = probe_inv;
     entry.ts       = probe_ts;
     entry.attempts = attempt_vector();
+    // A planted SRAM fault may hide a holder, and the directed step then sets the outcome
     for (int t = 0; t < THREADS; t++) begin
-      entry.must[t] = holds(t, probe_addr, !probe_inv, 2 * cycle);
+      entry.must[t] = holds(t, probe_addr, !probe_inv, 2 * cycle) && fault_slice >= 8;
     end
     probes_in_flight.push_back(entry);
   endtask
@@ -1277,6 +1278,12 @@ module tcu_tb;
       OP_WAIT_READY: begin
         wait_ports(INIT_LIMIT);
       end
+      OP_FAULT: begin
+        fault_slice   = step[F_FLAG] ? 32'(step[F_ADDRESS + 8 +: 3]) : 8;
+        fault_sram_a  = step[F_PORT];
+        fault_address = 32'(step[F_ADDRESS +: 8]);
+        fault_bit     = 32'(step[F_DATA +: 7]);
+      end
       default: begin
         fail($sformatf("step %0d has no known operation", index));
       end
@@ -1934,6 +1941,9 @@ module tcu_tb;
   // stream must come out of each chain unchanged after some delay of at least one
   // cycle: one exit flop in RTL, the whole chain in a netlist. Top chains are tied
   // low in RTL, so a constant 0 is accepted there.
+  // Each bit is driven from just after the falling edge to a quarter period after
+  // the rising edge, and random bits fill the rest of the high phase. A lockup latch
+  // that is transparent while clk is high then passes the random bits instead.
   task automatic scan_shift();
     logic [SHIFT_CYCLES-1:0] sent [SCAN_CHAINS];
     logic [SHIFT_CYCLES-1:0] seen [SCAN_CHAINS];
@@ -1951,8 +1961,14 @@ module tcu_tb;
         seen[c][t] = scan_out[c];
         sent[c][t] = 1'($urandom_range(0, 1));
       end
+      #(period_ns / 8.0);
       for (int c = 0; c < SCAN_CHAINS; c++) begin
         scan_in[c] = sent[c][t];
+      end
+      @(posedge clk);
+      #(period_ns / 4.0);
+      for (int c = 0; c < SCAN_CHAINS; c++) begin
+        scan_in[c] = 1'($urandom_range(0, 1));
       end
     end
     scan_en   = 1'b0;

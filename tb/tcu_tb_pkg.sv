@@ -48,6 +48,7 @@ package tcu_tb_pkg;
   localparam logic [3:0] OP_CORE_RESET = 4'd9;
   localparam logic [3:0] OP_MBIST      = 4'd10;
   localparam logic [3:0] OP_WAIT_READY = 4'd11;
+  localparam logic [3:0] OP_FAULT      = 4'd12;
 
   // --------------------------------------------------------------------------
   // Register map

@@ -56,6 +56,7 @@ def build(s):
     same_slice_pair_then_probe(s)
     begin_judged_before_handshake(s)
     r24_kept_timestamp_window(s)
+    probe_reads_sram_after_a5(s)
 
 
 def r1_evicted_line_in_flight(s):
@@ -626,3 +627,45 @@ def r24_kept_timestamp_window(s):
     s.commit(6)
     s.threshold(4)
     s.drain()
+
+
+def begin_at_epoch(s, thread, epoch, timestamp):
+    """Begins thread so that its epoch bit is epoch, with an empty transaction first if needed."""
+    if s.model.threads[thread].epoch == epoch:
+        s.begin(thread, timestamp)
+        s.commit(thread)
+        s.drain()
+    s.begin(thread, timestamp)
+
+
+def probe_reads_sram_after_a5(s):
+    """Once an access has left A5 and the write buffer has written its set, a probe of the
+    set reads SRAM P. A stuck epoch bit planted in that SRAM word shows which word the
+    probe used: the holder's bit reads as stale and the probe finds no conflict. The
+    model has no SRAM faults, so the scenario sets the planted bit in the model's copy
+    for that probe alone."""
+    for number, (holder, way) in enumerate(((1, 0), (6, 1), (3, 0), (4, 1))):
+        other = (holder + 1) % 8
+        set_index = 0x90 + number
+        line = make_line(0, set_index, 0x2A0 + number)
+        begin_at_epoch(s, other, 0, local(0x2500 + other, other))
+        begin_at_epoch(s, holder, 0, local(0x2510 + holder, holder))
+        if way:
+            s.read(other, make_line(0, set_index, 0x2B0 + number))
+        if holder % 2:
+            s.write(holder, line)
+        else:
+            s.read(holder, line)
+        entry = s.model.slices[0].sets[set_index]
+        assert entry.ways[way].valid and entry.ways[way].tag == line >> 11
+        bit = 105 + 8 * way + holder
+        s.sram_fault(0, set_index, bit)
+        entry.ways[way].epoch |= 1 << holder
+        s.probe(line, True, YOUNG)
+        s.probe(line, False, YOUNG)
+        s.sram_fault(0, set_index, 0, enable=False)
+        entry.ways[way].epoch &= ~(1 << holder)
+        s.probe(line, True, YOUNG)
+        s.commit(holder)
+        s.commit(other)
+        s.drain()

@@ -103,6 +103,10 @@ def build(s):
     s.drain()
     every_signature(s)
     fold_meets_clear(s)
+    deep_write_buffer(s)
+    epoch_zero_in_way_one(s)
+    fold_in_flight_reader(s)
+    signature_bank_edges(s)
     s.check_counters()
 
 
@@ -213,3 +217,132 @@ def fold_meets_clear(s):
         s.drain(900)
     s.commit(7)
     s.drain()
+
+
+def begin_at_epoch(s, thread, epoch, timestamp):
+    """Begins thread so that its epoch bit is epoch, with an empty transaction first if needed."""
+    if s.model.threads[thread].epoch == epoch:
+        s.begin(thread, timestamp)
+        s.commit(thread)
+        s.drain()
+    s.begin(thread, timestamp)
+    assert s.model.threads[thread].epoch == epoch
+
+
+def way_tags(s, line):
+    slice_index, set_index = line & 0x7, (line >> 3) & 0xFF
+    ways = s.model.slices[slice_index].sets[set_index].ways
+    return [way.tag if way.valid else None for way in ways]
+
+
+def deep_write_buffer(s):
+    """Two bursts of reads at the full rate of one slice fill every write-buffer entry.
+    Thread 3, at epoch 0 and holding nothing, never shows in the lines of way 1."""
+    begin_at_epoch(s, 3, 0, local(0x4003, 3))
+    s.begin(5, local(0x4105, 5))
+    s.begin(6, local(0x4206, 6))
+    firsts = [make_line(0, 0xB0 + i, 0x600 + i) for i in range(16)]
+    seconds = [make_line(0, 0xB0 + i, 0x700 + i) for i in range(16)]
+    for thread, lines in ((5, firsts), (6, seconds)):
+        with s.group(settle=40):
+            for i, line in enumerate(lines):
+                s.read(thread, line, at=i, port=0, flow=True)
+    for first, second in zip(firsts, seconds):
+        assert way_tags(s, second) == [first >> 11, second >> 11]
+    s.commit(5)
+    s.commit(6)
+    with s.group(settle=30):
+        for i, line in enumerate(seconds):
+            s.probe(line, True, YOUNG, at=i, flow=True)
+    s.drain()
+    with s.group(settle=30):
+        for i, line in enumerate(seconds + firsts):
+            s.probe(line, True, YOUNG, at=i, flow=True)
+    s.commit(3)
+    s.drain()
+
+
+def epoch_zero_in_way_one(s):
+    """Every thread at epoch 0 holds a line in way 1. Probes in every cycle after the access
+    find it in flight, in A5 and in the write buffer, which they keep from SRAM P, and
+    later probes find it in SRAM P."""
+    for thread in range(8):
+        begin_at_epoch(s, thread, 0, local(0x4200 + thread, thread))
+    for thread in range(8):
+        first, second = (make_line(0, 0xC0 + thread, 0x800 + i) for i in range(2))
+        s.read((thread + 1) % 8, first)
+        with s.group(settle=30):
+            if thread % 2:
+                s.write(thread, second, at=0, port=0, exact=True)
+            else:
+                s.read(thread, second, at=0, port=0, exact=True)
+            for at in range(1, 15):
+                s.probe(second, True, YOUNG, at=at, flow=True)
+        assert way_tags(s, second)[1] == second >> 11
+        s.idle(40)
+        s.probe(second, True, YOUNG)
+        s.probe(second, False, YOUNG)
+    s.probe(make_line(0, 0xC4, 0x801), True, OLD)
+    for thread in range(8):
+        s.commit(thread)
+    s.drain()
+
+
+def fold_in_flight_reader(s):
+    """A read of a line evicted two to four cycles earlier sees the fold in flight, or the
+    signature after it, and no other thread. Thread 4 is active and holds nothing."""
+    for offset, set_index in ((2, 0xD0), (3, 0xD1), (4, 0xD2)):
+        s.begin(2, local(0x4302, 2))
+        s.begin(4, local(0x4404, 4))
+        s.begin(5, local(0x4005, 5))
+        a, b, c = (make_line(0, set_index, 0x900 + i) for i in range(3))
+        s.read(2, a)
+        s.read(2, b)
+        with s.group():
+            s.read(2, c, at=0, port=0, exact=True)
+            s.read(5, a, at=offset, port=0, exact=True)
+        assert way_tags(s, c)[0] == c >> 11
+        for thread in (2, 4, 5):
+            s.commit(thread)
+        s.drain()
+
+
+def line_with_indices(s, slice_index, set_index, index1, avoid_index0=None):
+    tag = 0xA00
+    while True:
+        line = make_line(slice_index, set_index, tag)
+        indices = s.model.signature_indices(line >> 3)
+        if indices[1] == index1 and indices[0] != avoid_index0:
+            return line, indices
+        tag += 1
+
+
+def signature_bank_edges(s):
+    """Lines folded into one thread's read and write signatures at both ends, a quarter and
+    the middle of bank 1 hit, and probes that share one bank index with them miss."""
+    banks = s.model.signature_bits // 2
+    for number, index1 in enumerate((0, banks // 4, banks // 2, banks - 1)):
+        s.begin(2, local(0x4502, 2))
+        s.begin(7, local(0x4507, 7))
+        written, written_indices = line_with_indices(s, 0, 0xE0 + 2 * number, index1)
+        read, _ = line_with_indices(s, 0, 0xE1 + 2 * number, index1, written_indices[0])
+        for line, write in ((written, True), (read, False)):
+            set_index = (line >> 3) & 0xFF
+            if write:
+                s.write(2, line)
+            else:
+                s.read(2, line)
+            s.read(7, make_line(0, set_index, 0xB00))
+            s.read(7, make_line(0, set_index, 0xB01))
+            assert line >> 11 not in way_tags(s, line)
+        s.probe(written, False, YOUNG)
+        s.probe(written, True, YOUNG)
+        s.probe(read, True, YOUNG)
+        s.probe(read, False, YOUNG)
+        s.probe(s.alias(written, banks=(0,)), False, YOUNG)
+        s.probe(s.alias(written, banks=(1,)), False, YOUNG)
+        s.probe(s.alias(read, banks=(0,)), True, YOUNG)
+        s.probe(s.alias(read, banks=(1,)), True, YOUNG)
+        s.commit(2)
+        s.commit(7)
+        s.drain()
