@@ -127,9 +127,9 @@ empty, and traffic can resume once the access ports are ready.
 7 Scan
 ======
 
-The unit has 72 chains, each with a scan_in and a scan_out pin. Chain 8s + c runs through chain
-c of slice s, for s and c from 0 to 7. Chains 64 to 71 belong to the top, and the flow stitches as
-many of them as balance needs, tying the unused outputs low. Each scan_out is driven by a
+The unit has 68 chains, each with a scan_in and a scan_out pin. Chain 8s + c runs through chain
+c of slice s, for s and c from 0 to 7. Chains 64 to 67 belong to the top: three hold the clk flops and
+one the pclk flops. Each scan_out is driven by a
 rising-edge flop.
 
 Scan shift runs with test_mode and scan_en at 1 and clk at 10 ns, with pclk in phase with clk. At
@@ -151,7 +151,7 @@ Liberty                          Timing views at the slow and fast corners, one 
 Netlist                          Final Verilog netlist of the unit and of the slice
 SPEF                             Parasitics of the unit and of the slice, one file per corner
 SDC                              Constraints of the func, shift, capture and mbist modes
-Chain map                        Order of the flops in each of the 72 chains
+Chain map                        Order of the flops in each of the 68 chains
 MBIST sequence                   Section 6 of this note, as run by the testbench's test=tap
 ===============================  ===============================================================
 

@@ -26,8 +26,8 @@ rst_n          in   1      async             Unit reset, active low, released th
                                              synchronizer
 test_mode      in   1      clk     5.0 ns    1 in shift and capture modes, else 0
 scan_en        in   1      clk     5.0 ns    Scan shift enable, 1 only in shift mode
-scan_in        in   72     clk     5.0 ns    Scan chain inputs, used in shift mode
-scan_out       out  72     clk     5.0 ns    Scan chain outputs, defined in shift mode
+scan_in        in   68     clk     5.0 ns    Scan chain inputs, used in shift mode
+scan_out       out  68     clk     5.0 ns    Scan chain outputs, defined in shift mode
 =============  ===  =====  ======  ========  ===================================================
 
 The scan budgets apply in shift mode. In the other modes test_mode and scan_en are constant.

@@ -816,10 +816,11 @@ on the next rising edge, so the top keeps a quarter of the period.
 ----------------------
 
 No chain may be longer than 1.05 times the mean of all chains. A slice chain holds a slice's flops
-in eighths plus the top exit flop. With L_s flops in a slice chain and L_t in a top chain, 72
-chains meet the rule only when L_t is at least 0.57 L_s, since 72 L_s must not exceed
-1.05 (64 L_s + 8 L_t). If the top has fewer flops than that, the flow stitches fewer top chains
-and leaves the unused pairs tied. The chain lengths are in the README's results table.
+in eighths plus the top exit flop, L_s flops in all. The top's own F_t scan flops are split by clock
+into k chains, so the rule holds when L_s is at most 1.05 (64 L_s + F_t) / (64 + k). With the
+placed netlists (L_s about 580 and F_t about 1,650, of which 56 are on pclk), four top chains, three
+on clk and one on pclk, give a longest chain of about 1.02 times the mean, and eight would give
+1.08. The unit therefore has 68 chains. The measured lengths are in the README's results table.
 
 10 Test
 =======
@@ -866,12 +867,12 @@ register. Their layout is given in doc/interface.rst.
 All clk and pclk flops are scan flops. ASAP7 has no scan flop with an asynchronous reset, so these
 flops use synchronous resets. The TAP domain holds the test setup and is not scanned.
 
-The unit has 72 scan_in and scan_out pairs. Each slice has eight placement-ordered chains, and
+The unit has 68 scan_in and scan_out pairs. Each slice has eight placement-ordered chains, and
 chain c of slice s is unit chain 8s + c. Each slice chain ends in a lockup latch at the slice's
 scan_out, transparent while clk is low, and a rising-edge exit flop in the spine follows it and
 drives the unit's scan_out pin. The exit flop lets scan_out meet its 5 ns output budget and keeps
-half a cycle of hold margin at the slice boundary. Chains 64 to 71 belong to the top, with a lockup
-latch wherever a chain passes between pclk and clk flops. In the RTL the top chains' scan_out is
+half a cycle of hold margin at the slice boundary. Chains 64 to 67 belong to the top. Their
+flops are grouped by clock, so no top chain passes between pclk and clk flops. In the RTL the top chains' scan_out is
 tied low, and the project's scan scripts stitch all chains, because the stock scan insertion
 adds no lockup latches.
 

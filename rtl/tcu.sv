@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tcu #(
-  parameter int SCAN_CHAINS = 72
+  parameter int SCAN_CHAINS = 68
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -70,7 +70,7 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Chains 64 to 71 are the top's own. The exit flops that follow each slice
+# Chains 64 to 67 are the top's own. The exit flops that follow each slice
 # chain (scan_out[63:0] in the RTL) stay plain, since their D input carries
 # the slice chain in shift. Flops of the TAP and the reset synchronizers have
 # asynchronous resets and no scan twin.
@@ -79,7 +79,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CLOCKS      = clk pclk
 export SCAN_EXCLUDE     = scan_out*
 export SCAN_FIRST_CHAIN = 64
-export SCAN_CHAIN_COUNT = 8
+export SCAN_CHAIN_COUNT = 4
 export SCAN_AVOID_END   = *first_sync_reg*
 
 # ----------------------------------------------------------------------------
