@@ -141,7 +141,7 @@ floorplan-check-test: slice-gpl
 	GOOD_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb BAD_ODB=$(FLOW_WORK)/cases/bad_slice.odb \
 	    $(OPENROAD) tests/cases/floorplan_bad_slice.tcl > $(FLOW_WORK)/cases/bad_slice.log 2>&1
 	! python3 scripts/check_floorplan.py --level tcu_slice --odb $(FLOW_WORK)/cases/bad_slice.odb \
-	    --config flow/tcu_slice/config.mk > $(FLOW_WORK)/cases/bad_slice_check.log 2>&1
+	    --synth $(SLICE_RESULTS)/1_synth.odb --config flow/tcu_slice/config.mk > $(FLOW_WORK)/cases/bad_slice_check.log 2>&1
 	test "$$(grep -c '^FAIL' $(FLOW_WORK)/cases/bad_slice_check.log)" = 2
 	grep -q '^FAIL u_sram_a orientation' $(FLOW_WORK)/cases/bad_slice_check.log
 	grep -q '^FAIL signal pin side' $(FLOW_WORK)/cases/bad_slice_check.log

@@ -43,8 +43,10 @@ class Report:
         if not ok:
             self.failed += 1
 
+    # A check that cannot run is a failure, never a pass
     def skip(self, name, detail):
-        print(f"SKIP {name}: {detail}")
+        print(f"FAIL {name}: not checked, {detail}")
+        self.failed += 1
 
 
 def read_config(path):
