@@ -84,3 +84,17 @@ comes from a global route of the placed database. DRC is counted only after deta
      - not routed
      - 7,292 on a 120.96 x 111.24 core
      - slice_first_cts.rst
+   * - base, commit e01ba9a
+     - tcu
+     - detailed placement, four top chains
+     - 0 / 0, worst +10.3, all modes
+     - +0.2 (shift), ideal clocks
+     - 0
+     - not routed
+     - cells fill 14.1% of the spine's rows
+     - unit_final_place.rst
+
+2. Other records
+----------------
+
+The choice of SIG_BITS rests on the synthesis counts in ``sig_bits_choice.rst``.
