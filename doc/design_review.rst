@@ -188,8 +188,9 @@ named by their plusargs.
        the wrong state and IDCODE cannot be read.
      - Medium
      - The TAP controller and its registers are reset directly by trst_n, asserted and released
-       asynchronously, and the tester holds TMS at 1 while trst_n rises. trst_n is constrained as a
-       TAP input against tck.
+       asynchronously, and the tester holds TMS at 1 while trst_n rises, so a release next to a tck
+       edge leaves the controller in Test-Logic-Reset. trst_n is timed as an asynchronous reset
+       with a bounded delay.
      - test=tap (IDCODE straight after trst_n). test=reset.
    * - R19
      - Thread 1 holds a live read bit of line A. A write of C by thread 0 misses and evicts A. While

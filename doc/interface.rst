@@ -121,8 +121,8 @@ The IEEE 1149.1 TAP gives access to the identification and MBIST registers of se
 Port                  Dir  Width  Clock  Budget    Meaning
 ====================  ===  =====  =====  ========  ===================================================
 tck                   in   1                       Test clock, 20 ns
-trst_n                in   1      tck    10.0 ns   TAP reset, active low, asserted and released
-                                                   asynchronously
+trst_n                in   1      none             TAP reset, active low, asserted and released
+                                                   asynchronously, with a bounded delay
 tms                   in   1      tck    10.0 ns   Test mode select, sampled on the rising edge
 tdi                   in   1      tck    10.0 ns   Test data in, sampled on the rising edge
 tdo                   out  1      tck    10.0 ns   Test data out, from the falling edge
