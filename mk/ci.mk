@@ -3,7 +3,7 @@
 # ============================================================================
 
 CI_DIR    := build/ci
-CI_CHECKS := model-tests bench-slice bench-top xsim slice-gpl floorplan-check early-slice early-top
+CI_CHECKS := model-tests bench-slice bench-top xsim slice-gpl floorplan-check vt-share early-slice early-top
 
 .PHONY: ci $(addprefix ci-step-,$(CI_CHECKS))
 
@@ -47,3 +47,6 @@ ci-step-early-slice:
 
 ci-step-early-top:
 	$(MAKE) --no-print-directory ci-early-top
+
+ci-step-vt-share:
+	$(MAKE) --no-print-directory vt-share vt-share-test
