@@ -38,7 +38,7 @@ the only unit that scales with the setting.
 
 The implementation flow counts more cells than this estimate, because its synthesis maps for
 delay and adds buffers: the flow's synthesis of the same RTL gave 30,002 leaf cells for the slice
-(run unit_chain, ``unit_chain_place.rst``), 20% over the plan's 25,000. The design is not padded or cut to reach the planned size, and the README gives
+(run unit_chain, ``unit_chain_place.rst``), 20% over the specification's 25,000. The design is not padded or cut to reach the planned size, and the README gives
 the flow's figure.
 
 4. Not checked
