@@ -60,6 +60,52 @@ slice-views: $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),slice-place,slice-gpl)
 	done
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing of the slice
+# ----------------------------------------------------------------------------
+# The later stages run in a variant of their own on a copy of the placement,
+# so that a trial neither reruns nor overwrites the placed slice. Each stage
+# keeps its database, and the tree before repair is kept as 4_1_tree.odb.
+ROUTE_VARIANT      ?= route
+ROUTE_STAGE        ?= 5_1_grt
+ROUTE_RESULTS      := $(SLICE_WORK)/results/asap7/tcu_slice/$(ROUTE_VARIANT)
+ROUTE_REPORTS      := $(SLICE_WORK)/reports/asap7/tcu_slice/$(ROUTE_VARIANT)
+ROUTE_ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                      FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(ROUTE_VARIANT) \
+                      NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+                      DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
+                      SKIP_REPORT_METRICS=1 TREE_SNAPSHOT=1
+
+.PHONY: slice-route-copy slice-route-cts slice-route-grt slice-route-drt slice-route-spef slice-route-timing
+slice-route-copy:
+	mkdir -p $(ROUTE_RESULTS) $(ROUTE_REPORTS)
+	cp -p $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc $(ROUTE_RESULTS)/
+
+slice-route-cts: slice-route-copy
+	$(ROUTE_ORFS) do-4_1_cts do-4_cts
+
+slice-route-grt:
+	$(ROUTE_ORFS) do-5_1_grt
+
+slice-route-drt:
+	$(ROUTE_ORFS) do-5_2_route
+
+# Parasitics of a stage: a repeated global route for 5_1_grt, else extraction.
+# slice-route-timing reads them with ROUTE_SPEF=1, else it estimates from the
+# placement.
+slice-route-spef:
+	SPEF_ODB=$(ROUTE_RESULTS)/$(ROUTE_STAGE).odb SPEF_GLOBAL=$(if $(filter 5_1_grt,$(ROUTE_STAGE)),1,0) \
+	    SPEF_FILE=$(ROUTE_RESULTS)/$(ROUTE_STAGE).spef SDC_FILE=constraints/tcu_slice.sdc SDC_MODE=flow \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/scripts/route_parasitics.tcl > $(ROUTE_REPORTS)/spef_$(ROUTE_STAGE).log 2>&1
+
+slice-route-timing:
+	for mode in $(MODES); do \
+	    SDC_MODE=$$mode FLOW_HOME=$(FLOW_HOME) FLOW_ODB=$(ROUTE_RESULTS)/$(ROUTE_STAGE).odb CLOCK_TREE_BUILT=1 \
+	    $(if $(ROUTE_SPEF),FLOW_SPEF=$(ROUTE_RESULTS)/$(ROUTE_STAGE).spef) SDC_FILE=constraints/tcu_slice.sdc \
+	    $(OPENROAD) flow/scripts/mode_timing.tcl > $(ROUTE_REPORTS)/timing_$(ROUTE_STAGE)_$$mode.log 2>&1 || exit 1; \
+	    grep '^MODE\|^CORNER' $(ROUTE_REPORTS)/timing_$(ROUTE_STAGE)_$$mode.log; \
+	done
+
+# ----------------------------------------------------------------------------
 # Top stages
 # ----------------------------------------------------------------------------
 TOP_ORFS            = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)

@@ -6,8 +6,10 @@ Implementation runs
 
 Every flow run that decided something has a record in this folder. The table below gives each
 run's last stage and its figures at that stage. Timing is at the SS corner with placement
-parasitics. Before the clock tree the clocks are ideal, so hold is not yet meaningful. Overflow
-comes from a global route of the placed database. DRC is counted only after detailed routing.
+parasitics, or with global-route parasitics for a run that reached global route. Before the
+clock tree the clocks are ideal, so hold is not yet meaningful. Overflow comes from a global
+route of the placed database, or from the flow's own global route. DRC is counted only after
+detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +95,15 @@ comes from a global route of the placed database. DRC is counted only after deta
      - not routed
      - cells fill 14.1% of the spine's rows
      - unit_final_place.rst
+   * - route, base placement of the 07:10 RTL
+     - tcu_slice
+     - global route, repaired; detailed route stopped in its first pass
+     - -5.0 / -5.0 (root gate enable), shift +1,737
+     - -3.5 at FF, 2,171 hold buffers
+     - 0
+     - not counted
+     - 7,267 after the tree on a 120.96 x 111.24 core
+     - slice_route_trial.rst
 
 2. Other records
 ----------------

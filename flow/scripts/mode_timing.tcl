@@ -33,7 +33,19 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)]} {
+    # A global route estimate gives a file for each corner, an extraction one
+    # for both
+    foreach corner {slow fast} {
+        set spef "[file rootname $::env(FLOW_SPEF)]_$corner.spef"
+        if {![file exists $spef]} {
+            set spef $::env(FLOW_SPEF)
+        }
+        read_spef -corner $corner $spef
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 # Summary
 set setup [worst_slack -max]
@@ -42,6 +54,11 @@ puts [format "MODE %-8s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  se
     $mode [expr {min(0, $setup)}] [total_negative_slack -max] [expr {min(0, $hold)}] \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 puts [format "MODE %-8s worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $setup $hold]
+foreach corner {slow fast} {
+    puts [format "CORNER %-8s %-4s worst setup %8.1f ps  TNS %10.1f ps  worst hold %8.1f ps  TNS %10.1f ps" $mode $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 

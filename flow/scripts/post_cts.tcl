@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl  Port budgets against the built tree, then repair
+# post_cts.tcl  Port budgets against the built tree, SRAM clocks, repair
 # ============================================================================
 
 # The port delays count from the mean clock arrival, which exists only once the
@@ -8,6 +8,19 @@ set ::clock_tree_built 1
 read_sdc $::env(TCU_SDC_FILE)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_clocks.tcl]
+
+# Tree before repair
+if {[info exists ::env(TREE_SNAPSHOT)] && $::env(TREE_SNAPSHOT)} {
+    orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+}
+
+# Hold margin
+# From the tree on, the hold margin is ROUTE_HOLD_SLACK_MARGIN. The placement
+# stages keep HOLD_SLACK_MARGIN, which the floorplan step also passes on.
+if {[info exists ::env(ROUTE_HOLD_SLACK_MARGIN)]} {
+    set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
+}
 
 repair_timing_helper
 detailed_placement

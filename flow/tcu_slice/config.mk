@@ -97,5 +97,25 @@ export SKIP_LAST_GASP   = 1
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# BUFx12 on M5 wires gives a shorter tree than the BUFx24 that the builder
+# picks by itself, and every picosecond of insertion carries the 5% derate
+# into hold. The SRAM clock pins leave the tree while it is built.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/cts_settings.tcl
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
+
+# SRAM inputs need 50 ps of hold and have over 200 ps of setup slack at SS,
+# while the SRAM A read into u_update has about 45 ps, so the SRAMs are
+# clocked ahead of the registers.
+export SRAM_CLOCK_LEAD  = 60
+
+# The SDC already holds 10 ps of hold uncertainty and the early derates. The
+# 10 ps on top cover the block's hold read flat at the top (4 to 6 ps worse)
+# and the difference between the flow's and sign-off's parasitics.
+export ROUTE_HOLD_SLACK_MARGIN = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_settings.tcl
