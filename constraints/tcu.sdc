@@ -184,14 +184,19 @@ set_input_delay -clock tck -min 0 [get_ports trst_n]
 # clk, pclk and tck are asynchronous in functional use. Every crossing goes
 # through a request/acknowledge toggle and sync_2ff with the data held, so a
 # path between them is bounded to one core clock period, without clock
-# latency, and has no hold check.
+# latency, and has no hold check. In the flow the clk and pclk pair keeps its
+# hold checks: shift mode runs the two in phase, and only the flow's repair
+# can mend a hold miss between them.
 set crossings {clk tck tck clk}
 if {$mode ne "shift"} {
     lappend crossings clk pclk pclk clk
 }
 foreach {from to} $crossings {
     set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] $period
-    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    if {$mode ne "flow" || "tck" in [list $from $to]} {
+        # Asynchronous pair: no hold check (see above).
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
 }
 
 # Asynchronous resets

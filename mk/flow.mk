@@ -143,6 +143,25 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_LATE_ORFS) finish
 
+# Repair round on the routed unit: the routed database of FLOW_VARIANT is
+# patched into the variant ECO_VARIANT, whose final report and GDS the flow
+# then writes. The stage runs only when asked for; sign-off takes the variant
+# that [files] names.
+ECO_VARIANT        ?= eco
+ECO_RESULTS         = $(TOP_WORK)/results/asap7/tcu/$(ECO_VARIANT)
+ECO_REPORTS         = $(TOP_WORK)/reports/asap7/tcu/$(ECO_VARIANT)
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_INPUT=$(TOP_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_GUIDES=$(TOP_RESULTS)/route.guide \
+	    ECO_SDC=constraints/tcu.sdc ECO_VIEWS=$(SLICE_VIEWS) ECO_REPORT=$(ECO_REPORTS)/eco \
+	    ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/top_eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
+	grep '^ECO\|^worst slack' $(ECO_REPORTS)/eco.log
+	$(TOP_ORFS) FLOW_VARIANT=$(ECO_VARIANT) SKIP_REPORT_METRICS=1 do-6_report do-gds
+
 # ----------------------------------------------------------------------------
 # Timing at placement, one session per mode
 # ----------------------------------------------------------------------------

@@ -2,11 +2,14 @@
 # ============================================================================
 # bump_sources.py  Supply feed points under the unit's bump pads
 # ============================================================================
-"""Prints sign-off's [power] sources: one point under each bump pad, on an M9
-strap of the pad's own net.
+"""Prints sign-off's [power] sources: the points where each bump pad lies on an
+M9 strap of its own net.
 
 The bumps stand on a 50 um checkerboard from (25, 25) um, VDD where column
-plus row is even. A pad that covers no strap of its net is an error."""
+plus row is even. A 20 um pad touches each strap of its net that it covers
+along the whole stretch, so each such strap gets a point at both ends of that
+stretch and every POINT_STEP_UM between them. A pad that covers no strap of its net is an
+error."""
 
 import argparse
 import os
@@ -21,6 +24,7 @@ except ImportError:
 PITCH_UM = 50.0
 FIRST_UM = 25.0
 PAD_UM = 20.0
+POINT_STEP_UM = 2.0
 LAYER = "M9"
 
 
@@ -63,6 +67,7 @@ def main():
     straps = {net: strap_boxes(block, net) for net in ("VDD", "VSS")}
 
     sources = {"VDD": [], "VSS": []}
+    bumps = {"VDD": 0, "VSS": 0}
     missing = []
     column = 0
     x = FIRST_UM
@@ -75,10 +80,15 @@ def main():
                      if box[0] < x + PAD_UM / 2 and box[2] > x - PAD_UM / 2
                      and box[1] < y + PAD_UM / 2 and box[3] > y - PAD_UM / 2]
             if under:
-                # The point nearest the bump's centre on the closest strap
-                box = min(under, key=lambda b: abs((b[0] + b[2]) / 2 - x))
-                point_y = min(max(y, box[1]), box[3])
-                sources[net].append((round((box[0] + box[2]) / 2, 3), round(point_y, 3)))
+                bumps[net] += 1
+                # Points along each strap of the net where the pad covers it
+                for box in sorted(under):
+                    low = max(y - PAD_UM / 2, box[1])
+                    high = min(y + PAD_UM / 2, box[3])
+                    steps = max(1, int(-(-(high - low) // POINT_STEP_UM)))
+                    for step in range(steps + 1):
+                        point_y = low + (high - low) * step / steps
+                        sources[net].append((round((box[0] + box[2]) / 2, 3), round(point_y, 3)))
             else:
                 missing.append((net, x, y))
             row += 1
@@ -90,11 +100,13 @@ def main():
         for net, x, y in missing:
             print(f"bump_sources: the {net} pad at ({x}, {y}) covers no {net} strap on {LAYER}", file=sys.stderr)
         sys.exit(1)
-    lines = [f"# {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS bumps on a {width:.2f} x {height:.2f} um die",
+    lines = [f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps on a {width:.2f} x {height:.2f} um die, "
+             f"{len(sources['VDD'])} and {len(sources['VSS'])} points",
              "[power]"]
     for net in ("VDD", "VSS"):
-        points = ", ".join(f'["{LAYER}", {x}, {y}]' for x, y in sources[net])
-        lines.append(f"sources.{net} = [{points}]")
+        points = [f'["{LAYER}", {x}, {y}]' for x, y in sources[net]]
+        rows = [", ".join(points[first:first + 4]) for first in range(0, len(points), 4)]
+        lines.append(f"sources.{net} = [\n    " + ",\n    ".join(rows) + "\n]")
     if args.out:
         with open(args.out, "w") as table:
             table.write("\n".join(lines) + "\n")

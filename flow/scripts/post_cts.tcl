@@ -14,6 +14,36 @@ if {[info exists ::env(SLICE_CLOCK_BUFFERS)] && $::env(SLICE_CLOCK_BUFFERS)} {
     estimate_parasitics -placement
 }
 
+# Top level: long clock leaves split, clock gates sized to their load, the
+# pclk tree delayed to the clk registers' latency and the slices' scan_en on a
+# net of its own. The constraints are read again afterwards, since the port
+# budgets follow the registers' new mean arrival.
+set top_fixes 0
+if {[info exists ::env(CLOCK_LEAF_SPAN)]} {
+    source [file join [file dirname [info script]] clock_leaf_split.tcl]
+    incr top_fixes
+}
+if {[info exists ::env(CLOCK_GATE_MAX_SLEW)]} {
+    source [file join [file dirname [info script]] clock_gate_sizes.tcl]
+    incr top_fixes
+}
+if {[info exists ::env(PCLK_BALANCE)] && $::env(PCLK_BALANCE)} {
+    source [file join [file dirname [info script]] pclk_balance.tcl]
+    incr top_fixes
+}
+if {[info exists ::env(SCAN_EN_SLICE_BUFFER)]} {
+    source [file join [file dirname [info script]] scan_enable_slices.tcl]
+    incr top_fixes
+}
+if {$top_fixes} {
+    read_sdc $::env(TCU_SDC_FILE)
+    estimate_parasitics -placement
+}
+if {[info exists ::env(POST_CTS_REPAIR_DESIGN)] && $::env(POST_CTS_REPAIR_DESIGN)} {
+    repair_design_helper
+    estimate_parasitics -placement
+}
+
 # Tree before repair
 if {[info exists ::env(TREE_SNAPSHOT)] && $::env(TREE_SNAPSHOT)} {
     orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb

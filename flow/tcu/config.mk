@@ -112,7 +112,31 @@ export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/cts_settings.tcl
 export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
 export SLICE_CLOCK_BUFFERS = 1
-export ROUTE_HOLD_SLACK_MARGIN = 10
+
+# After the tree: leaves whose registers span more than 60 um get copies of
+# their buffer for runs of 30 um; gates whose clock pins see more than 40 ps
+# at SS (about 30 ps at TT, where sign-off allows 60) are sized up; the pclk
+# tree is delayed to the clk registers' latency, since shift runs the two in
+# phase; the slices' scan_en gets a net of its own from the port;
+# repair_design then buffers the new nets and the long spine nets before
+# timing repair.
+export CLOCK_LEAF_SPAN  = 60
+export CLOCK_LEAF_GROUP = 30
+export CLOCK_GATE_MAX_SLEW = 40
+export PCLK_BALANCE     = 1
+export SCAN_EN_SLICE_BUFFER = BUFx12_ASAP7_75t_R
+export POST_CTS_REPAIR_DESIGN = 1
+
+# Margins
+# The first full pass met the flow's own hold margin of 10 ps after the tree
+# and missed sign-off's hold by 0.7 ps at FF, and missed setup by 19.5 ps at
+# SS; the spine nets came out of routing with up to 862 ps of slew at a slice
+# pin, against Liberty's 320 ps. Repair now aims 20 ps inside both checks and
+# 25% inside the slew and capacitance limits.
+export ROUTE_HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN      = 25
+export CAP_MARGIN       = 25
 
 # ----------------------------------------------------------------------------
 # Routing and final stages
