@@ -84,8 +84,10 @@ slice-eco: slice-final
 
 # ECO on the routed slice: the lockup latch clocks move to the tree net
 # nearest the port registers' mean arrival, and the final stage and GDS are
-# written again from the patched database. It has not yet run to the end, so
-# the views and sign-off still take the database before it.
+# written again from the patched database, on which the views and sign-off
+# then run. Its detailed route took about an hour on 7 threads (four
+# iterations, from 344 violations to 0). Run it once after slice-final:
+# it reads the final database that it then replaces.
 .PHONY: slice-eco
 slice-eco:
 	ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_OUTPUT=$(SLICE_RESULTS)/6_1_fill.odb \
@@ -145,9 +147,11 @@ top-final: top-route
 
 # Repair round on the routed unit: the routed database of FLOW_VARIANT is
 # patched into the variant ECO_VARIANT, whose final report and GDS the flow
-# then writes. The stage runs only when asked for; sign-off takes the variant
+# then writes. It times the unit on the parasitics of a sign-off run of that
+# database (ECO_PARASITICS), so it runs after one; sign-off takes the variant
 # that [files] names.
 ECO_VARIANT        ?= eco
+ECO_PARASITICS     ?= build/signoff/tcu/parasitics
 ECO_RESULTS         = $(TOP_WORK)/results/asap7/tcu/$(ECO_VARIANT)
 ECO_REPORTS         = $(TOP_WORK)/reports/asap7/tcu/$(ECO_VARIANT)
 .PHONY: top-eco
@@ -156,8 +160,10 @@ top-eco:
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	ECO_INPUT=$(TOP_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_GUIDES=$(TOP_RESULTS)/route.guide \
+	    ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
 	    ECO_SDC=constraints/tcu.sdc ECO_VIEWS=$(SLICE_VIEWS) ECO_REPORT=$(ECO_REPORTS)/eco \
-	    ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 FLOW_HOME=$(FLOW_HOME) \
+	    ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=65 ECO_CLOCK_GROUP=20 \
+	    ECO_PORT_SKEW=40 FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/scripts/top_eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
 	grep '^ECO\|^worst slack' $(ECO_REPORTS)/eco.log
 	$(TOP_ORFS) FLOW_VARIANT=$(ECO_VARIANT) SKIP_REPORT_METRICS=1 do-6_report do-gds

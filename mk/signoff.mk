@@ -18,6 +18,7 @@ signoff:
 	done; exit $$status
 
 signoff-build:
+	$(MAKE) -f mk/flow.mk slice-eco FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) -f mk/flow.mk slice-views FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) -f mk/flow.mk top-final FLOW_CORES=$(SIGNOFF_CORES)
 

@@ -20,21 +20,6 @@ set group_limit $::env(CLOCK_LEAF_GROUP)
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
-# Register clock pins on a net, with their positions
-proc leaf_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal] || [$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"
-                || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-    }
-    return $sinks
-}
-
 # Nets of the built trees: from the clock ports and from every clock gate
 set roots {}
 foreach name {clk pclk tck} {
@@ -71,21 +56,6 @@ foreach root $roots {
             lappend leaves [list $net $driver $sinks]
         }
     }
-}
-
-# Halves along the longer side until each part spans at most the group limit
-proc leaf_groups {sinks limit micron} {
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $micron}]
-    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
-    if {[llength $sinks] < 2 || $width + $height <= $limit} {
-        return [list $sinks]
-    }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $micron] \
-        [leaf_groups [lrange $sorted $half end] $limit $micron]]
 }
 
 set copies 0

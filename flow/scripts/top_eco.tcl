@@ -3,19 +3,23 @@
 # ============================================================================
 
 # The last slew, setup and hold misses of the routed unit are mended on its
-# routed database. The design is timed on its own extraction at SS and FF;
-# repair works on the placement estimate, as the flow's stages before routing
-# did, so that new and moved cells get parasitics. Untouched nets keep their
-# detailed routes, and the router routes only the nets whose pins were added,
-# resized or moved.
+# routed database. Repair works on sign-off's own extraction of the routed
+# unit at SS and FF: the placement estimate placed the clk and pclk registers
+# 28 ps closer than routing did, and the flow's extraction showed 2 clock
+# leaves over 65 ps at SS where sign-off's showed 27 clock pins over 60 ps at
+# TT. New nets are timed without wire until they are routed. Untouched nets keep their detailed routes, and the
+# router routes only the nets whose pins were added, resized or moved.
 #
 # ECO_INPUT      routed database (6_1_fill.odb)
+# ECO_SPEF_SLOW, ECO_SPEF_FAST   sign-off's extraction of it at SS and FF
 # ECO_OUTPUT     patched database, written as the next variant's 6_1_fill.odb
 # ECO_GUIDES     the flow's global route guides
 # ECO_SDC        the unit's constraints (flow mode)
 # ECO_VIEWS      folder of the slice's Liberty views
 # ECO_REPORT     folder for the router's report and the before and after figures
 # ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_SLEW_MARGIN   repair margins (ps, ps, %)
+# ECO_CLOCK_SLEW, ECO_CLOCK_GROUP   clock leaves to split (ps at SS, um)
+# ECO_PORT_SKEW  port register clock offset to mend (ps at SS)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
@@ -43,44 +47,169 @@ set block [ord::get_db_block]
 file mkdir $::env(ECO_REPORT)
 
 # Figures on the extraction of the routed database
-proc eco_figures {stage} {
-    set spef $::env(ECO_REPORT)/$stage.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-    foreach corner {slow fast} {
-        puts "ECO $stage $corner"
-        report_worst_slack -max -corner $corner -digits 1
-        report_worst_slack -min -corner $corner -digits 1
-    }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_REPORT)/$stage.electrical.rpt
+proc eco_figures {stage slow fast} {
+    read_spef -corner slow $slow
+    read_spef -corner fast $fast
+    puts "ECO $stage, worst of SS and FF:"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORT)/$stage.electrical.rpt
     utl::report "ECO $stage electrical report: $::env(ECO_REPORT)/$stage.electrical.rpt"
 }
-eco_figures before
+eco_figures before $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
 
 # Cells before the round: name, master and location
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-# Repair on the placement estimate
+source [file join [file dirname [info script]] clock_nets.tcl]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set touched [dict create]
 remove_fillers
 read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
-estimate_parasitics -placement
+# The incremental window drops the parasitics read above (a leaf with 89 ps
+# at SS then read under 65), so they are read again.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# Clock leaves
+# A leaf whose register clock pins see more than ECO_CLOCK_SLEW ps at SS on
+# the extraction gets a buffer for each part of at most ECO_CLOCK_GROUP um of
+# its registers, as clock_leaf_split.tcl does after the tree. The first full
+# pass of this tree gave up to 86 ps at TT (sign-off allows 60) on leaves of
+# 15 registers over 56 um, which the tree step's 60 um threshold let through.
+set slow_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $::env(ECO_CLOCK_SLEW)} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict set slow_leaves [$net getName] $net
+    }
+}
+set leaf_buffers 0
+dict for {name net} $slow_leaves {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        utl::warn FLW 951 "Clock net $name with slow pins has no buffer driver; left as it is."
+        continue
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    foreach group [leaf_groups [leaf_sinks $net] $::env(ECO_CLOCK_GROUP) $micron] {
+        set cx 0.0
+        set cy 0.0
+        set pins {}
+        foreach sink $group {
+            lassign $sink iterm x y
+            lappend pins [iterm_pin $iterm]
+            set cx [expr {$cx + $x}]
+            set cy [expr {$cy + $y}]
+        }
+        set count [llength $group]
+        insert_buffer -buffer_cell $cell -load_pins $pins \
+            -location [list [expr {$cx / $count / $micron}] [expr {$cy / $count / $micron}]] \
+            -buffer_name ecoleaf_$leaf_buffers -net_name ecoleaf_net_$leaf_buffers
+        incr leaf_buffers
+    }
+    dict set touched $name $net
+}
+utl::report "ECO: [dict size $slow_leaves] clock leaves over $::env(ECO_CLOCK_SLEW) ps, $leaf_buffers leaf buffers"
+
+# Port registers clocked late
+# A register on a port path whose clock arrives more than ECO_PORT_SKEW ps
+# after the port registers' mean at SS has the input of its leaf buffer moved
+# to the net of the same gated tree that brings the register nearest the mean.
+# The register's arrival is predicted from the extracted arrival at each
+# candidate net's driver, 0.7 ps a micron of new wire, and the leaf buffer's
+# own delay and output wire as they are. The tree step's leaf buffers clocked
+# three access-port registers 98 ps after the mean (limit 58.8).
+set port_registers [dict create]
+foreach path [concat \
+        [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 5000 -endpoint_path_count 1] \
+        [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1]] {
+    foreach end {endpoint startpoint} {
+        set pin [get_property $path $end]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getSigType] eq "CLOCK"} {
+            dict set port_registers [$inst getName] $clock
+        }
+    }
+}
+set arrivals [dict create]
+dict for {name clock} $port_registers {
+    set arrival [get_property [iterm_pin $clock] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+        dict set arrivals $name $arrival
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+utl::report [format "ECO: %d port registers, mean clock arrival %.1f ps at SS" [dict size $arrivals] $mean]
+set moved 0
+dict for {name arrival} $arrivals {
+    if {$arrival - $mean <= $::env(ECO_PORT_SKEW)} {
+        continue
+    }
+    set clock [dict get $port_registers $name]
+    set driver [net_driver [$clock getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        utl::warn FLW 952 [format "Port register %s at %+.1f ps has no leaf buffer; left as it is." $name [expr {$arrival - $mean}]]
+        continue
+    }
+    set input [[$driver getInst] findITerm A]
+    set own [clock_tree_nets [$driver getNet]]
+    # The gated tree above the leaf buffer: up through buffers to a gate or port
+    set root [$input getNet]
+    while {[set up [net_driver $root]] ne "NULL" && [string match BUF* [[[$up getInst] getMaster] getName]]} {
+        set root [[[$up getInst] findITerm A] getNet]
+    }
+    set offset [expr {$arrival - [get_property [iterm_pin $input] arrival_max_rise]}]
+    lassign [$input getAvgXY] found x y
+    set best [list [$input getNet] $arrival]
+    foreach net [clock_tree_nets $root] {
+        if {$net in $own} {
+            continue
+        }
+        set source [net_driver $net]
+        if {$source eq "NULL"} {
+            continue
+        }
+        set at [get_property [iterm_pin $source] arrival_max_rise]
+        if {![string is double -strict $at]} {
+            continue
+        }
+        lassign [$source getAvgXY] found sx sy
+        set predicted [expr {$at + 0.7 * (abs($sx - $x) + abs($sy - $y)) / $micron + $offset}]
+        if {abs($predicted - $mean) < abs([lindex $best 1] - $mean)} {
+            set best [list $net $predicted]
+        }
+    }
+    lassign $best net predicted
+    if {$net ne [$input getNet]} {
+        dict set touched [[$input getNet] getName] [$input getNet]
+        dict set touched [$net getName] $net
+        $input disconnect
+        $input connect $net
+        incr moved
+    }
+    utl::report [format "ECO: port register %s at %+.1f ps, leaf buffer %s on %s, predicted %+.1f ps" \
+        $name [expr {$arrival - $mean}] [[$driver getInst] getName] [$net getName] [expr {$predicted - $mean}]]
+}
+utl::report "ECO: $moved leaf buffers moved for late port registers"
+
+# Repair on the extracted parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
-# Nets whose pins were added, resized or moved lose their detailed routes.
-set touched [dict create]
+# Nets whose pins were added, resized, moved or connected anew lose their
+# detailed routes.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -117,5 +246,11 @@ foreach vt {L R} {
 filler_placement $fill_cells
 global_connect
 check_placement
-eco_figures after
 write_db $::env(ECO_OUTPUT)
+
+# Figures on the flow's extraction of the result, which reads lower clock
+# slews than sign-off's; sign-off is run again on the written database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(ECO_REPORT)/after.spef
+eco_figures after $::env(ECO_REPORT)/after.spef $::env(ECO_REPORT)/after.spef
