@@ -145,28 +145,23 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_LATE_ORFS) finish
 
-# Repair round on the routed unit: the routed database of FLOW_VARIANT is
-# patched into the variant ECO_VARIANT, whose final report and GDS the flow
-# then writes. It times the unit on the parasitics of a sign-off run of that
-# database (ECO_PARASITICS), so it runs after one; sign-off takes the variant
-# that [files] names.
-ECO_VARIANT        ?= eco
-ECO_PARASITICS     ?= build/signoff/tcu/parasitics
-ECO_RESULTS         = $(TOP_WORK)/results/asap7/tcu/$(ECO_VARIANT)
-ECO_REPORTS         = $(TOP_WORK)/reports/asap7/tcu/$(ECO_VARIANT)
+# Repair round on the routed unit, in place: the routed database is kept as
+# 6_1_fill_pre_eco.odb, the patched one becomes 6_1_fill.odb, and the flow
+# writes the final report and GDS again from it. The round times the unit on
+# the parasitics of a sign-off run of the routed database (ECO_PARASITICS,
+# for example from signoff run --only parasitics), so it runs after one.
+ECO_PARASITICS     ?= build/signoff/tcu_parasitics/parasitics
 .PHONY: top-eco
 top-eco:
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_INPUT=$(TOP_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_GUIDES=$(TOP_RESULTS)/route.guide \
+	test -f $(TOP_RESULTS)/6_1_fill_pre_eco.odb || cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_pre_eco.odb
+	ECO_INPUT=$(TOP_RESULTS)/6_1_fill_pre_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/6_1_fill.odb ECO_GUIDES=$(TOP_RESULTS)/route.guide \
 	    ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
-	    ECO_SDC=constraints/tcu.sdc ECO_VIEWS=$(SLICE_VIEWS) ECO_REPORT=$(ECO_REPORTS)/eco \
+	    ECO_SDC=constraints/tcu.sdc ECO_VIEWS=$(SLICE_VIEWS) ECO_REPORT=$(TOP_REPORTS)/eco \
 	    ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=65 ECO_CLOCK_GROUP=20 \
-	    ECO_PORT_SKEW=40 FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) flow/scripts/top_eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
-	grep '^ECO\|^worst slack' $(ECO_REPORTS)/eco.log
-	$(TOP_ORFS) FLOW_VARIANT=$(ECO_VARIANT) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	    FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP_REPORTS)/eco.log 2>&1 || { tail -20 $(TOP_REPORTS)/eco.log; exit 1; }
+	grep '^ECO\|^worst slack' $(TOP_REPORTS)/eco.log
+	$(TOP_LATE_ORFS) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Timing at placement, one session per mode

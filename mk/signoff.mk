@@ -21,6 +21,8 @@ signoff-build:
 	$(MAKE) -f mk/flow.mk slice-eco FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) -f mk/flow.mk slice-views FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) -f mk/flow.mk top-final FLOW_CORES=$(SIGNOFF_CORES)
+	signoff run signoff/tcu.toml --only parasitics --out build/signoff/tcu_parasitics
+	$(MAKE) -f mk/flow.mk top-eco FLOW_CORES=$(SIGNOFF_CORES) ECO_PARASITICS=build/signoff/tcu_parasitics/parasitics
 
 signoff-slice:
 	signoff run signoff/tcu_slice.toml

@@ -67,6 +67,7 @@ source [file join [file dirname [info script]] clock_nets.tcl]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set touched [dict create]
 remove_fillers
+set_routing_layers -signal M2-M7 -clock M2-M7
 read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
 # The incremental window drops the parasitics read above (a leaf with 89 ps
@@ -116,90 +117,119 @@ dict for {name net} $slow_leaves {
 }
 utl::report "ECO: [dict size $slow_leaves] clock leaves over $::env(ECO_CLOCK_SLEW) ps, $leaf_buffers leaf buffers"
 
-# Port registers clocked late
-# A register on a port path whose clock arrives more than ECO_PORT_SKEW ps
-# after the port registers' mean at SS has the input of its leaf buffer moved
-# to the net of the same gated tree that brings the register nearest the mean.
+# Port registers clocked late (only with ECO_PORT_SKEW set)
+# A clk register on a port path whose clock arrives more than ECO_PORT_SKEW ps
+# after the clk port registers' mean at SS has the input of its leaf buffer
+# moved to the net of the same gated tree that brings the register nearest
+# the mean, where that buffer clocks no other register. In its one trial the
+# prediction was not borne out: a buffer moved for a predicted +0.1 ps left
+# its registers' setup at -152 ps by the repair's own count, so the step is
+# off unless asked for.
 # The register's arrival is predicted from the extracted arrival at each
 # candidate net's driver, 0.7 ps a micron of new wire, and the leaf buffer's
 # own delay and output wire as they are. The tree step's leaf buffers clocked
 # three access-port registers 98 ps after the mean (limit 58.8).
+# Each search's paths are read before the next search, which frees them.
+# Only clk registers count, as in sign-off's port skew of clk.
+set clk_pins [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+    dict set clk_pins [get_full_name $pin] 1
+}
 set port_registers [dict create]
-foreach path [concat \
-        [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 5000 -endpoint_path_count 1] \
-        [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1]] {
-    foreach end {endpoint startpoint} {
-        set pin [get_property $path $end]
-        if {[$pin is_top_level_port]} {
-            continue
-        }
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        set clock [$inst findITerm CLK]
-        if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getSigType] eq "CLOCK"} {
-            dict set port_registers [$inst getName] $clock
+if {[info exists ::env(ECO_PORT_SKEW)]} {
+    foreach {side ports end} [list -from [all_inputs -no_clocks] endpoint -to [all_outputs] startpoint] {
+        foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+            set pin [get_property $path $end]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL" && [dict exists $clk_pins [get_full_name [iterm_pin $clock]]]} {
+                dict set port_registers [$inst getName] $clock
+            }
         }
     }
+    set arrivals [dict create]
+    dict for {name clock} $port_registers {
+        set arrival [get_property [iterm_pin $clock] arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            dict set arrivals $name $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+    utl::report [format "ECO: %d port registers, mean clock arrival %.1f ps at SS" [dict size $arrivals] $mean]
+    set late [dict create]
+    dict for {name arrival} $arrivals {
+        if {$arrival - $mean > $::env(ECO_PORT_SKEW)} {
+            dict set late $name 1
+        }
+    }
+    set moved 0
+    dict for {name arrival} $arrivals {
+        if {![dict exists $late $name]} {
+            continue
+        }
+        set clock [dict get $port_registers $name]
+        set driver [net_driver [$clock getNet]]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            utl::warn FLW 952 [format "Port register %s at %+.1f ps has no leaf buffer; left as it is." $name [expr {$arrival - $mean}]]
+            continue
+        }
+        # Only a leaf buffer that clocks late port registers alone is moved, so
+        # that no other register's clock moves with it.
+        set others 0
+        foreach iterm [[$driver getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![dict exists $late [[$iterm getInst] getName]]} {
+                incr others
+            }
+        }
+        if {$others} {
+            utl::warn FLW 953 [format "Port register %s at %+.1f ps shares its leaf buffer with %d other clock pins; left as it is." \
+                $name [expr {$arrival - $mean}] $others]
+            continue
+        }
+        set input [[$driver getInst] findITerm A]
+        set own [clock_tree_nets [$driver getNet]]
+        # The gated tree above the leaf buffer: up through buffers to a gate or port
+        set root [$input getNet]
+        while {[set up [net_driver $root]] ne "NULL" && [string match BUF* [[[$up getInst] getMaster] getName]]} {
+            set root [[[$up getInst] findITerm A] getNet]
+        }
+        set offset [expr {$arrival - [get_property [iterm_pin $input] arrival_max_rise]}]
+        lassign [$input getAvgXY] found x y
+        set best [list [$input getNet] $arrival]
+        foreach net [clock_tree_nets $root] {
+            if {$net in $own} {
+                continue
+            }
+            set source [net_driver $net]
+            if {$source eq "NULL"} {
+                continue
+            }
+            set at [get_property [iterm_pin $source] arrival_max_rise]
+            if {![string is double -strict $at]} {
+                continue
+            }
+            lassign [$source getAvgXY] found sx sy
+            set predicted [expr {$at + 0.7 * (abs($sx - $x) + abs($sy - $y)) / $micron + $offset}]
+            if {abs($predicted - $mean) < abs([lindex $best 1] - $mean)} {
+                set best [list $net $predicted]
+            }
+        }
+        lassign $best net predicted
+        if {$net ne [$input getNet]} {
+            dict set touched [[$input getNet] getName] [$input getNet]
+            dict set touched [$net getName] $net
+            $input disconnect
+            $input connect $net
+            incr moved
+        }
+        utl::report [format "ECO: port register %s at %+.1f ps, leaf buffer %s on %s, predicted %+.1f ps" \
+            $name [expr {$arrival - $mean}] [[$driver getInst] getName] [$net getName] [expr {$predicted - $mean}]]
+    }
+    utl::report "ECO: $moved leaf buffers moved for late port registers"
 }
-set arrivals [dict create]
-dict for {name clock} $port_registers {
-    set arrival [get_property [iterm_pin $clock] arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-        dict set arrivals $name $arrival
-    }
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
-utl::report [format "ECO: %d port registers, mean clock arrival %.1f ps at SS" [dict size $arrivals] $mean]
-set moved 0
-dict for {name arrival} $arrivals {
-    if {$arrival - $mean <= $::env(ECO_PORT_SKEW)} {
-        continue
-    }
-    set clock [dict get $port_registers $name]
-    set driver [net_driver [$clock getNet]]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        utl::warn FLW 952 [format "Port register %s at %+.1f ps has no leaf buffer; left as it is." $name [expr {$arrival - $mean}]]
-        continue
-    }
-    set input [[$driver getInst] findITerm A]
-    set own [clock_tree_nets [$driver getNet]]
-    # The gated tree above the leaf buffer: up through buffers to a gate or port
-    set root [$input getNet]
-    while {[set up [net_driver $root]] ne "NULL" && [string match BUF* [[[$up getInst] getMaster] getName]]} {
-        set root [[[$up getInst] findITerm A] getNet]
-    }
-    set offset [expr {$arrival - [get_property [iterm_pin $input] arrival_max_rise]}]
-    lassign [$input getAvgXY] found x y
-    set best [list [$input getNet] $arrival]
-    foreach net [clock_tree_nets $root] {
-        if {$net in $own} {
-            continue
-        }
-        set source [net_driver $net]
-        if {$source eq "NULL"} {
-            continue
-        }
-        set at [get_property [iterm_pin $source] arrival_max_rise]
-        if {![string is double -strict $at]} {
-            continue
-        }
-        lassign [$source getAvgXY] found sx sy
-        set predicted [expr {$at + 0.7 * (abs($sx - $x) + abs($sy - $y)) / $micron + $offset}]
-        if {abs($predicted - $mean) < abs([lindex $best 1] - $mean)} {
-            set best [list $net $predicted]
-        }
-    }
-    lassign $best net predicted
-    if {$net ne [$input getNet]} {
-        dict set touched [[$input getNet] getName] [$input getNet]
-        dict set touched [$net getName] $net
-        $input disconnect
-        $input connect $net
-        incr moved
-    }
-    utl::report [format "ECO: port register %s at %+.1f ps, leaf buffer %s on %s, predicted %+.1f ps" \
-        $name [expr {$arrival - $mean}] [[$driver getInst] getName] [$net getName] [expr {$predicted - $mean}]]
-}
-utl::report "ECO: $moved leaf buffers moved for late port registers"
 
 # Repair on the extracted parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
@@ -235,8 +265,7 @@ utl::report "ECO: $changed cells added, resized or moved; [dict size $touched] n
 global_route -end_incremental
 
 # Detailed route of the touched nets, then fill
-detailed_route -output_drc $::env(ECO_REPORT)/eco_route_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(ECO_REPORT)/eco_route_drc.rpt -verbose 1
 set fill_cells {}
 foreach vt {L R} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
