@@ -123,6 +123,24 @@ detailed routing.
      - 0 router markers, deck not run
      - slices and the spine of a 522.72 x 261.36 die
      - top_full_pass.rst
+   * - base, commit 9e3c9d9 with the latch ECO
+     - tcu_slice
+     - GDS after the ECO, full sign-off run: SIGNOFF PASS
+     - +21.7 at SS in func, capture and mbist; shift +1,886
+     - +5.0 at FF
+     - 0
+     - 0 (deck and router)
+     - 4,446 of cells, 54.2% with the SRAMs
+     - slice_eco.rst
+   * - v2, flow of commit c36b3b5
+     - tcu
+     - GDS, sign-off run and the DRC deck on its own
+     - -28.8 (8 endpoints); shift +2,084
+     - -2.3 at FF; shift -93.7
+     - 0
+     - 0 judged markers, 0 router markers
+     - slices and the spine of a 522.72 x 261.36 die
+     - top_second_pass.rst
 
 2. Other records
 ----------------

@@ -107,3 +107,12 @@ The DRC deck did not run on the unit's GDS. Hold in shift between pclk and clk w
 repaired, since the flow's constraints drop hold checks between the two clocks, which are related
 only in shift. The VSS bump points were not checked against the straps. Flat timing on the routed
 databases, the idle power script and the netlist scan and MBIST simulation were not run on them.
+
+7. Later runs on this database
+------------------------------
+
+``signoff run signoff/tcu.toml --only drc`` (out tcu_drc0) ran the deck on this GDS in the next
+pass: 287 of the die's 1,431 windows, no judged marker (134,698 markers in 18 rules that stock
+blocks break too). With source points every 2 um along the strap under each bump pad
+(``scripts/bump_sources.py``), ``--only ir`` (out tcu_ir1) read 2.36% on VDD and 2.25% on VSS on
+this database, against 2.99% and 8.56% with one point under each pad.
