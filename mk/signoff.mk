@@ -18,7 +18,6 @@ signoff:
 	done; exit $$status
 
 signoff-build:
-	$(MAKE) -f mk/flow.mk slice-eco FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) -f mk/flow.mk slice-views FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) -f mk/flow.mk top-final FLOW_CORES=$(SIGNOFF_CORES)
 	signoff run signoff/tcu.toml --only parasitics --out build/signoff/tcu_parasitics

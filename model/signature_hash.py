@@ -20,7 +20,7 @@ SEED = 0x41544355
 LINE_BITS = 43
 HASH_BITS = 8
 BANKS = 2
-SIG_BITS = 144
+SIG_BITS = 96
 SIG_BITS_CHOICES = range(64, 161, 16)
 
 RTL_PATH = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "signature_hash.sv"

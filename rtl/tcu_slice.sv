@@ -5,7 +5,7 @@
 module tcu_slice
   import tcu_slice_pkg::*;
 #(
-  parameter int SIG_BITS = 144
+  parameter int SIG_BITS = 96
 ) (
   input  logic        clk,
   input  logic        rst_n,

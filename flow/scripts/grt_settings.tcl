@@ -38,3 +38,9 @@ foreach inst [$block getInsts] {
 if {$off_track} {
     utl::error FLW 905 "$off_track SRAM pins lie off the M4 tracks."
 }
+
+# Scan links
+# The stage's repair keeps ROUTE_HOLD_SLACK_MARGIN for every endpoint but the
+# scan links, which grt_scan_links.tcl repairs at their own margin afterwards.
+source [file join [file dirname [info script]] scan_link_hold.tcl]
+scan_link_hold_exclude

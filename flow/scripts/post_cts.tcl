@@ -44,6 +44,24 @@ if {[info exists ::env(POST_CTS_REPAIR_DESIGN)] && $::env(POST_CTS_REPAIR_DESIGN
     estimate_parasitics -placement
 }
 
+# Lockup latch clocks
+# Each latch moves to the tree net that reaches it nearest to the mean clock
+# arrival at the port registers (latch_clocks.tcl), timed in func mode, whose
+# port registers are the ones that sign-off's port skew compares.
+if {[info exists ::env(LATCH_CLOCK_MOVE)] && $::env(LATCH_CLOCK_MOVE)} {
+    source [file join [file dirname [info script]] latch_clocks.tcl]
+    set flow_mode $::env(SDC_MODE)
+    set ::env(SDC_MODE) func
+    read_sdc $::env(TCU_SDC_FILE)
+    estimate_parasitics -placement
+    foreach {iterm net} [latch_clock_moves] {
+        $iterm connect $net
+    }
+    set ::env(SDC_MODE) $flow_mode
+    read_sdc $::env(TCU_SDC_FILE)
+    estimate_parasitics -placement
+}
+
 # Tree before repair
 if {[info exists ::env(TREE_SNAPSHOT)] && $::env(TREE_SNAPSHOT)} {
     orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
@@ -56,6 +74,10 @@ if {[info exists ::env(ROUTE_HOLD_SLACK_MARGIN)]} {
     set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
 }
 
+# Scan links get their own hold margin (scan_link_hold.tcl).
+source [file join [file dirname [info script]] scan_link_hold.tcl]
+scan_link_hold_exclude
 repair_timing_helper
+scan_link_hold_repair
 detailed_placement
 estimate_parasitics -placement

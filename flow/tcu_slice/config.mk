@@ -110,12 +110,26 @@ export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
 # clocked ahead of the registers.
 export SRAM_CLOCK_LEAD  = 60
 
+# The lockup latches move to the tree net nearest the port registers' mean
+# arrival right after the tree is built, which the routed slice of run
+# slice_eco had needed as a post-route ECO (latch_clocks.tcl).
+export LATCH_CLOCK_MOVE = 1
+
 # The SDC already holds 10 ps of hold uncertainty and the early derates. The
 # 10 ps on top cover the block's hold read flat at the top (4 to 6 ps worse)
 # and the difference between the flow's and sign-off's parasitics.
 export ROUTE_HOLD_SLACK_MARGIN = 10
 
+# Scan chain links (QN to the next flop's SI, mostly on one clock leaf) are
+# repaired at a margin of their own, which covers the extraction's difference
+# on a link of a micron or two and the block read flat at the top (4 to 6 ps
+# on hold inside a block), but not the larger margin that other paths need.
+# With the common 10 ps margin they took 2,123 of the 2,328 hold buffers
+# (scan_link_hold.tcl).
+export SCAN_LINK_HOLD_MARGIN = 5
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_settings.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_scan_links.tcl
