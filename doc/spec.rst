@@ -35,11 +35,11 @@ Threads                                    8
 Slices                                     8, selected by line address bits [2:0]
 Directory                                  2 ways x 256 sets per slice, 4,096 lines in all
 SRAM macros                                16 fakeram_256x128, two per slice
-Signature width (SIG_BITS)                 144 bits per thread, direction and slice
+Signature width (SIG_BITS)                 96 bits per thread, direction and slice
 Probe latency                              6 cycles, the specification's limit is 8
 Throughput                                 1 probe and 2 accesses per cycle
 Clocks                                     clk 1.176 ns, pclk 10 ns, tck 20 ns
-Planned size                               8 x 25,000 + 12,000 cells, 16 macros
+Planned size                               8 x 25,000 + 16,300 cells, 16 macros
 =========================================  ==============================================
 
 Measured cell counts, area, slack and power are in the README's results table.
@@ -195,9 +195,25 @@ access pipeline, removes it, and the fold is dropped by the rule of section 3.6.
 
 Each thread has a read and a write signature in each slice. A signature is two banks of SIG_BITS/2
 bits. SIG_BITS may be set from 64 to 160 in steps of 16. It sets most of the slice's area and the
-false-conflict rate, not the throughput. The built value is the default of the RTL parameter, 144,
-chosen after synthesis to bring the slice nearest its planned 25,000 cells, and the README gives
-the cell counts.
+false-conflict rate, not the throughput. The built value is the default of the RTL parameter, 96,
+the value whose cell count in the implementation flow's own synthesis comes nearest the slice's
+planned 25,000 cells (24,609 cells, against 23,177 at 80 and 26,484 at 112). The run record
+"Choice of SIG_BITS" gives the counts per unit.
+
+The hash spreads lines evenly over a bank of N = SIG_BITS/2 bits, so a line that was never folded
+hits a signature that holds k distinct lines with a probability of (1 - (1 - 1/N)^k)^2. The table
+below gives this false-hit rate for one signature at the built width and at the earlier 144 bits.
+The sampled column folds k random lines with the model's hash and probes a further random line,
+4,000 times a point.
+
+=========================  ===============  ===============  ==================
+Lines in the signature     96 bits          144 bits         96 bits, sampled
+=========================  ===============  ===============  ==================
+4                          0.65%            0.30%            0.65%
+8                          2.4%             1.1%             2.5%
+16                         8.2%             4.0%             8.4%
+32                         24.0%            13.0%            23.1%
+=========================  ===============  ===============  ==================
 
 Bank b is indexed by an H3 hash of the 43-bit line field. Hash bit j is the parity of the line
 field ANDed with a constant mask, giving an 8-bit value h_b. The index into a bank of N bits is
@@ -692,24 +708,27 @@ on the M9 straps. Sign-off takes its supply sources at the M9 points under each 
 9.1 Slice outline
 -----------------
 
-The outline follows from 52% utilization, counting standard cells and macros over the core. The
-cell area assumes 0.14 um2 a cell on average. About one cell in five is a scan flop (SDFHx1,
-0.36 um2) and the other cells average 0.085 um2.
+The outline follows from a utilization of 52% at the floorplan: the standard cells and macros of
+the synthesized netlist, each flop counted at the area of its scan twin, over the core. This is a
+design point, not a bound, and it is set at the floorplan because that is the last stage at which
+utilization is chosen. Clock trees, hold buffers and repair add cells after it, and the routed
+utilization is reported beside it in the README. The flow derives the outline from the netlist, so
+that the figures below follow the synthesized count of section 9.8.
 
 =====================================  ====================
 Item                                   Value
 =====================================  ====================
 Macros, 2 x 16.72 x 84.0 um            2,809 um2
-Cells, 25,000 x 0.14 um2               3,500 um2
-Core at 52%, (2,809 + 3,500) / 0.52    12,133 um2
-Core outline                           117 x 104 um
-Block outline, 1.08 um margin          119 x 106 um
+Cells with scan flops, 24,609 cells    3,479 um2
+Core at 52%, (2,809 + 3,479) / 0.52    12,092 um2
+Core outline, rounded to the grid      114.48 x 105.84 um
+Block outline, 1.08 um margin          116.64 x 108.00 um
 =====================================  ====================
 
 The aspect ratio comes from the die. With two rows of four blocks of width w and height h, a 2:1
-die needs 4w + 34 = 2 (2h + 43) for the overheads of section 9.2, so w = h + 13. With w h =
-12,133 um2 this gives a core of 117 x 104 um (height to width 0.89). The 84 um macros leave a 20 um
-band along the north edge for the input and result registers.
+die needs w = h + 8.64 for the spine, channels and margins of section 9.2 (SLICE_WIDTH_EXCESS in
+the slice's flow settings). The 84 um macros leave a band of about 20 um along the north edge for
+the input and result registers.
 
 9.2 Top die
 -----------
@@ -719,22 +738,21 @@ The die is sized from the slice blocks, the channels and the spine. The terms ar
 =====================================  ====================
 Item                                   Value
 =====================================  ====================
-Width: west channel                    11 um
-Width: 4 slices x 119 um               476 um
-Width: 3 channels x 6 um               18 um
-Width: east margin                     5 um
-Die width                              510 um
-Height: 2 slices x 106 um              212 um
-Height: spine                          33 um
-Height: north and south margins        2 x 5 um
-Die height                             255 um
+Width: west channel                    16.20 um
+Width: 4 slices x 116.64 um            466.56 um
+Width: 3 channels x 5.40 um            16.20 um
+Width: east and west margins           2 x 1.08 um
+Die width                              501.12 um
+Height: 2 slices x 108.00 um           216.00 um
+Height: spine                          32.40 um
+Height: north and south margins        2 x 1.08 um
+Die height                             250.56 um
 =====================================  ====================
 
-The channels stay well under the 10 um limit. The spine is 33 x 486 um. The top's 12,000 cells take
-about 1,700 um2 of it, so the spine height is set by the die shape and by the wiring of the three
-request streams, not by cell area. The 50 um bump grid gives 10 x 5 pads, 25 for each rail. If the
-synthesized cell area moves the slice outline, the same terms give the new die, and the final
-outlines are in the README's results table.
+The channels stay well under the 10 um limit. The spine is 32.4 um high and holds all top logic.
+The top's 16,300 cells (section 9.8) take about 2,000 um2 of it, so the spine height is set by the
+die shape and by the wiring of the three request streams, not by cell area. The 50 um bump grid
+gives 10 x 5 pads, 25 for each rail. The measured outlines are in the README's results table.
 
 9.3 P4 and A4 cycle
 -------------------
@@ -823,6 +841,52 @@ into k chains, so the rule holds when L_s is at most 1.05 (64 L_s + F_t) / (64 +
 placed netlists (L_s about 580 and F_t about 1,650, of which 56 are on pclk), four top chains, three
 on clk and one on pclk, give a longest chain of about 1.02 times the mean, and eight would give
 1.08. The unit therefore has 68 chains. The measured lengths are in the README's results table.
+
+
+9.8 Cell counts
+---------------
+
+The planned sizes are the cell counts of the implementation flow's own synthesis, the counts that
+sign-off reports, and not those of a generic synthesis, which came out about a fifth lower. The
+slice is sized by SIG_BITS (section 3.6). The top has no sizing parameter, so its planned size is
+its synthesized count. Both tables count leaf cells after synthesis, before scan insertion, clock
+trees and repair. The slice table is at SIG_BITS = 96.
+
+=====================  =========  =========
+Slice unit             Cells      Flops
+=====================  =========  =========
+u_signatures           9,783      1,544
+u_buffer               6,922      1,141
+u_lookup               2,738      471
+u_ingress              2,307      334
+u_update               1,450      154
+u_sweep                800        178
+u_mbist                579        38
+Other                  30         2
+Slice                  24,609     3,862
+=====================  =========  =========
+
+The top's count by unit is the following. The eight slices count as one cell each.
+
+=====================  =========
+Top unit               Cells
+=====================  =========
+u_thread_state         5,367
+u_conflict_resolver    4,624
+u_csr_block            1,461
+u_access_ingress       1,458
+u_mbist_crossing       925
+u_jtag_tap             678
+u_apb_bridge           662
+u_sweep_control        527
+u_probe_ingress        197
+u_abort_control        112
+u_mbist_control        79
+u_slice_control        70
+Reset synchronizers    30
+Port registers, slices 141
+Top                    16,331
+=====================  =========
 
 10 Test
 =======

@@ -51,13 +51,45 @@ slice-place: slice-floorplan
 # routed slice's views read the SPEF of its final report.
 SLICE_VIEW_STAGE   ?= 6_final
 SLICE_VIEW_TARGET   = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),slice-final,$(if $(filter 3_place,$(SLICE_VIEW_STAGE)),slice-place,slice-gpl))
+# Each input pin of a view gets the transition that the slice's own
+# constraints give it at that corner as its max_transition, but no less than
+# a floor that the unit's repair can reach with a buffer beside the pin.
+SLICE_PIN_FLOOR_slow    = 50
+SLICE_PIN_FLOOR_typical = 40
+SLICE_PIN_FLOOR_fast    = 30
+SLICE_VIEW_ENV      = VIEW_ODB=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
+                      $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef) \
+                      VIEW_SDC=constraints/tcu_slice.sdc FLOW_HOME=$(FLOW_HOME)
 slice-views: $(SLICE_VIEW_TARGET)
-	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_ODB=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
-	    $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef) \
-	    VIEW_SDC=constraints/tcu_slice.sdc FLOW_HOME=$(FLOW_HOME) \
+	mkdir -p $(SLICE_VIEWS)
+	for view in slow:$(SLICE_PIN_FLOOR_slow) typical:$(SLICE_PIN_FLOOR_typical) fast:$(SLICE_PIN_FLOOR_fast); do \
+	    corner=$${view%%:*}; \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) $(SLICE_VIEW_ENV) \
 	    $(OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_REPORTS)/views_$$corner.log 2>&1 || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_LIMITS=$(SLICE_VIEWS)/tcu_slice_$$corner.limits $(SLICE_VIEW_ENV) \
+	    VIEW_LIMIT_FLOOR=$${view#*:} \
+	    $(OPENROAD) flow/scripts/slice_pin_limits.tcl > $(SLICE_REPORTS)/pin_limits_$$corner.log 2>&1 || exit 1; \
+	    python3 scripts/liberty_pin_limits.py $(SLICE_VIEWS)/tcu_slice_$$corner.lib $(SLICE_VIEWS)/tcu_slice_$$corner.limits \
+	        $(SLICE_VIEWS)/tcu_slice_$$corner.lib.tmp || exit 1; \
+	    mv $(SLICE_VIEWS)/tcu_slice_$$corner.lib.tmp $(SLICE_VIEWS)/tcu_slice_$$corner.lib; \
 	done
+
+# The Liberty patch must take a full set of limits and reject a missing pin,
+# a limit on an output and a view that already has limits.
+PIN_LIMITS_CASES := build/cases/pin_limits
+.PHONY: pin-limits-test
+pin-limits-test:
+	mkdir -p $(PIN_LIMITS_CASES)
+	python3 scripts/liberty_pin_limits.py --supplies VDD tests/cases/pin_limits_block.lib \
+	    tests/cases/pin_limits_good.limits $(PIN_LIMITS_CASES)/good.lib
+	test "$$(grep -c 'max_transition' $(PIN_LIMITS_CASES)/good.lib)" -eq 3
+	! python3 scripts/liberty_pin_limits.py --supplies VDD tests/cases/pin_limits_block.lib \
+	    tests/cases/pin_limits_missing.limits $(PIN_LIMITS_CASES)/missing.lib
+	! python3 scripts/liberty_pin_limits.py --supplies VDD tests/cases/pin_limits_block.lib \
+	    tests/cases/pin_limits_output.limits $(PIN_LIMITS_CASES)/output.lib
+	! python3 scripts/liberty_pin_limits.py --supplies VDD $(PIN_LIMITS_CASES)/good.lib \
+	    tests/cases/pin_limits_good.limits $(PIN_LIMITS_CASES)/twice.lib
+	@echo "pin-limits-test: PASS"
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and views of the slice
@@ -185,7 +217,7 @@ top-timing:
 # ----------------------------------------------------------------------------
 # Congestion and pictures at placement
 # ----------------------------------------------------------------------------
-.PHONY: slice-review top-review top-picture
+.PHONY: slice-review top-review
 slice-review:
 	QT_QPA_PLATFORM=offscreen REVIEW_ODB=$(SLICE_RESULTS)/3_place.odb REVIEW_DIR=$(SLICE_REPORTS)/review \
 	    REVIEW_TOP_LAYER=M6 FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(FLOW_CORES) -gui -exit \
@@ -196,10 +228,6 @@ top-review:
 	    REVIEW_TOP_LAYER=M7 FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(FLOW_CORES) -gui -exit \
 	    flow/scripts/place_review.tcl > $(TOP_REPORTS)/review.log 2>&1
 
-# Picture of the routed unit, committed as doc/images/top_routed.png
-top-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_FILE=doc/images/top_routed.png \
-	    openroad -no_init -threads $(FLOW_CORES) -gui -exit flow/scripts/layout_picture.tcl > $(TOP_REPORTS)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Floorplan checks and supply points

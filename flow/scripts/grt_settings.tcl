@@ -39,6 +39,12 @@ if {$off_track} {
     utl::error FLW 905 "$off_track SRAM pins lie off the M4 tracks."
 }
 
+# Edge port nets keep their wide M7 rule
+if {[info exists ::env(PORT_NET_WIDTH)]} {
+    source [file join [file dirname [info script]] port_nets.tcl]
+    assign_port_rule
+}
+
 # Scan links
 # The stage's repair keeps ROUTE_HOLD_SLACK_MARGIN for every endpoint but the
 # scan links, which grt_scan_links.tcl repairs at their own margin afterwards.

@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Edge port buffers under their pins (port_nets.tcl)
+if {[info exists ::env(PORT_NET_WIDTH)]} {
+    source [file join [file dirname [info script]] port_nets.tcl]
+    assign_port_rule
+    port_first_cells $spine_low $spine_high
+}
+
 set moved 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

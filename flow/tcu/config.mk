@@ -25,7 +25,7 @@ export SYNTH_HDL_FRONTEND = slang
 
 SLICE_VIEWS            ?= $(PROJECT_ROOT)/build/flow/tcu_slice/views/base
 export ADDITIONAL_LEFS  = $(SLICE_VIEWS)/tcu_slice.lef
-SLICE_GDS              ?= $(PROJECT_ROOT)/build/flow/tcu_slice/results/asap7/tcu_slice/base/6_final.gds
+SLICE_GDS              ?= $(PROJECT_ROOT)/build/flow/tcu_slice/results/asap7/tcu_slice/$(FLOW_VARIANT)/6_final.gds
 export ADDITIONAL_LIBS  = $(SLICE_VIEWS)/tcu_slice_slow.lib
 
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/tcu.sdc
@@ -63,6 +63,19 @@ export IO_CONSTRAINTS   = $(FLOW_SCRIPTS)/top_pins.tcl
 export PDN_TCL          = $(FLOW_SCRIPTS)/top_pdn.tcl
 export IO_PLACER_H      = M6
 export IO_PLACER_V      = M7
+
+# North and south port nets run 116 um over a slice row on M7 with no room
+# for a repeater. On 0.16 um wires at 0.072 um spacing and a pitch of five
+# tracks, stepping over the M7 strap pairs, the slew at the first cell is
+# about 200 ps at SS against 630 ps on single-width wires at two tracks.
+export POST_PDN_TCL     = $(FLOW_SCRIPTS)/top_port_pins.tcl
+export PORT_NET_WIDTH   = 0.16
+export PORT_NET_SPACING = 0.072
+export PORT_PIN_TRACKS  = 5
+export PORT_PIN_LENGTH  = 0.48
+export PORT_CELL_ROWS   = 8
+export PORT_CELL_GAP    = 2
+export PORT_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_L
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
@@ -93,7 +106,11 @@ export SCAN_AVOID_END   = *first_sync_reg*
 # is off because its estimate counts the slices' blocked M1 to M6 as
 # congestion.
 export PLACE_DENSITY    = 0.55
-export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement stopped in its buffering (RSZ-2008, wire step
+# options empty, on inverters that drive a slice pin in all eight slices)
+# once the slice views held their pins to the slice's input transition, so
+# placement is wirelength-driven and repair after it sees the timing.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_settings.tcl
 export PRE_RESIZE_TCL   = $(FLOW_SCRIPTS)/top_place.tcl
@@ -112,6 +129,17 @@ export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/cts_settings.tcl
 export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
 export SLICE_CLOCK_BUFFERS = 1
+
+# Each slice clock pin ends a branch of driver and last stage 1.5 um apart,
+# with the balancing delay ahead of the driver, and is delayed until the
+# slice's registers (its Liberty insertion delay) meet the top registers'
+# mean arrival.
+export SLICE_CLOCK_LAST = BUFx12_ASAP7_75t_L
+export SLICE_CLOCK_DRIVER = BUFx12_ASAP7_75t_L
+export SLICE_CLOCK_DELAY = BUFx2_ASAP7_75t_L
+export SLICE_CLOCK_OFFSET = 1.5
+export SLICE_CLOCK_BALANCE = 1
+export SLICE_CLOCK_LIBERTY = $(SLICE_VIEWS)/tcu_slice_slow.lib
 
 # After the tree: leaves whose registers span more than 60 um get copies of
 # their buffer for runs of 30 um; gates whose clock pins see more than 40 ps
