@@ -1,20 +1,34 @@
 # ============================================================================
-# layout_picture.tcl  Picture of a routed level
+# layout_picture.tcl  Cell and macro boxes of a routed level
 # ============================================================================
-# Run as 'openroad -gui' with QT_QPA_PLATFORM=offscreen. Reads PICTURE_ODB and
-# writes PICTURE_FILE.
 
 read_db $::env(PICTURE_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set shapes [open $::env(PICTURE_SHAPES) w]
+puts $shapes "dbu [$block getDbUnitsPerMicron]"
+puts $shapes "die [$block getName] [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
-gui::fit
-gui::set_display_controls "*" visible false
-foreach group {Instances/* Nets/* Layers/* "Shape Types/*"} {
-    gui::set_display_controls $group visible true
+# ----------------------------------------------------------------------------
+# Macros and logic cells
+# ----------------------------------------------------------------------------
+# Fillers, tap cells and supply nets are left out. The hierarchical instance
+# name carries the unit, which layout_picture.py reads.
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box    [$inst getBBox]
+    set corners "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    if {[$master isBlock]} {
+        puts $shapes "macro [$inst getName] [$master getName] [$inst getOrient] $corners"
+    } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+        puts $shapes "cell [$inst getName] $corners"
+        incr cells
+    }
 }
-gui::set_display_controls "Shape Types/Routing/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 1200 $::env(PICTURE_FILE)
+close $shapes
+
+if {$cells == 0} {
+    error "no logic cells in $::env(PICTURE_ODB)"
+}
+puts "PICTURE [$block getName] $cells cells"
