@@ -832,6 +832,24 @@ reach the slice by 60% of the period. In every mode scan_out leaves its latch on
 for a top flop on the next rising edge, so the top keeps a quarter of the period. That flop takes
 the value at speed in capture mode too, so the path is timed in every mode.
 
+The slice is timed with a BUFx4 driving each input, so its views hold each input pin to the
+transition that this driver gives at that corner as the pin's max_transition. The unit's repair and
+sign-off then keep every spine net that reaches a slice within the transition that the slice's
+timing assumed. The driver model has an ideal input edge, and on the lightest pins it gave less
+than any buffer at the unit can deliver (7.3 ps at FF against 8.4 ps), so no pin's limit is set
+below 50 ps at SS, 40 ps at TT and 30 ps at FF. The clock pin falls under the same rule. Its branch
+ends in a BUFx12 beside the pin, fed by a second BUFx12 1.5 um upstream, so that the pin sees a
+sharp edge, and the delay that balances the branch stands ahead of that driver. Each slice clock
+pin is delayed until the slice's own insertion delay (its view's max_clock_tree_path) brings the
+slice's registers to the mean clock arrival of the top's registers.
+
+Flat timing reads the unit's constraints with every slice replaced by its netlist and parasitics.
+Its port budgets count from the same reference as the unit's sign-off: the clock pin of the top
+register whose arrival lies nearest the mean arrival over the top's own registers, measured in the
+flat session at its corner. Registers inside the slices and the SRAMs are left out of that mean,
+as they are macros in the unit's sign-off. Each session reports the reference that it used and
+fails when the reference is not that register.
+
 9.7 Scan chain balance
 ----------------------
 

@@ -72,7 +72,9 @@ flat-timing: report-views
 	    $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
 
 # The slice alone with a fifth of its nets cut from the SPEF and constraints
-# that leave its ports free must fail on both counts.
+# that leave its ports free must fail on both counts. The unit with port
+# budgets counted from the mean of every register, slices included, must fail
+# the reference check.
 flat-timing-test: report-views
 	mkdir -p $(REPORT_DIR)/cases
 	python3 tests/cases/flat_cut_spef.py $(SLICE_SPEF) $(REPORT_DIR)/cases/flat_cut.spef
@@ -84,7 +86,11 @@ flat-timing-test: report-views
 	! $(FLAT_ENV) FLAT_TOP_SPEF=$(REPORT_DIR)/cases/none.spef FLAT_LEVEL=unit FLAT_MODE=func FLAT_CORNER=slow \
 	    $(STA) scripts/flat_timing.tcl > $(REPORT_DIR)/cases/flat_missing.log 2>&1
 	grep '^FAIL missing' $(REPORT_DIR)/cases/flat_missing.log
-	@echo "flat timing rejects cut parasitics, free ports and a missing file: PASS"
+	! $(FLAT_ENV) FLAT_SDC=tests/cases/flat_all_registers.sdc FLAT_LEVEL=unit FLAT_MODE=func FLAT_CORNER=slow \
+	    $(STA) scripts/flat_timing.tcl > $(REPORT_DIR)/cases/flat_all_registers.log 2>&1
+	grep '^REFERENCE\|^FAIL reference' $(REPORT_DIR)/cases/flat_all_registers.log
+	grep -q '^FAIL reference of clk' $(REPORT_DIR)/cases/flat_all_registers.log
+	@echo "flat timing rejects cut parasitics, free ports, a missing file and an all-register reference: PASS"
 
 # ----------------------------------------------------------------------------
 # Clock arrival at slice boundaries and port registers

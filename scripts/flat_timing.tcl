@@ -141,13 +141,80 @@ if {$level eq "unit"} {
     read_spef $slice_spef
 }
 
+# ----------------------------------------------------------------------------
+# Port budget reference
+# ----------------------------------------------------------------------------
+# Sign-off times each level alone, with the slices and SRAMs as macros, and
+# its at_mean_arrival skips macros, so port budgets count from the mean over
+# the level's own registers. Flat, the registers of the slice copies would
+# join that mean and move it early. Once the constraints have sourced
+# sign-off's sdc.tcl, at_mean_arrival is therefore replaced by one that
+# averages the same registers as sign-off. Constraints that set
+# reference_registers to all get the mean of every register, which only the
+# test's bad input does.
+set reference_registers own
+
+set memories {}
+foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_memory]} {
+        lappend memories [get_name $cell]
+    }
+}
+
+# Register of the level itself, outside the slice copies and not an SRAM
+proc own_register {pin} {
+    return [expr {[place_of [get_full_name $pin]] eq "top" && [[[$pin instance] cell] name] ni $::memories}]
+}
+
+# Sign-off's measure of every register, cut down to the level's own
+proc flat_at_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        return [list -clock $name]
+    }
+    set corner [lindex [dict keys $means] 0]
+    set times {}
+    dict for {pin corners} $pins {
+        if {$::reference_registers eq "all" || [own_register $pin]} {
+            dict set times $pin [dict get $corners $corner]
+        }
+    }
+    if {![dict size $times]} {
+        error "flat_at_mean_arrival: no register of $name in the level itself"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+
+    set ranked {}
+    dict for {pin time} $times {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $rising $name $corner]} {
+            lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [get_full_name $pin] $pin]
+        }
+    }
+    if {![llength $ranked]} {
+        error "flat_at_mean_arrival: $name reaches every register inverted"
+    }
+    return [list -clock $name -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+
+# Trace on source, after sign-off's sdc.tcl
+proc take_reference {command code result operation} {
+    if {[info commands ::clock_arrival::measure] ne ""} {
+        proc ::at_mean_arrival {clock} {
+            return [flat_at_mean_arrival $clock]
+        }
+    }
+}
+
 # Constraints
 # The unit's constraints see no SRAM, so the slice's 10% derate on the
 # typical-only macro is repeated here for the flat copies.
 if {[info exists ::env(FLAT_CLOCK_TREE)] && $::env(FLAT_CLOCK_TREE)} {
     set ::clock_tree_built 1
 }
+trace add execution source leave take_reference
 read_sdc $sdc
+trace remove execution source leave take_reference
 if {$level eq "unit"} {
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
@@ -210,6 +277,96 @@ if {$missing != 0 || $partial != 0} {
 # The clock and power scripts take the design from here.
 if {[info exists flat_load_only] && $flat_load_only} {
     return
+}
+
+# ----------------------------------------------------------------------------
+# Reference check
+# ----------------------------------------------------------------------------
+# The reference pins are read back from the constraints that the timer holds.
+# Each clock's pin must be the register nearest the mean of the level's own
+# registers, the one that sign-off takes. The 0.01 ps allows for the order in
+# which the mean is summed.
+proc ps {seconds {digits 1}} {
+    return [format %.${digits}f [expr {$seconds * 1e12}]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc rising_latency {pin clock} {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [expr {[dict exists $rising $clock] ? [lindex [dict values [dict get $rising $clock]] 0] : ""}]
+}
+
+set channel [file tempfile written_sdc]
+close $channel
+write_sdc -no_timestamp $written_sdc
+set channel [open $written_sdc]
+set written [read $channel]
+close $channel
+file delete $written_sdc
+
+set references {}
+foreach line [split $written \n] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+             $line -> name pin]} {
+        dict set references $name $pin 1
+    }
+}
+
+if {![dict size $references] && [info exists ::clock_tree_built]} {
+    fail "no port budget counts from a reference pin"
+}
+if {[dict size $references] && [info commands ::clock_arrival::latencies] eq ""} {
+    fail "reference pins set without sign-off's sdc.tcl, so they cannot be checked"
+    set references {}
+}
+set latencies [expr {[dict size $references] ? [::clock_arrival::latencies] : {}}]
+dict for {name pins} $references {
+    if {[dict size $pins] != 1} {
+        fail "port budgets of $name count from [dict size $pins] reference pins"
+        continue
+    }
+    set pin_name [lindex [dict keys $pins] 0]
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || ![dict exists $latencies $name]} {
+        fail "reference pin $pin_name of $name not found among its registers"
+        continue
+    }
+
+    set every {}
+    set own {}
+    dict for {register corners} [dict get $latencies $name] {
+        set time [lindex [dict values $corners] 0]
+        lappend every $time
+        if {[own_register $register]} {
+            dict set own $register $time
+        }
+    }
+    if {![dict size $own]} {
+        fail "no register of $name in the level itself"
+        continue
+    }
+    set own_mean [mean [dict values $own]]
+    set nearest 1.0
+    foreach register [dict keys $own] {
+        set time [rising_latency $register $name]
+        if {$time ne ""} {
+            set nearest [expr {min($nearest, abs($time - $own_mean))}]
+        }
+    }
+    set pin_time [rising_latency $pin $name]
+    if {$pin_time eq ""} {
+        fail "reference pin $pin_name of $name has no rising clock"
+        continue
+    }
+    puts "REFERENCE level=$level mode=$mode corner=$corner clock=$name pin=$pin_name pin_ps=[ps $pin_time]\
+          registers=[dict size $own] mean_ps=[ps $own_mean] all_registers=[llength $every] all_mean_ps=[ps [mean $every]]"
+    if {abs($pin_time - $own_mean) > $nearest + 0.01e-12} {
+        fail "reference of $name at [ps $pin_time] ps lies [ps [expr {$pin_time - $own_mean}] 3] ps from the mean of\
+              the level's own [dict size $own] registers, the nearest of them [ps $nearest 3] ps"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -278,10 +435,6 @@ if {$unconstrained} {
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
-proc ps {seconds} {
-    return [format %.1f [expr {$seconds * 1e12}]]
-}
-
 # A later find_timing_paths frees the path ends of the earlier one, so each
 # is read at once.
 foreach side {max min} {

@@ -25,7 +25,7 @@ def fields(line):
 
 def read_session(path):
     session = {"fails": [], "verdict": None, "timing": None, "classes": {}, "parasitics": None,
-               "constrained": None}
+               "constrained": None, "references": []}
     if not os.path.exists(path):
         session["fails"].append(f"no log {path}")
         return session
@@ -45,6 +45,8 @@ def read_session(path):
                 session["parasitics"] = fields(line)
             elif line.startswith("CONSTRAINED "):
                 session["constrained"] = fields(line)
+            elif line.startswith("REFERENCE "):
+                session["references"].append(fields(line))
     if session["verdict"] is None:
         session["fails"].append("no verdict line: the session crashed or timed out")
     elif session["timing"] is None or session["parasitics"] is None or session["constrained"] is None:
@@ -96,6 +98,22 @@ for mode in MODES:
               f" {timing['hold_wns_ps']:>9} {timing['hold_tns_ps']:>10}"
               f" {session['parasitics']['unannotated']:>11} {session['constrained']['unconstrained']:>9}"
               f"  {timing['setup_from']} -> {timing['setup_to']}")
+
+print()
+print("Port budget reference (ps): mean clock arrival of the level's own registers, against that of every register")
+print(f"{'level':5} {'mode':8} {'corner':6} {'clock':5} {'registers':>9} {'mean':>7} {'pin':>7}"
+      f" {'all':>6} {'all mean':>8} {'shift':>6}  reference pin")
+for level in ("unit", "slice"):
+    for mode in MODES:
+        for corner in CORNERS:
+            session = sessions.get((level, mode, corner))
+            if session is None:
+                continue
+            for values in session["references"]:
+                shift = float(values["mean_ps"]) - float(values["all_mean_ps"])
+                print(f"{level:5} {mode:8} {corner:6} {values['clock']:5} {values['registers']:>9}"
+                      f" {values['mean_ps']:>7} {values['pin_ps']:>7} {values['all_registers']:>6}"
+                      f" {values['all_mean_ps']:>8} {shift:>6.1f}  {values['pin']}")
 
 print()
 print("Worst slack (ps) of paths at the slice boundary, flat against the slice alone")

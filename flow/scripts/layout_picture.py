@@ -168,7 +168,8 @@ def main():
                 break
     for (_, label, _), count in zip(units, counts):
         print(f"{label:24s} {count:7d} cells")
-    empty = [label for (_, label, _), count in zip(units[:-1], counts) if count == 0]
+    empty = [label for (_, label, _), count in zip(units[:-1], counts)
+             if count == 0 and label != "hold buffers"]
     if empty:
         sys.exit(f"no cells found for {', '.join(empty)}: was the hierarchy flattened?")
 

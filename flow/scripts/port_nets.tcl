@@ -148,12 +148,12 @@ proc port_first_cells {spine_low spine_high} {
         set x_low [[$block getDieArea] xMax]
         set x_high 0
         foreach bterm [port_edge_bterms $edge] {
-            set net [$bterm getNet]
-            if {$net ne "NULL"} {
-                $net setDoNotTouch 1
-            }
             set inst [port_first_cell $bterm]
-            if {$inst eq "NULL" || [$inst isFixed]} {
+            if {$inst eq "NULL"} {
+                continue
+            }
+            [$bterm getNet] setDoNotTouch 1
+            if {[$inst isFixed]} {
                 continue
             }
             if {[$bterm getIoType] eq "OUTPUT"} {

@@ -17,6 +17,16 @@ set last_cell $::env(SLICE_CLOCK_LAST)
 set driver_cell $::env(SLICE_CLOCK_DRIVER)
 set offset $::env(SLICE_CLOCK_OFFSET)
 
+# Input pin of the buffer that drives a pin; insert_buffer may add a number
+# to the names that it is given.
+proc branch_input {pin} {
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "NULL"} {
+        utl::error FLW 917 "No driver on the net of [get_full_name $pin]."
+    }
+    return [get_pins "[[$driver getInst] getName]/A"]
+}
+
 set branches {}
 foreach cell [get_cells -filter "ref_name == tcu_slice" *] {
     foreach pin [get_pins -of_objects $cell] {
@@ -31,10 +41,11 @@ foreach cell [get_cells -filter "ref_name == tcu_slice" *] {
         set index [llength $branches]
         insert_buffer -buffer_cell $last_cell -load_pins $pin -location [list $x [expr {$y + $step}]] \
             -buffer_name clkbuf_slice_$index -net_name clknet_slice_$index
-        insert_buffer -buffer_cell $driver_cell -load_pins [get_pins clkbuf_slice_$index/A] \
+        set last [branch_input $pin]
+        insert_buffer -buffer_cell $driver_cell -load_pins $last \
             -location [list $x [expr {$y + 2 * $step}]] \
             -buffer_name clkdrv_slice_$index -net_name clknet_slice_drive_$index
-        lappend branches [list $index $pin [list $x [expr {$y + 3 * $step}]]]
+        lappend branches [list $index $pin $last [list $x [expr {$y + 3 * $step}]]]
     }
 }
 if {[llength $branches] != 8} {
@@ -79,13 +90,13 @@ if {[info exists ::env(SLICE_CLOCK_BALANCE)] && $::env(SLICE_CLOCK_BALANCE)} {
     utl::report [format "Slice clock pins aimed at %.1f ps: top clk registers' mean less %.1f ps of slice insertion" \
         $target $insertion]
     foreach branch $branches {
-        lassign $branch index pin location
+        lassign $branch index pin last location
         set arrival [get_property $pin arrival_max_rise]
         set before $arrival
         set stage 0.0
         set count 0
         while {$count < 20 && $arrival + $stage / 2.0 < $target} {
-            insert_buffer -buffer_cell $::env(SLICE_CLOCK_DELAY) -load_pins [get_pins clkdrv_slice_$index/A] \
+            insert_buffer -buffer_cell $::env(SLICE_CLOCK_DELAY) -load_pins [branch_input $last] \
                 -location $location -buffer_name clkdly_slice_${index}_$count -net_name clknet_slice_delay_${index}_$count
             incr count
             estimate_parasitics -placement
@@ -100,7 +111,7 @@ if {[info exists ::env(SLICE_CLOCK_BALANCE)] && $::env(SLICE_CLOCK_BALANCE)} {
 
 # Edges at the slice clock pins and at their last stages
 foreach branch $branches {
-    lassign $branch index pin
+    lassign $branch index pin last
     utl::report [format "Slice clock pin %s: slew %.1f ps, last stage input %.1f ps" [get_full_name $pin] \
-        [get_property $pin slew_max] [get_property [get_pins clkbuf_slice_$index/A] slew_max]]
+        [get_property $pin slew_max] [get_property $last slew_max]]
 }
