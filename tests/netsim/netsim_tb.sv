@@ -1,5 +1,5 @@
 // ============================================================================
-// netsim_tb.sv  Scan flush and TAP-driven MBIST on the unit netlist
+// netsim_tb.sv  Scan flush and MBIST sequences on the unit netlist
 // ============================================================================
 
 module netsim_tb;
@@ -7,30 +7,15 @@ module netsim_tb;
   localparam int CHAINS       = 68;
   localparam int CYCLE_LIMIT  = 50000;
   localparam int STREAM_BITS  = 4096;
-  localparam int STATUS_BITS  = 104;
-  localparam int STATUS_POLLS = 4;
+  localparam int DATA_BITS    = 128;
+  localparam int SLICES       = 8;
+  localparam int APB_TIMEOUT  = 64;
 
   // Clock periods in ns
   localparam real CLK_HALF_SHIFT = 5.0;
   localparam real CLK_HALF       = 0.588;
   localparam real PCLK_HALF      = 5.0;
   localparam real TCK_HALF       = 10.0;
-
-  // March C- takes 2,560 cycles and zero initialization 256 more, about 170
-  // tck periods, so the first status read waits that long in Run-Test/Idle.
-  localparam int MBIST_WAIT_TCK = 175;
-
-  // TAP instructions and status fields
-  localparam logic [3:0]  IR_IDCODE       = 4'b0001;
-  localparam logic [3:0]  IR_MBIST_START  = 4'b1000;
-  localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
-  localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h0A1B_7001;
-  localparam int          REFUSED         = 31;
-  localparam int          RUNNING         = 30;
-  localparam int          DONE            = 29;
-  localparam int          INTERRUPTED     = 28;
-  localparam logic [11:0] MBIST_STATUS    = 12'h014;
 
   // ==========================================================================
   // Unit
@@ -121,50 +106,64 @@ module netsim_tb;
   end
 
   // ==========================================================================
-  // Chain table and SRAM fault
+  // Chain map and SRAM fault
   // ==========================================================================
 
   int length [CHAINS];
   int invert [CHAINS];
   int longest;
 
-  task automatic read_chain_table();
+  // The chain records give each chain's flop count and polarity. The latch
+  // and the flop order are read only by the tester.
+  task automatic read_chain_map();
     string path;
+    string line;
+    string kind;
+    string scan_in_port;
+    string scan_out_port;
     int    file;
     int    index;
-    int    cycles_of_chain;
-    int    inverting;
+    int    flops;
+    int    inverted;
     int    rows;
 
-    if (!$value$plusargs("chains=%s", path)) begin
-      $fatal(1, "NETSIM ERROR no +chains=FILE");
+    if (!$value$plusargs("chain_map=%s", path)) begin
+      $fatal(1, "NETSIM ERROR no +chain_map=FILE");
     end
     file = $fopen(path, "r");
     if (file == 0) begin
-      $fatal(1, "NETSIM ERROR cannot open chain table %s", path);
+      $fatal(1, "NETSIM ERROR cannot open chain map %s", path);
     end
     rows    = 0;
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
       length[c] = 0;
     end
-    while ($fscanf(file, "%d %d %d", index, cycles_of_chain, inverting) == 3) begin
-      if (index < 0 || index >= CHAINS || cycles_of_chain < 1 || cycles_of_chain > STREAM_BITS / 4) begin
-        $fatal(1, "NETSIM ERROR bad chain table row %0d %0d %0d", index, cycles_of_chain, inverting);
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "%s", kind) != 1 || kind != "chain") begin
+        continue;
       end
-      length[index] = cycles_of_chain;
-      invert[index] = inverting % 2;
-      longest       = cycles_of_chain > longest ? cycles_of_chain : longest;
+      if ($sscanf(line, "%s %d %s %s %d %d", kind, index, scan_in_port, scan_out_port, flops, inverted) != 6
+          || index < 0 || index >= CHAINS || flops < 1 || flops > STREAM_BITS / 4 || inverted > 1
+          || scan_in_port != $sformatf("scan_in[%0d]", index) || scan_out_port != $sformatf("scan_out[%0d]", index)) begin
+        $fatal(1, "NETSIM ERROR bad chain record in %s: %s", path, line);
+      end
+      if (length[index] != 0) begin
+        $fatal(1, "NETSIM ERROR chain map %s gives chain %0d twice", path, index);
+      end
+      length[index] = flops;
+      invert[index] = inverted;
+      longest       = flops > longest ? flops : longest;
       rows++;
     end
     $fclose(file);
     for (int c = 0; c < CHAINS; c++) begin
       if (length[c] == 0) begin
-        $fatal(1, "NETSIM ERROR chain table %s has no row for chain %0d", path, c);
+        $fatal(1, "NETSIM ERROR chain map %s has no record for chain %0d", path, c);
       end
     end
     if (rows != CHAINS) begin
-      $fatal(1, "NETSIM ERROR chain table %s has %0d rows", path, rows);
+      $fatal(1, "NETSIM ERROR chain map %s has %0d chain records", path, rows);
     end
   endtask
 
@@ -313,33 +312,39 @@ module netsim_tb;
     end
   endtask
 
+  task automatic tap_reset(input int count);
+    @(negedge tck);
+    trst_n = 1'b0;
+    tms    = 1'b1;
+    tdi    = 1'b0;
+    repeat (count) @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
   task automatic tap_idle(input int count);
     bit unused;
 
     repeat (count) tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // From Run-Test/Idle back to Run-Test/Idle
-  task automatic tap_instruction(input logic [3:0] code, output logic [3:0] captured);
-    bit unused;
-
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    for (int i = 0; i < 4; i++) begin
-      tap_shift(i == 3, code[i], captured[i]);
-    end
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+  // Run-Test/Idle while clk counts
+  task automatic tap_idle_clk(input int count);
+    @(negedge tck);
+    tms = 1'b0;
+    tdi = 1'b0;
+    repeat (count) @(posedge clk);
   endtask
 
-  task automatic tap_data(input int bits, input logic [STATUS_BITS-1:0] data_in,
-                          output logic [STATUS_BITS-1:0] data_out);
+  // From Run-Test/Idle through Shift-IR or Shift-DR back to Run-Test/Idle
+  task automatic tap_scan(input bit instruction, input int bits, input logic [DATA_BITS-1:0] data_in,
+                          output logic [DATA_BITS-1:0] data_out);
     bit unused;
 
     data_out = '0;
     tap_step(1'b1, 1'b0, unused);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, unused);
+    end
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     for (int i = 0; i < bits; i++) begin
@@ -350,52 +355,314 @@ module netsim_tb;
   endtask
 
   // ==========================================================================
-  // APB read
+  // APB
   // ==========================================================================
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data_in,
+                              output logic [31:0] data_out, output bit error);
     int waited;
 
     @(negedge pclk);
     psel    = 1'b1;
     penable = 1'b0;
-    pwrite  = 1'b0;
+    pwrite  = write;
     paddr   = address;
+    pwdata  = write ? data_in : '0;
+    pstrb   = write ? 4'hF : 4'h0;
     @(negedge pclk);
     penable = 1'b1;
     waited  = 0;
     do begin
       @(posedge pclk);
       waited++;
-    end while (!pready && waited < 64);
-    data  = prdata;
-    error = pslverr || !pready;
+    end while (!pready && waited < APB_TIMEOUT);
+    data_out = prdata;
+    error    = pslverr || !pready;
     @(negedge pclk);
     psel    = 1'b0;
     penable = 1'b0;
+    pwrite  = 1'b0;
+    pstrb   = 4'h0;
   endtask
 
   // ==========================================================================
-  // MBIST from the TAP
+  // MBIST sequences
   // ==========================================================================
 
-  task automatic mbist_run();
-    logic [3:0]             captured;
-    logic [STATUS_BITS-1:0] status;
-    logic [31:0]            apb_status;
-    logic                   apb_error;
-    int                     polls;
-    int                     waited;
-    int                     start_cycle;
-    bit                     fail_bit;
-    logic [8:0]             fail_address;
+  logic [DATA_BITS-1:0] captured;
+  string                captured_register;
+  bit                   captured_good;
+  bit                   sram_seen   [SLICES][2];
+  bit                   sram_failed [SLICES][2];
+  bit                   sram_good   [SLICES][2];
+  bit                   sram_result [SLICES][2];
 
-    // Functional mode and all three resets
-    rst_n     = 1'b0;
-    presetn   = 1'b0;
-    trst_n    = 1'b0;
-    tms       = 1'b1;
-    tdi       = 1'b0;
+  function automatic logic [DATA_BITS-1:0] field(int lsb, int width);
+    return (captured >> lsb) & ((DATA_BITS'(1) << width) - 1);
+  endfunction
+
+  task automatic check_expect(string port, string name, int lsb, int width, logic [DATA_BITS-1:0] value);
+    if (field(lsb, width) != value) begin
+      $display("NETSIM ERROR %s %s %s [%0d:%0d] reads 0x%0h, expected 0x%0h",
+               port, captured_register, name, lsb + width - 1, lsb, field(lsb, width), value);
+      captured_good = 1'b0;
+      errors++;
+    end
+  endtask
+
+  // A PASS needs the register's other fields as expected, DONE above all
+  task automatic record_sram(int slice, bit sram_a, int position);
+    sram_seen[slice][sram_a]   = 1'b1;
+    sram_failed[slice][sram_a] = captured[position];
+    sram_good[slice][sram_a]   = captured_good;
+  endtask
+
+  // The failing address names the SRAM in its top bit
+  task automatic check_address(string port, int slice, int lsb, int width);
+    logic [DATA_BITS-1:0] address;
+    bit                   failed;
+
+    address = field(lsb, width);
+    failed  = 1'b0;
+    for (int sram = 0; sram < 2; sram++) begin
+      sram_result[slice][sram] = sram_seen[slice][sram];
+      if (!sram_seen[slice][sram]) begin
+        $display("NETSIM ERROR %s sequence reads the failing address of slice %0d before the FAIL bit of SRAM %s",
+                 port, slice, sram ? "A" : "P");
+        errors++;
+      end else if (sram_failed[slice][sram]) begin
+        $display("NETSIM ERROR %s MBIST slice %0d SRAM %s FAIL, first failing read of the slice: SRAM %s, address 0x%0h",
+                 port, slice, sram ? "A" : "P", address[width-1] ? "A" : "P",
+                 address & ((DATA_BITS'(1) << (width - 1)) - 1));
+        failed = 1'b1;
+        errors++;
+      end else if (sram_good[slice][sram]) begin
+        $display("NETSIM %s MBIST slice %0d SRAM %s PASS", port, slice, sram ? "A" : "P");
+      end
+    end
+    if (!failed && address != '0) begin
+      $display("NETSIM ERROR %s MBIST slice %0d has failing address 0x%0h without a failure", port, slice, address);
+      errors++;
+    end
+  endtask
+
+  function automatic int words(string line);
+    int  count;
+    bit  blank;
+    byte character;
+
+    count = 0;
+    blank = 1'b1;
+    for (int i = 0; i < line.len(); i++) begin
+      character = line[i];
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        blank = 1'b1;
+      end else if (blank) begin
+        blank = 1'b0;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // One command a line, fields separated by blanks, and # starts a comment
+  // line. Every field of a command must be there and no more.
+  task automatic run_sequence(string port);
+    string                path;
+    string                line;
+    string                command;
+    string                name;
+    string                unit;
+    int                   file;
+    int                   number;
+    int                   count;
+    int                   bits;
+    int                   lsb;
+    int                   width;
+    int                   tries;
+    int                   reads;
+    bit                   good;
+    bit                   error;
+    logic [DATA_BITS-1:0] value;
+    logic [DATA_BITS-1:0] address;
+    logic [31:0]          data;
+
+    if (port == "TAP" ? !$value$plusargs("tap_sequence=%s", path) : !$value$plusargs("apb_sequence=%s", path)) begin
+      $fatal(1, "NETSIM ERROR no +%s_sequence=FILE", port == "TAP" ? "tap" : "apb");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "NETSIM ERROR cannot open %s sequence %s", port, path);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      sram_seen[s]   = '{2{1'b0}};
+      sram_result[s] = '{2{1'b0}};
+    end
+    captured      = '0;
+    captured_good = 1'b0;
+    number        = 0;
+
+    while ($fgets(line, file) > 0) begin
+      number++;
+      if (line.len() > 0 && line[line.len() - 1] == "\n") begin
+        line = line.substr(0, line.len() - 2);
+      end
+      if ($sscanf(line, "%s", command) != 1 || command.substr(0, 0) == "#") begin
+        continue;
+      end
+      good = 1'b0;
+
+      case (command)
+        "reset": begin
+          good = port == "TAP" && words(line) == 3 && $sscanf(line, "%s %d %s", command, count, unit) == 3
+                 && unit == "tck" && count > 0;
+          if (good) begin
+            tap_reset(count);
+          end
+        end
+
+        "idle": begin
+          good = words(line) == 3 && $sscanf(line, "%s %d %s", command, count, unit) == 3 && count > 0
+                 && (unit == "clk" || unit == (port == "TAP" ? "tck" : "pclk"));
+          if (good && unit == "clk") begin
+            if (port == "TAP") begin
+              tap_idle_clk(count);
+            end else begin
+              repeat (count) @(posedge clk);
+            end
+          end else if (good && unit == "tck") begin
+            tap_idle(count);
+          end else if (good) begin
+            repeat (count) @(posedge pclk);
+          end
+        end
+
+        "ir", "dr": begin
+          good = port == "TAP" && words(line) == 4 && $sscanf(line, "%s %s %d %h", command, name, bits, value) == 4
+                 && bits > 0 && bits <= DATA_BITS;
+          if (good) begin
+            tap_scan(command == "ir", bits, value, captured);
+            captured_register = command == "ir" ? "instruction register" : name;
+            captured_good     = 1'b1;
+            if (command == "dr") begin
+              $display("NETSIM TAP %s 0x%0h in clk cycle %0d", name, captured, cycles);
+            end
+          end
+        end
+
+        "read", "write": begin
+          good = port == "APB"
+                 && (command == "read" ? words(line) == 3 && $sscanf(line, "%s %s %h", command, name, address) == 3
+                                       : words(line) == 4 && $sscanf(line, "%s %s %h %h", command, name, address, value) == 4);
+          if (good) begin
+            apb_transfer(command == "write", 12'(address), 32'(value), data, error);
+            captured          = DATA_BITS'(data);
+            captured_register = name;
+            captured_good     = !error;
+            if (error) begin
+              $display("NETSIM ERROR APB %s %s at 0x%03h ends with pslverr or no pready", command, name, 12'(address));
+              errors++;
+            end else if (command == "read") begin
+              $display("NETSIM APB %s 0x%08h in clk cycle %0d", name, data, cycles);
+            end else begin
+              $display("NETSIM APB %s written 0x%08h in clk cycle %0d", name, 32'(value), cycles);
+            end
+          end
+        end
+
+        // The TAP's poll gives the register length where APB's gives the address
+        "poll": begin
+          if (port == "TAP") begin
+            good = words(line) == 8 && $sscanf(line, "%s %s %d %d %h %d %d %s",
+                                               command, name, address, lsb, value, tries, count, unit) == 8;
+          end else begin
+            good = words(line) == 8 && $sscanf(line, "%s %s %h %d %h %d %d %s",
+                                               command, name, address, lsb, value, tries, count, unit) == 8;
+          end
+          good = good && lsb >= 0 && lsb < DATA_BITS && tries > 0 && count > 0
+                 && unit == (port == "TAP" ? "tck" : "pclk") && (port == "APB" || address <= DATA_BITS);
+          reads = 0;
+          while (good && reads < tries && (reads == 0 || captured[lsb] != value[0])) begin
+            if (reads > 0) begin
+              if (port == "TAP") begin
+                tap_idle(count);
+              end else begin
+                repeat (count) @(posedge pclk);
+              end
+            end
+            if (port == "TAP") begin
+              tap_scan(1'b0, int'(address), '0, captured);
+              error = 1'b0;
+            end else begin
+              apb_transfer(1'b0, 12'(address), '0, data, error);
+              captured = DATA_BITS'(data);
+            end
+            captured_register = name;
+            captured_good     = !error;
+            if (error) begin
+              $display("NETSIM ERROR APB poll of %s ends with pslverr or no pready", name);
+              errors++;
+            end
+            reads++;
+          end
+          if (good) begin
+            $display("NETSIM %s %s 0x%0h after %0d reads, in clk cycle %0d", port, name, captured, reads, cycles);
+          end
+        end
+
+        "expect": begin
+          good = words(line) == 5 && $sscanf(line, "%s %s %d %d %h", command, name, lsb, width, value) == 5
+                 && lsb >= 0 && width > 0 && lsb + width <= DATA_BITS;
+          if (good) begin
+            check_expect(port, name, lsb, width, value);
+          end
+        end
+
+        "sram": begin
+          good = words(line) == 4 && $sscanf(line, "%s %d %s %d", command, count, unit, lsb) == 4
+                 && count >= 0 && count < SLICES && (unit == "P" || unit == "A") && lsb >= 0 && lsb < DATA_BITS;
+          if (good) begin
+            record_sram(count, unit == "A", lsb);
+          end
+        end
+
+        "address": begin
+          good = words(line) == 4 && $sscanf(line, "%s %d %d %d", command, count, lsb, width) == 4
+                 && count >= 0 && count < SLICES && lsb >= 0 && width > 1 && lsb + width <= DATA_BITS;
+          if (good) begin
+            check_address(port, count, lsb, width);
+          end
+        end
+
+        default: begin
+        end
+      endcase
+
+      if (!good) begin
+        $display("NETSIM ERROR %s sequence %s line %0d not understood: %s", port, path, number, line);
+        $display("NETSIM FAIL");
+        $fatal(1, "sequence line");
+      end
+    end
+    $fclose(file);
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int sram = 0; sram < 2; sram++) begin
+        if (!sram_result[s][sram]) begin
+          $display("NETSIM ERROR %s sequence gives no result for slice %0d SRAM %s", port, s, sram ? "A" : "P");
+          errors++;
+        end
+      end
+    end
+  endtask
+
+  // Functional mode and all three resets
+  task automatic functional_reset();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    trst_n  = 1'b0;
+    tms     = 1'b1;
+    tdi     = 1'b0;
     @(negedge clk);
     test_mode        = 1'b0;
     scan_en          = 1'b0;
@@ -406,141 +673,61 @@ module netsim_tb;
     @(negedge clk);
     rst_n   = 1'b1;
     presetn = 1'b1;
-    @(negedge tck);
-    trst_n = 1'b1;
-    start_cycle = cycles;
-
-    // Identification while the slices initialize
-    tap_idle(1);
-    tap_data(32, '0, status);
-    if (status[31:0] !== IDCODE_VALUE) begin
-      $display("NETSIM ERROR IDCODE read 0x%08h, expected 0x%08h", status[31:0], IDCODE_VALUE);
-      errors++;
-    end else begin
-      $display("NETSIM IDCODE 0x%08h", status[31:0]);
-    end
-
-    // The request is refused until zero initialization has finished, which
-    // the access readies show.
-    waited = 0;
-    while (!(access0_ready && access1_ready) && waited < 4000) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (!(access0_ready && access1_ready)) begin
-      $display("NETSIM ERROR access readies still low %0d cycles after rst_n", cycles - start_cycle);
-      errors++;
-    end else begin
-      $display("NETSIM access readies high, zero initialization finished");
-    end
-
-    // Start
-    tap_instruction(IR_MBIST_START, captured);
-    if (captured !== IR_CAPTURE) begin
-      $display("NETSIM ERROR instruction register captured %04b, expected %04b", captured, IR_CAPTURE);
-      errors++;
-    end
-    tap_data(1, 104'd1, status);
-    $display("NETSIM MBIST started from the TAP in clk cycle %0d", cycles);
-    tap_idle(MBIST_WAIT_TCK);
-
-    // Status until the run and its initialization have finished
-    tap_instruction(IR_MBIST_STATUS, captured);
-    polls = 0;
-    do begin
-      if (polls > 0) begin
-        tap_idle(32);
-      end
-      tap_data(STATUS_BITS, '0, status);
-      polls++;
-    end while (status[RUNNING] && polls < STATUS_POLLS);
-    $display("NETSIM MBIST status through the TAP after %0d reads: 0x%026h", polls, status);
-
-    if (status[RUNNING] || !status[DONE]) begin
-      $display("NETSIM ERROR MBIST not finished: RUNNING %0d DONE %0d", status[RUNNING], status[DONE]);
-      errors++;
-    end
-    if (status[REFUSED] || status[INTERRUPTED]) begin
-      $display("NETSIM ERROR MBIST REFUSED %0d INTERRUPTED %0d", status[REFUSED], status[INTERRUPTED]);
-      errors++;
-    end
-    for (int s = 0; s < 8; s++) begin
-      fail_address = status[32 + 9 * s +: 9];
-      for (int sram = 0; sram < 2; sram++) begin
-        fail_bit = status[2 * s + sram];
-        if (fail_bit) begin
-          $display("NETSIM ERROR MBIST slice %0d SRAM %s FAIL, first failing read of the slice: SRAM %s, address 0x%02h",
-                   s, sram ? "A" : "P", fail_address[8] ? "A" : "P", fail_address[7:0]);
-          errors++;
-        end else if (status[DONE]) begin
-          $display("NETSIM MBIST slice %0d SRAM %s PASS", s, sram ? "A" : "P");
-        end
-      end
-      if (status[2 * s +: 2] == 2'b00 && fail_address != '0) begin
-        $display("NETSIM ERROR MBIST slice %0d has failing address 0x%03h without a failure", s, fail_address);
-        errors++;
-      end
-    end
-
-    // The APB view must agree, apart from INTERRUPTED, which APB reads as 0
-    apb_read(MBIST_STATUS, apb_status, apb_error);
-    if (apb_error || apb_status !== (status[31:0] & ~(32'd1 << INTERRUPTED))) begin
-      $display("NETSIM ERROR APB MBIST_STATUS 0x%08h pslverr %0d, TAP shows 0x%08h",
-               apb_status, apb_error, status[31:0]);
-      errors++;
-    end else begin
-      $display("NETSIM APB MBIST_STATUS 0x%08h agrees with the TAP", apb_status);
-    end
   endtask
 
   // ==========================================================================
-  // Sequence
+  // Run
   // ==========================================================================
 
   int scan_cycles;
+  int tap_cycles;
 
   initial begin
-    rst_n         = 1'b1;
-    presetn       = 1'b1;
-    trst_n        = 1'b0;
-    tms           = 1'b1;
-    tdi           = 1'b0;
-    test_mode     = 1'b1;
-    scan_en       = 1'b1;
-    scan_in       = '0;
-    probe_valid   = 1'b0;
-    probe_addr    = '0;
-    probe_inv     = 1'b0;
-    probe_ts      = '0;
-    access0_valid = 1'b0;
-    access0_addr  = '0;
+    rst_n          = 1'b1;
+    presetn        = 1'b1;
+    trst_n         = 1'b0;
+    tms            = 1'b1;
+    tdi            = 1'b0;
+    test_mode      = 1'b1;
+    scan_en        = 1'b1;
+    scan_in        = '0;
+    probe_valid    = 1'b0;
+    probe_addr     = '0;
+    probe_inv      = 1'b0;
+    probe_ts       = '0;
+    access0_valid  = 1'b0;
+    access0_addr   = '0;
     access0_thread = '0;
-    access0_write = 1'b0;
-    access1_valid = 1'b0;
-    access1_addr  = '0;
+    access0_write  = 1'b0;
+    access1_valid  = 1'b0;
+    access1_addr   = '0;
     access1_thread = '0;
-    access1_write = 1'b0;
-    txn_valid     = 1'b0;
-    txn_thread    = '0;
-    txn_commit    = 1'b0;
-    txn_ts        = '0;
-    psel          = 1'b0;
-    penable       = 1'b0;
-    pwrite        = 1'b0;
-    paddr         = '0;
-    pwdata        = '0;
-    pstrb         = '0;
-    pprot         = '0;
+    access1_write  = 1'b0;
+    txn_valid      = 1'b0;
+    txn_thread     = '0;
+    txn_commit     = 1'b0;
+    txn_ts         = '0;
+    psel           = 1'b0;
+    penable        = 1'b0;
+    pwrite         = 1'b0;
+    paddr          = '0;
+    pwdata         = '0;
+    pstrb          = '0;
+    pprot          = '0;
 
-    read_chain_table();
+    read_chain_map();
     arm_fault();
 
     scan_flush();
     scan_cycles = cycles;
-    mbist_run();
 
-    $display("NETSIM cycles: %0d clk in shift, %0d clk in MBIST, %0d in all (limit %0d), %0d tck",
-             scan_cycles, cycles - scan_cycles, cycles, CYCLE_LIMIT, tck_cycles);
+    functional_reset();
+    run_sequence("TAP");
+    tap_cycles = cycles - scan_cycles;
+    run_sequence("APB");
+
+    $display("NETSIM cycles: %0d clk in shift, %0d clk in the TAP sequence, %0d clk in the APB sequence, %0d in all (limit %0d), %0d tck",
+             scan_cycles, tap_cycles, cycles - scan_cycles - tap_cycles, cycles, CYCLE_LIMIT, tck_cycles);
     if (errors == 0) begin
       $display("NETSIM PASS");
       $finish;
