@@ -12,7 +12,7 @@ SIGNOFF_CORES      ?= 8
 signoff:
 	$(MAKE) -f mk/flow.mk clean-flow
 	$(MAKE) --no-print-directory signoff-build
-	@status=0; for step in signoff-slice signoff-top signoff-scripts; do \
+	@status=0; for step in signoff-slice signoff-top signoff-scripts views views-check views-check-test; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; exit $$status
