@@ -20,3 +20,31 @@ vt-share-test:
 	! openroad -python -exit scripts/vt_share.py build/flow/cases/vt_bad.odb > build/flow/cases/vt_bad_check.log 2>&1
 	grep -q '^FAIL .*SLVT limit' build/flow/cases/vt_bad_check.log
 	@echo "Vt-share script rejects the bad slice: PASS"
+
+# ----------------------------------------------------------------------------
+# Unit floorplan
+# ----------------------------------------------------------------------------
+# Slice rows, channels, pin sides, the north and south pin bands and the wide
+# M7 rule of their nets, on a unit database whose pins are all placed (the
+# pin placer puts the west pins in after the first global placement)
+UNIT_FLOORPLAN_ODB ?= build/flow/tcu/results/asap7/tcu/base/3_2_place_iop.odb
+UNIT_CASES         ?= build/flow/cases
+
+.PHONY: unit-floorplan-check unit-floorplan-check-test
+unit-floorplan-check:
+	python3 scripts/check_floorplan.py --level tcu --stage floorplan --odb $(UNIT_FLOORPLAN_ODB) \
+	    --config flow/tcu/config.mk
+
+# The check must reject a copy with one fault planted for each of seven
+# checks, on exactly those seven
+UNIT_FAULTS := 'pin sides' 'north pin pitch' 'south pins off M7 straps' 'south bus access1_addr' \
+               'port net rule' 'slice orientation' 'channel cells'
+unit-floorplan-check-test:
+	mkdir -p $(UNIT_CASES)
+	GOOD_ODB=$(UNIT_FLOORPLAN_ODB) BAD_ODB=$(UNIT_CASES)/bad_unit.odb \
+	    openroad -no_init -exit tests/cases/floorplan_bad_unit.tcl > $(UNIT_CASES)/bad_unit.log 2>&1
+	! python3 scripts/check_floorplan.py --level tcu --stage floorplan --odb $(UNIT_CASES)/bad_unit.odb \
+	    --config flow/tcu/config.mk > $(UNIT_CASES)/bad_unit_check.log 2>&1
+	test "$$(grep -c '^FAIL' $(UNIT_CASES)/bad_unit_check.log)" = 7
+	for fault in $(UNIT_FAULTS); do grep -q "^FAIL $$fault:" $(UNIT_CASES)/bad_unit_check.log || exit 1; done
+	@echo "floorplan check rejects the faulty unit: PASS"

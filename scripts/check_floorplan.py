@@ -31,6 +31,10 @@ CHAIN_BALANCE = 1.05
 SLICE_CHAINS = 8
 SRAM_MASTER = "fakeram_256x128"
 KEEPOUT_MIN_UM = 2.0
+PORT_PIN_TRACKS = 5
+PORT_WIRE_WIDTH_UM = 0.16
+PORT_WIRE_SPACING_UM = 0.072
+TOLERANCE_UM = 0.0005
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -47,6 +51,15 @@ class Report:
     def skip(self, name, detail):
         print(f"FAIL {name}: not checked, {detail}")
         self.failed += 1
+
+
+def read_block(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise RuntimeError(f"{path} holds no design")
+    return chip.getBlock()
 
 
 def read_config(path):
@@ -121,6 +134,132 @@ def pin_sides(block, die):
         if term.getName() not in sides:
             sides[term.getName()] = ("unplaced", "")
     return sides
+
+
+def pin_centres(block, edge_of):
+    """{pin name: (x, y)} of the centre of each placed signal pin's first box."""
+    centres = {}
+    for term in block.getBTerms():
+        if term.getName() not in edge_of:
+            continue
+        for pin in term.getBPins():
+            boxes = pin.getBoxes()
+            if boxes:
+                x0, y0, x1, y1 = box_um(block, boxes[0])
+                centres[term.getName()] = ((x0 + x1) / 2, (y0 + y1) / 2)
+                break
+    return centres
+
+
+def bus_bit(name):
+    match = re.match(r"^(.*)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def strap_spans(block, layer_name):
+    """x spans of the supply wires on a vertical layer."""
+    spans = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if not wire.isVia() and wire.getTechLayer().getName() == layer_name:
+                    spans.append((microns(block, wire.xMin()), microns(block, wire.xMax()),
+                                  microns(block, wire.yMin()), microns(block, wire.yMax())))
+    return spans
+
+
+def track_pitch(block, layer_name):
+    layer = block.getDataBase().getTech().findLayer(layer_name)
+    grid = block.findTrackGrid(layer) if layer else None
+    if grid is not None and grid.getNumGridPatternsX() > 0:
+        return microns(block, grid.getGridPatternX(0)[2])
+    return microns(block, layer.getPitch()) if layer else 0.0
+
+
+def check_port_pins(report, block, expected, sides, rows):
+    """Order, bands, pitch and strap clearance of the north and south pins,
+    and the wide M7 rule on their nets."""
+    edges = {name: edge for name, edge, _ in expected if edge in ("north", "south") and sides[name][0] == edge}
+    centres = pin_centres(block, edges)
+    pitch = PORT_PIN_TRACKS * track_pitch(block, "M7")
+    straps = strap_spans(block, "M7")
+    clearance = PORT_WIRE_WIDTH_UM / 2 + PORT_WIRE_SPACING_UM
+
+    for edge in ("north", "south"):
+        pins = sorted((centres[name][0], name) for name, side in edges.items() if side == edge)
+        if len(pins) < 2 or pitch <= 0:
+            report.check(f"{edge} pin pitch", False, f"{len(pins)} pins on the {edge} edge, M7 track pitch {pitch:.3f} um")
+            continue
+        steps = [(b[0] - a[0], a[1], b[1]) for a, b in zip(pins, pins[1:])]
+        close = [step for step in steps if step[0] < pitch - TOLERANCE_UM]
+        step, first, second = min(steps)
+        report.check(f"{edge} pin pitch", not close,
+                     f"{len(close)} of {len(steps)} steps under {pitch:.3f} um ({PORT_PIN_TRACKS} M7 tracks), "
+                     f"closest {step:.3f} um between {first} and {second}")
+
+        # Straps that cross the slice row between this edge and the spine
+        row_low, row_high = rows[edge]
+        crossing = [(x0, x1) for x0, x1, y0, y1 in straps if y1 > row_low and y0 < row_high]
+        on_strap = [name for x, name in pins
+                    if any(x + clearance > x0 + TOLERANCE_UM and x - clearance < x1 - TOLERANCE_UM for x0, x1 in crossing)]
+        report.check(f"{edge} pins off M7 straps", bool(crossing) and not on_strap,
+                     f"{len(on_strap)} of {len(pins)} pins closer than {clearance:.3f} um to one of "
+                     f"{len(crossing)} M7 straps" + (f", e.g. {on_strap[0]}" if on_strap else ""))
+
+        # Each bus in bit order, in one band that no other pin enters and that
+        # opens only to step over a strap
+        order = [name for _, name in pins]
+        buses = {}
+        for name in order:
+            bus, bit = bus_bit(name)
+            if bit is not None:
+                buses.setdefault(bus, []).append((bit, name))
+        for bus, bits in sorted(buses.items()):
+            if len(bits) < 2:
+                continue
+            names = [name for _, name in sorted(bits)]
+            places = [order.index(name) for name in names]
+            rising = places[1] > places[0]
+            turned = [names[i + 1] for i in range(len(places) - 1) if (places[i + 1] > places[i]) != rising]
+            low, high = min(places), max(places)
+            strangers = [name for name in order[low:high + 1] if bus_bit(name)[0] != bus]
+            xs = [centres[name][0] for name in order[low:high + 1]]
+            gaps = [(a, b) for a, b in zip(xs, xs[1:])
+                    if b - a > 2 * pitch and not any(x0 > a and x1 < b for x0, x1 in crossing)]
+            detail = "bits in order" if not turned else f"bits out of order at {turned[0]}"
+            detail += f", band of {xs[-1] - xs[0]:.2f} um from x = {xs[0]:.2f} um"
+            detail += f", {len(strangers)} other pins inside" + (f" (e.g. {strangers[0]})" if strangers else "")
+            detail += f", {len(gaps)} gaps wider than two pitches with no strap" + (f" (at x = {gaps[0][0]:.2f} um)" if gaps else "")
+            report.check(f"{edge} bus {bus}", not turned and not strangers and not gaps, detail)
+
+    # Wide M7 rule, judged by its M7 width and spacing whatever its name
+    m7 = block.getDataBase().getTech().findLayer("M7")
+    good, missing, wrong, seen = 0, [], [], {}
+    ports = sorted(name for name, edge, _ in expected if edge in ("north", "south"))
+    for name in ports:
+        net = block.findBTerm(name).getNet()
+        rule = net.getNonDefaultRule() if net is not None else None
+        if rule is None:
+            missing.append(name)
+            continue
+        layer_rule = rule.getLayerRule(m7) if m7 else None
+        width = microns(block, layer_rule.getWidth()) if layer_rule else 0.0
+        spacing = microns(block, layer_rule.getSpacing()) if layer_rule else 0.0
+        seen[rule.getName()] = (width, spacing)
+        if abs(width - PORT_WIRE_WIDTH_UM) <= TOLERANCE_UM and spacing >= PORT_WIRE_SPACING_UM - TOLERANCE_UM:
+            good += 1
+        else:
+            wrong.append(name)
+    rules = ", ".join(f"{name} M7 {width:.3f}/{spacing:.3f} um" for name, (width, spacing) in sorted(seen.items()))
+    detail = (f"{good} of {len(ports)} north and south port nets carry an M7 rule of {PORT_WIRE_WIDTH_UM:.3f} um "
+              f"at {PORT_WIRE_SPACING_UM:.3f} um spacing or more")
+    if missing:
+        detail += f", {len(missing)} without a rule (e.g. {missing[0]})"
+    if wrong:
+        detail += f", {len(wrong)} on another rule (e.g. {wrong[0]})"
+    report.check("port net rule", bool(ports) and good == len(ports), detail + (f"; rules: {rules}" if rules else ""))
 
 
 def supply_pin_layers(block):
@@ -274,10 +413,14 @@ def trace_chains(block):
     return lengths
 
 
-def check_common(report, block, settings, level_top, slice_lengths=None):
+def check_common(report, block, settings, level_top, slice_lengths=None, stage="place"):
     top_layer = settings.get("MAX_ROUTING_LAYER", "")
     report.check("routing layers", top_layer == level_top,
                  f"MAX_ROUTING_LAYER is {top_layer or 'unset'}, the level routes up to {level_top}")
+
+    # Cells and chains are placed after the floorplan
+    if stage == "floorplan":
+        return
 
     placed = row_utilization(block)
     report.check("placed utilization", placed <= PLACED_UTILIZATION_LIMIT,
@@ -387,15 +530,21 @@ def check_slice(report, block, settings, synth_block):
     check_common(report, block, settings, SLICE_TOP_LAYER)
 
 
-def check_top(report, block, settings, slice_lengths):
+def check_top(report, block, settings, slice_lengths, stage):
     die = box_um(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
     report.check("die aspect", abs(width / height - 2.0) <= 0.04, f"{width:.2f} x {height:.2f} um, ratio {width / height:.3f}")
 
+    # Slice rows
     slices = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "tcu_slice"),
                     key=lambda inst: inst.getName())
     report.check("slice count", len(slices) == 8, f"{len(slices)} tcu_slice blocks")
     boxes = {inst.getName(): box_um(block, inst.getBBox()) for inst in slices}
+    outside = [name for name, b in boxes.items()
+               if b[0] < die[0] - TOLERANCE_UM or b[1] < die[1] - TOLERANCE_UM
+               or b[2] > die[2] + TOLERANCE_UM or b[3] > die[3] + TOLERANCE_UM]
+    report.check("slices in die", bool(boxes) and not outside,
+                 f"{len(boxes) - len(outside)} of {len(boxes)} within the die" + (f", outside: {outside[0]}" if outside else ""))
     middle = (die[1] + die[3]) / 2
     south = sorted((b for b in boxes.values() if b[3] <= middle), key=lambda b: b[0])
     north = sorted((b for b in boxes.values() if b[1] >= middle), key=lambda b: b[0])
@@ -404,13 +553,48 @@ def check_top(report, block, settings, slice_lengths):
              if inst.getOrient() != ("R0" if box_um(block, inst.getBBox())[3] <= middle else "MX")]
     report.check("slice orientation", not wrong, "south row R0, north row MX" + (f", wrong: {wrong[0]}" if wrong else ""))
     gaps = [b[0] - a[2] for row in (south, north) for a, b in zip(row, row[1:])]
-    report.check("slice channels", gaps and max(gaps) <= CHANNEL_LIMIT_UM,
-                 f"widest {max(gaps) if gaps else 0:.2f} um, limit {CHANNEL_LIMIT_UM} um")
-    if south and north:
-        spine = min(b[1] for b in north) - max(b[3] for b in south)
-        report.check("spine", abs(spine - SPINE_TARGET_UM) <= SPINE_TOLERANCE_UM, f"{spine:.2f} um high, about {SPINE_TARGET_UM} um planned")
-        # The channels and the west channel take no logic
-        spine_low, spine_high = max(b[3] for b in south), min(b[1] for b in north)
+    report.check("slice channels", bool(gaps) and max(gaps) <= CHANNEL_LIMIT_UM and min(gaps) >= 0,
+                 f"from {min(gaps) if gaps else 0:.2f} to {max(gaps) if gaps else 0:.2f} um wide, limit {CHANNEL_LIMIT_UM} um")
+    if not (south and north):
+        report.skip("spine", "no slice row on one side of the die centre")
+        report.skip("pin sides", "the slice rows are not known")
+        check_common(report, block, settings, TOP_TOP_LAYER, slice_lengths, stage)
+        return
+
+    spine_low, spine_high = max(b[3] for b in south), min(b[1] for b in north)
+    spine = spine_high - spine_low
+    report.check("spine", abs(spine - SPINE_TARGET_UM) <= SPINE_TOLERANCE_UM, f"{spine:.2f} um high, about {SPINE_TARGET_UM} um planned")
+
+    # Channels between the slices and along the west edge carry wires only
+    channels = []
+    for row in (south, north):
+        low, high = min(b[1] for b in row), max(b[3] for b in row)
+        bounds = [die[0]] + [x for b in row for x in (b[0], b[2])]
+        channels += [(bounds[i], low, bounds[i + 1], high) for i in range(0, len(bounds) - 1, 2) if bounds[i + 1] > bounds[i]]
+
+    def inside_channel(box):
+        return any(box[0] < c[2] - TOLERANCE_UM and box[2] > c[0] + TOLERANCE_UM
+                   and box[1] < c[3] - TOLERANCE_UM and box[3] > c[1] + TOLERANCE_UM for c in channels)
+
+    # Before placement only fixed cells (taps) have their place; tie cells
+    # wait at the core origin for the placer.
+    placed = ("FIRM", "LOCKED", "COVER") if stage == "floorplan" else ("PLACED", "FIRM", "LOCKED", "COVER")
+    cells = [inst.getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.getPlacementStatus() in placed
+             and inside_channel(box_um(block, inst.getBBox()))]
+    open_rows = [row.getName() for row in block.getRows() if inside_channel(box_um(block, row.getBBox()))]
+    report.check("channel cells", not cells and not open_rows,
+                 f"{len(cells)} {'fixed' if stage == 'floorplan' else 'placed'} cells and "
+                 f"{len(open_rows)} placement rows in {len(channels)} channels"
+                 + (f", e.g. {(cells or open_rows)[0]}" if cells or open_rows else ""))
+    blocked = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    covered = sum(1 for row in (south, north) for a, b in zip(row, row[1:])
+                  if any(box[0] <= a[2] + 0.01 and box[2] >= b[0] - 0.01 and box[1] <= a[1] + 0.01 and box[3] >= a[3] - 0.01
+                         for box in blocked))
+    report.check("channel blockages", covered == 6, f"{covered} of 6 channels between slices under a hard blockage")
+
+    # Spine logic, once placed
+    if stage == "place":
         stray = []
         for inst in block.getInsts():
             if inst.getMaster().isBlock() or is_physical_only(inst):
@@ -420,14 +604,8 @@ def check_top(report, block, settings, slice_lengths):
                 stray.append(inst.getName())
         report.check("logic in spine", not stray,
                      f"{len(stray)} cells outside the spine" + (f", e.g. {stray[0]}" if stray else ""))
-        blocked = [blockage for blockage in block.getBlockages() if not blockage.isSoft()]
-        gaps = sum(1 for row in (south, north) for a, b in zip(row, row[1:])
-                   if any(box_um(block, blockage.getBBox())[0] <= a[2] + 0.01
-                          and box_um(block, blockage.getBBox())[2] >= b[0] - 0.01
-                          and box_um(block, blockage.getBBox())[1] <= a[1] + 0.01
-                          and box_um(block, blockage.getBBox())[3] >= a[3] - 0.01 for blockage in blocked))
-        report.check("channel blockages", gaps == 6, f"{gaps} of 6 channels between slices under a hard blockage")
 
+    # Pins
     sides = pin_sides(block, die)
     expected = []
     for name in sides:
@@ -439,10 +617,14 @@ def check_top(report, block, settings, slice_lengths):
             expected.append((name, "west", None))
     wrong = [(name, edge) for name, edge, layer in expected
              if sides[name][0] != edge or (layer and sides[name][1] != layer)]
-    report.check("pin sides", not wrong,
-                 f"{len(expected) - len(wrong)} of {len(expected)} on their edge and layer" + (f", e.g. {wrong[0][0]} wanted {wrong[0][1]}" if wrong else ""))
+    report.check("pin sides", bool(expected) and not wrong,
+                 f"{len(expected) - len(wrong)} of {len(expected)} on their edge and layer"
+                 + (f", e.g. {wrong[0][0]} wanted {wrong[0][1]}, found {sides[wrong[0][0]][0]}" if wrong else ""))
+    rows = {"north": (min(b[1] for b in north), max(b[3] for b in north)),
+            "south": (min(b[1] for b in south), max(b[3] for b in south))}
+    check_port_pins(report, block, expected, sides, rows)
 
-    check_common(report, block, settings, TOP_TOP_LAYER, slice_lengths)
+    check_common(report, block, settings, TOP_TOP_LAYER, slice_lengths, stage)
 
 
 def main():
@@ -452,41 +634,49 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow config.mk")
     parser.add_argument("--synth", help="synthesized database of the same run (1_synth.odb)")
     parser.add_argument("--slice-odb", help="placed slice, whose chains count in the unit's balance")
+    parser.add_argument("--stage", choices=["floorplan", "place"], default="place",
+                        help="floorplan leaves out the checks of placed cells and chains (unit only)")
     args = parser.parse_args()
 
     if odb is None:
         command = ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:]
         try:
-            sys.exit(subprocess.run(command).returncode)
+            status = subprocess.run(command).returncode
         except FileNotFoundError:
-            sys.exit("check_floorplan: openroad is not installed")
+            print("FAIL inputs: openroad is not installed")
+            status = 2
+        # A crash inside openroad (an unreadable database) ends without a verdict
+        if status not in (0, 1):
+            print(f"FAIL check aborted: openroad exited with status {status}")
+            print(f"check_floorplan {args.level}: FAIL (aborted)")
+        sys.exit(status)
+
+    if args.level == "tcu_slice" and args.stage != "place":
+        parser.error("the slice is checked at placement only")
 
     for path in (args.odb, args.config) + tuple(path for path in (args.synth, args.slice_odb) if path):
         if not os.path.isfile(path):
             print(f"FAIL inputs: {path} does not exist")
+            print(f"check_floorplan {args.level}: FAIL (inputs missing)")
             sys.exit(1)
 
-    database = odb.dbDatabase.create()
-    odb.read_db(database, args.odb)
-    block = database.getChip().getBlock()
-    synth_block = None
-    if args.synth:
-        synth_database = odb.dbDatabase.create()
-        odb.read_db(synth_database, args.synth)
-        synth_block = synth_database.getChip().getBlock()
-    settings = read_config(args.config)
-
+    # An unreadable database or a crash in a check fails the run
     report = Report()
-    if args.level == "tcu_slice":
-        check_slice(report, block, settings, synth_block)
-    else:
-        slice_lengths = None
-        if args.slice_odb:
-            slice_database = odb.dbDatabase.create()
-            odb.read_db(slice_database, args.slice_odb)
-            traced = trace_chains(slice_database.getChip().getBlock()) or {}
-            slice_lengths = [length for length, _ in traced.values()]
-        check_top(report, block, settings, slice_lengths)
+    try:
+        block = read_block(args.odb)
+        synth_block = read_block(args.synth) if args.synth else None
+        settings = read_config(args.config)
+        if args.level == "tcu_slice":
+            check_slice(report, block, settings, synth_block)
+        else:
+            slice_lengths = None
+            if args.slice_odb:
+                traced = trace_chains(read_block(args.slice_odb)) or {}
+                slice_lengths = [length for length, _ in traced.values()]
+            check_top(report, block, settings, slice_lengths, args.stage)
+    except Exception as error:
+        print(f"FAIL check aborted: {type(error).__name__}: {error}")
+        report.failed += 1
     print(f"check_floorplan {args.level}: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
     sys.exit(1 if report.failed else 0)
 

@@ -18,7 +18,7 @@ export DESIGN_NICKNAME  = tcu
 ifneq ($(TOP_VERILOG),)
 export VERILOG_FILES    = $(TOP_VERILOG)
 else
-export VERILOG_FILES    = $(shell cd $(PROJECT_ROOT) && python3 scripts/rtl_files.py design.json \
+export VERILOG_FILES   := $(shell cd $(PROJECT_ROOT) && python3 scripts/rtl_files.py design.json \
                             --top tcu --blackbox tcu_slice --prefix $(PROJECT_ROOT)/)
 endif
 export SYNTH_HDL_FRONTEND = slang

@@ -18,7 +18,7 @@ SLICE_JSON             := $(PROJECT_ROOT)/designs/tcu_slice.json
 ifneq ($(SLICE_VERILOG),)
 export VERILOG_FILES    = $(SLICE_VERILOG)
 else
-export VERILOG_FILES    = $(shell python3 -c 'import json, sys; \
+export VERILOG_FILES   := $(shell python3 -c 'import json, sys; \
                             print(" ".join("$(PROJECT_ROOT)/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
                             $(SLICE_JSON))
 endif

@@ -1,0 +1,161 @@
+# ============================================================================
+# floorplan_bad_unit.tcl  Unit floorplan with seven planted faults
+# ============================================================================
+# Writes a copy of a unit floorplan with one fault for each of the checks
+# "pin sides", "north pin pitch", "south pins off M7 straps", "south bus
+# access1_addr", "port net rule", "slice orientation" and "channel cells".
+# check_floorplan.py must fail the copy on exactly these seven.
+
+read_db $::env(GOOD_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m7 [[ord::get_db_tech] findLayer M7]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_pitch
+
+proc pin_box {name} {
+    set bpin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    return [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc pin_x {name} {
+    lassign [pin_box $name] layer x0 y0 x1 y1
+    return [expr {($x0 + $x1) / 2}]
+}
+
+# The pin keeps its layer, size and height and takes a new centre x, or the
+# box given.
+proc move_pin {name x {box {}}} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    lassign [pin_box $name] layer x0 y0 x1 y1
+    if {$box ne ""} {
+        lassign $box x0 y0 x1 y1
+    } else {
+        set half [expr {($x1 - $x0) / 2}]
+        set x0 [expr {$x - $half}]
+        set x1 [expr {$x + $half}]
+    }
+    odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+}
+
+proc edge_pins {edge} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [lindex [$bpin getBoxes] 0]
+            if {($edge eq "north" && [$box yMax] == [$die yMax]) || ($edge eq "south" && [$box yMin] == [$die yMin])} {
+                lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName]]
+            }
+        }
+    }
+    return [lsort -integer -index 0 $pins]
+}
+
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [$wire getTechLayer] eq $m7} {
+                    lappend straps [list [$wire xMin] [$wire xMax]]
+                }
+            }
+        }
+    }
+}
+
+# West pin on the east edge
+set west_pin tdo
+lassign [pin_box $west_pin] layer x0 y0 x1 y1
+move_pin $west_pin 0 [list [expr {[$die xMax] - ($x1 - $x0)}] $y0 [$die xMax] $y1]
+
+# North pin two tracks from its neighbour
+# The pin stays between the bits around it, so only the pitch is wrong.
+set north [edge_pins north]
+set pitch [expr {5 * $track_pitch}]
+set pitch_pin ""
+for {set i 0} {$i < [llength $north] - 2} {incr i} {
+    lassign [lindex $north $i] x_low
+    lassign [lindex $north [expr {$i + 1}]] x_mid name
+    lassign [lindex $north [expr {$i + 2}]] x_high
+    if {$x_mid - $x_low == $pitch && $x_high - $x_mid == $pitch} {
+        move_pin $name [expr {$x_low + 2 * $track_pitch}]
+        set pitch_pin $name
+        break
+    }
+}
+
+# South pin one track beside a strap
+# The first pin past a strap moves to the track next to its edge, which
+# keeps the strap between it and the pin before.
+set south [edge_pins south]
+set strap_pin ""
+for {set i 1} {$i < [llength $south] && $strap_pin eq ""} {incr i} {
+    lassign [lindex $south [expr {$i - 1}]] x_before
+    lassign [lindex $south $i] x name
+    foreach strap $straps {
+        lassign $strap strap_low strap_high
+        if {$strap_low > $x_before && $strap_high < $x} {
+            set track [expr {$track_origin + (($strap_high - $track_origin) / $track_pitch + 1) * $track_pitch}]
+            move_pin $name $track
+            set strap_pin $name
+            break
+        }
+    }
+}
+
+# Two bits of access1_addr swapped
+# The pair is taken from the middle of the bus, away from the moved pin.
+set bit 20
+while {"access1_addr\[$bit\]" eq $strap_pin || "access1_addr\[[expr {$bit + 1}]\]" eq $strap_pin} {
+    incr bit 2
+}
+set first "access1_addr\[$bit\]"
+set second "access1_addr\[[expr {$bit + 1}]\]"
+set first_x [pin_x $first]
+move_pin $first [pin_x $second]
+move_pin $second $first_x
+
+# Port net rule
+# The rule keeps its name at the double width that M7 does not allow, and
+# one port net loses it.
+set rule [$block findNonDefaultRule port_m7]
+[$rule getLayerRule $m7] setWidth [expr {round(0.064 * $dbu)}]
+[[$block findBTerm txn_valid] getNet] setNonDefaultRule NULL
+
+# Slice 5 of the north row placed R0
+set slices [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tcu_slice" && [regexp {slice\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+        dict set slices $index $inst
+    }
+}
+set turned [dict get $slices 5]
+set location [$turned getLocation]
+$turned setPlacementStatus PLACED
+$turned setOrient R0
+$turned setLocation {*}$location
+$turned setPlacementStatus FIRM
+
+# Tap cell in the channel between slices 1 and 2
+set left [[dict get $slices 1] getBBox]
+set right [[dict get $slices 2] getBBox]
+set channel_x [expr {([$left xMax] + [$right xMin]) / 2}]
+set channel_y [expr {([$left yMin] + [$left yMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation $channel_x $channel_y
+        $inst setPlacementStatus LOCKED
+        break
+    }
+}
+
+utl::report "Faults: $west_pin east, $pitch_pin pitch, $strap_pin on a strap, $first and $second swapped, rule, slice 5, tap cell"
+write_db $::env(BAD_ODB)
