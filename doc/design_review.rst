@@ -258,3 +258,104 @@ named by their plusargs.
        waiting buffered write, which wait one cycle.
      - test=cases (one slice accessed in every cycle while a begin waits for its sweep). Not in the
        models, whose buffer has two entries.
+
+2 Implementation findings
+=========================
+
+The results of the first full pass to GDS were read against the requirements, and the floorplan
+section of the architecture was revised and reviewed in turn. Each finding is listed below with
+its failing case, its severity, the fix and the run or test that covers it. I1 to I9 come from the
+reading of the first pass, I10 and I11 from the review of the revised floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - SIG_BITS = 144 was chosen on a generic synthesis (24,432 cells). The flow's own synthesis,
+       whose count sign-off reports, gave 29,937, 20% over the planned 25,000.
+     - Medium
+     - SIG_BITS is the value from 64 to 160 whose count in the flow's synthesis is nearest 25,000:
+       96 (24,609). The specification gives its false-hit rate and the top's count by unit.
+     - Run record "Choice of SIG_BITS". Testbench, coverage and mutants at both levels.
+   * - I2
+     - The 52% utilization target did not say at which stage it holds. The slice was sized at 51.8%
+       at the floorplan and routed at 54.2%, 2,162 hold buffers of the tree included.
+     - Medium
+     - 52% is a design point at the floorplan (cells with scan flops and macros over the core),
+       with the routed figure reported beside it. 2,123 of the 2,328 hold buffers sat on scan
+       chain links, whose native hold slack at FF is 5 to 15 ps, below the flow's 10 ps margin;
+       the links now have a 5 ps margin of their own.
+     - Slice floorplan check. Hold buffers counted by sink on the routed slice.
+   * - I3
+     - The stock pin placer put the north and south pins in clusters two tracks apart, so a port
+       net's 58 fF was 40 fF coupling, and 46 first cells in the spine saw up to 621 ps at SS
+       against 320 ps.
+     - High
+     - Pins in bit-ordered bands at five M7 tracks, clear of the M7 straps, centred over the spine
+       logic. The port nets carry a 0.16 um M7 rule at 0.072 um spacing from the floorplan on.
+       Each pin's buffer, and the registers behind it, stand FIRM at the spine edge under the pin;
+       outputs are driven by a BUFx6f.
+     - Unit floorplan check (fails on a faulty plan). Sign-off's slew check on every port net.
+   * - I4
+     - The slice views are scalar, and 456 of 1,048 slice input pins saw over 150 ps at SS, so
+       only flat timing showed the -72 ps setup miss into slice 4.
+     - High
+     - Each slice input pin has a max_transition in the views equal to the transition that the
+       slice's constraints give it, with a floor that repair can reach. Each slice clock branch
+       ends in a BUFx12 beside the pin fed by a BUFx12 1.5 um upstream, and delay stages ahead of
+       it bring the slice's registers to the top registers' mean.
+     - pin-limits-test. Tree step report of clock-pin slew and balance. Flat timing, 16 sessions.
+   * - I5
+     - Flat timing counted port budgets from the mean of all registers, slices included, about
+       38 ps earlier than the unit's sign-off.
+     - Medium
+     - The flat sessions take the reference register from the top's own registers and check it.
+     - flat-timing-test (a case that forces the all-register mean must fail).
+   * - I6
+     - One access port register (g_port[1].thread[2]) had 72.3 ps of port skew against 58.8 ps;
+       its leaf buffer ended a gated clock net whose pins lay 188 um apart.
+     - Medium
+     - The registers behind each edge port's buffer stand beside it at the spine edge, so that
+       the gated port-register trees stay short.
+     - Sign-off's port skew check at SS, TT and FF. make clock-boundary.
+   * - I7
+     - CI took 29 minutes against the 20 that the requirements aim at, one check after another.
+     - Low
+     - The checks run in four lanes at fixed thread counts, and the flow configurations read
+       their file lists once. The unit's floorplan check joined CI.
+     - CI wall time on a clean clone.
+   * - I8
+     - The README picture was mostly the M8 and M9 mesh.
+     - Low
+     - Routed unit and slice drawn with the supply hidden, cells coloured by unit, slices and
+       SRAMs outlined, with a legend.
+     - make top-picture, make slice-picture.
+   * - I9
+     - The workload and reset runs checked invariants, not exact outcomes, and no run checked that
+       two accesses that cannot conflict do not.
+     - Medium
+     - Every probe response, abort vector and cause, txn_busy and txn_promoted is compared with
+       the reference model, which holds the same H3 signatures.
+     - Testbench runs, with a bad expected word that must fail.
+   * - I10
+     - The port-net rule named a width that M7 does not allow. M7 takes 0.032, 0.16, 0.288,
+       0.416 and 0.544 um on the track grid, and a wire wider than 0.033 um needs 0.072 um of
+       spacing, so 0.16 um wires on a three-track pitch leave 0.032 um between them.
+     - High
+     - 0.16 um at 0.072 um spacing on a five-track pitch (0.32 um), the pins stepping over the
+       strap pairs.
+     - Unit floorplan check. Sign-off's slew check on every port net.
+   * - I11
+     - The slice-pin transition limit also binds the slice clock pins, which repair does not
+       buffer. A BUFx12 at the pin fed by a leaf edge of up to 256 ps gives about 25 ps, above the
+       clock pin's limit.
+     - Medium
+     - The last stage of each slice clock branch is a BUFx12 beside the pin, fed by an edge of at
+       most 40 ps, with the balancing delay upstream. The tree step reports the pin slew.
+     - Sign-off's electrical check at the unit. Tree step report.

@@ -191,10 +191,11 @@ after it is presented, and the port takes at most one request every two cycles.
 
 A begin of thread t waits while txn_busy[t] is high. txn_busy[t] is high while a sweep of t for the
 epoch that the begin would flip into is unfinished, or while an access of t handshaken earlier has
-not passed the age rule. While a begin or a commit of t waits, the core presents no access of t. An
-access handshaken in the cycle of a begin handshake belongs to the new transaction. txn_busy[t] is
-low for an active thread. A begin of an active thread is taken, ignored and counted in
-PROTOCOL_ERROR_COUNT. The thread's state is taken from the cycle before the handshake, so this
+not passed the age rule. txn_busy is registered, so it falls in the cycle after the last such access
+passes the age rule, and a begin presented in that cycle waits one cycle more. While a begin or a
+commit of t waits, the core presents no access of t. An access handshaken in the cycle of a begin
+handshake belongs to the new transaction. txn_busy[t] is low for an active thread. A begin of an
+active thread is taken, ignored and counted in PROTOCOL_ERROR_COUNT. The thread's state is taken from the cycle before the handshake, so this
 includes a begin handshaken in the cycle of t's abort pulse. txn_ts is read only at a begin, and not
 for a promoted thread.
 

@@ -246,7 +246,8 @@ def check_port_pins(report, block, expected, sides, rows):
             continue
         layer_rule = rule.getLayerRule(m7) if m7 else None
         width = microns(block, layer_rule.getWidth()) if layer_rule else 0.0
-        spacing = microns(block, layer_rule.getSpacing()) if layer_rule else 0.0
+        # The layer's spacing table may ask more beside a wide wire than the rule names
+        spacing = microns(block, max(layer_rule.getSpacing(), m7.getSpacing(layer_rule.getWidth()))) if layer_rule else 0.0
         seen[rule.getName()] = (width, spacing)
         if abs(width - PORT_WIRE_WIDTH_UM) <= TOLERANCE_UM and spacing >= PORT_WIRE_SPACING_UM - TOLERANCE_UM:
             good += 1

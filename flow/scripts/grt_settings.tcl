@@ -40,9 +40,15 @@ if {$off_track} {
 }
 
 # Edge port nets keep their wide M7 rule
+# M7 over the slice rows carries only the straight port nets, at five tracks
+# apart, which the layer's usual 25% reserve cannot hold: global routing then
+# dropped their rule net by net (GRT-0273). M7 keeps its full capacity. A
+# region adjustment that kept the reserve over the spine multiplied the
+# layer's capacity instead (GRT-0053 read -8541%), so it is not used.
 if {[info exists ::env(PORT_NET_WIDTH)]} {
     source [file join [file dirname [info script]] port_nets.tcl]
     assign_port_rule
+    set_global_routing_layer_adjustment M7 0.0
 }
 
 # Scan links

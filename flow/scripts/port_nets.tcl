@@ -27,23 +27,33 @@ proc port_edge_bterms {edge} {
 
 # Wide M7 rule
 # M7 allows 0.16 um as its next width and wants 0.072 um beside any wire wider
-# than 0.033 um. The other layers keep their own width and spacing.
+# than 0.033 um, which its spacing table gives and detailed routing keeps.
+# The rule names the width only: with the spacing written into it as well,
+# global routing counted each net as five M7 tracks, overflowed over the slice
+# rows at a five-track pitch and dropped the rule on 23 nets (GRT-0273). The
+# other layers keep their own width and spacing.
 proc port_rule {} {
     set block [ord::get_db_block]
-    set rule [$block findNonDefaultRule port_m7]
-    if {$rule ne "NULL"} {
-        return $rule
-    }
     set dbu [$block getDbUnitsPerMicron]
-    set rule [odb::dbTechNonDefaultRule_create $block port_m7]
+    set rule [$block findNonDefaultRule port_m7]
+    if {$rule eq "NULL"} {
+        set rule [odb::dbTechNonDefaultRule_create $block port_m7]
+    }
     foreach layer [[ord::get_db_tech] getLayers] {
         if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 7} {
             continue
         }
-        set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+            set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+        }
         if {[$layer getName] eq "M7"} {
-            $layer_rule setWidth [expr {round($::env(PORT_NET_WIDTH) * $dbu)}]
-            $layer_rule setSpacing [expr {round($::env(PORT_NET_SPACING) * $dbu)}]
+            set width [expr {round($::env(PORT_NET_WIDTH) * $dbu)}]
+            if {[$layer getSpacing $width] < round($::env(PORT_NET_SPACING) * $dbu)} {
+                utl::error FLW 946 "M7 keeps less than PORT_NET_SPACING beside a wire of PORT_NET_WIDTH."
+            }
+            $layer_rule setWidth $width
+            $layer_rule setSpacing [$layer getSpacing]
         } else {
             $layer_rule setWidth [$layer getWidth]
             $layer_rule setSpacing [$layer getSpacing]
@@ -129,7 +139,10 @@ proc port_registers {buffer} {
 # Each edge pin's buffer stands at the spine edge under its pin, and the
 # registers behind it next to it, so that their gated clock trees stay short.
 # They are placed here on free sites of the rows along the edge, nearest
-# their pins, and kept FIRM through repair and legalizing. Placement regions
+# their pins, and kept FIRM through repair and legalizing. A sideways shift
+# costs PORT_CELL_SHIFT_COST times a row, because a buffer off its pin's
+# column put the port net's jog over the slice row in global routing,
+# where no horizontal layer is free. Placement regions
 # would serve too, but check_placement fails on any region in this floorplan,
 # whose rows do not start at the die edge. Outputs get a strong driver for the
 # long wire. The pin nets are dont_touch, since no cell can stand on the wire
@@ -232,7 +245,7 @@ proc port_first_cells {spine_low spine_high} {
                         }
                     }
                     if {$found ne ""} {
-                        set cost [expr {abs($found - $target) + $row_index * $row_height}]
+                        set cost [expr {$::env(PORT_CELL_SHIFT_COST) * abs($found - $target) + $row_index * $row_height}]
                         if {$best eq "" || $cost < [lindex $best 0]} {
                             set best [list $cost $found $y]
                         }

@@ -65,16 +65,19 @@ export IO_PLACER_H      = M6
 export IO_PLACER_V      = M7
 
 # North and south port nets run 116 um over a slice row on M7 with no room
-# for a repeater. On 0.16 um wires at 0.072 um spacing and a pitch of five
-# tracks, stepping over the M7 strap pairs, the slew at the first cell is
-# about 200 ps at SS against 630 ps on single-width wires at two tracks.
+# for a repeater, so they are drawn 0.16 um wide, which M7 keeps 0.072 um
+# from its neighbours. At a pitch of five tracks, global routing could not
+# fit two such wires into one 0.57 um cell column beside their pins and
+# dropped the rule on 14 nets (GRT-0273, run pinplan), so the pins stand six
+# tracks apart, stepping over the M7 strap pairs.
 export POST_PDN_TCL     = $(FLOW_SCRIPTS)/top_port_pins.tcl
 export PORT_NET_WIDTH   = 0.16
 export PORT_NET_SPACING = 0.072
-export PORT_PIN_TRACKS  = 5
+export PORT_PIN_TRACKS  = 6
 export PORT_PIN_LENGTH  = 0.48
 export PORT_CELL_ROWS   = 8
-export PORT_CELL_GAP    = 2
+export PORT_CELL_GAP    = 1
+export PORT_CELL_SHIFT_COST = 20
 export PORT_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_L
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -163,6 +166,12 @@ export POST_CTS_REPAIR_DESIGN = 1
 # 25% inside the slew and capacitance limits.
 export ROUTE_HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 20
+
+# Scan chain links take half that margin: on the trial of the new pin plan,
+# 1,994 of the tree step's 2,415 hold buffers sat on links from one flop's QN
+# to the next one's SI, where the 11 ps that the first pass lost between
+# the flow and sign-off is the whole risk (scan_link_hold.tcl).
+export SCAN_LINK_HOLD_MARGIN = 10
 export SLEW_MARGIN      = 25
 export CAP_MARGIN       = 25
 
@@ -174,6 +183,7 @@ export CAP_MARGIN       = 25
 # the supply and have no resistance in the platform, which stops the final
 # report's drop analysis (PSM-0021) until they get the extraction rules'.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_settings.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_scan_links.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export ADDITIONAL_GDS   = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY  = fakeram.*
