@@ -78,6 +78,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=throughput",
       "+test=conflict",
       "+test=evict",
       "+test=sweep",

@@ -302,3 +302,94 @@ The models had to fix the points below where the specification left them open.
   after the new mask and epoch.
 * A presented commit keeps its payload until its handshake, so an abort that arrives between the
   two makes it a discarded commit.
+
+6 Testbench runs
+================
+
+6.1 Expected outcomes
+---------------------
+
+model/gen_expected.py runs the reference model over each scenario of tests/cases/RUN.py and
+writes tests/cases/RUN.hex, which the testbench plays. The directed runs (conflict, evict, sweep,
+cases) use the transaction-level model: each group of requests is applied in the order of its
+decisions, and the bench compares the abort vector and cause, the probe responses, txn_promoted
+and txn_busy at the end of each group. Where the interface leaves the order of two requests free,
+the generator plays both orders and the bench accepts either outcome.
+
+The workload and reset runs are streams, compared cycle by cycle. Every request is presented in a
+fixed cycle, and the bench fails if it is not taken in that cycle (a begin or commit in the cycle
+after it is presented). The cycle-timed model (CycleModel in model/tcu_model.py) runs each request
+through the stages of the pipeline tables of the specification: signature read in P3 and A3,
+directory lookup in P4 and A4 on the thread view of that cycle, the update in A4 on the view of
+the cycle before, the fold at the end of A5, and the age rule in P6 and A6 with all decisions of
+one cycle taken on the same thread view. It gives the outputs of every cycle, which the bench
+compares in full: probe_resp_valid and probe_resp_conflict, abort_vector, abort_cause and
+txn_promoted. txn_busy is compared wherever the model knows it. Two cases are left open, because
+the interface does not fix them: a bit whose only cause is a sweep that may or may not have
+finished (a sweep runs at least 256 cycles, and the model allows 1,200), and the cycle after the
+age rule of an access, in which the unit still shows the access in txn_busy. Through such open
+cycles a bit may fall but must not rise, since only the end of a sweep can change it there.
+
+6.2 Stream traffic
+------------------
+
+A stream carries one probe and two accesses in every cycle. Each block of four cycles sends one
+access to each slice, consecutive probes go to different slices, and the threads use every fourth
+set only. With this spread the write buffer never fills half its entries, so the probe and access
+ports never wait and the stream's timing holds. Each thread begins, accesses lines of its own and
+lines that all threads share, and commits. It stops its accesses two cycles after an abort pulse
+and begins again when the model knows that the begin will not wait. An access of a set comes at
+least three cycles after a probe of it and a probe at least four cycles after an access, since
+closer pairs are covered pair by pair in the directed runs. In cycles without a running thread, a
+thread outside its transaction fills the access slot.
+
+The workload run streams 6,000 cycles at a promotion threshold of 2 and prints the rate over 5,800
+of them as STREAM requests_per_cycle. The stream is built never to stall, so this rate is 3.000 and
+is not the throughput figure (section 6.3). The reset run streams before each lone reset: rst_n falls
+two cycles after a stream's last requests, with transactions open and an APB read under way,
+presetn and trst_n fall in the middle of streams that go on being compared, and a begin, an access
+and a probe are presented in the first cycle after rst_n ends.
+
+6.3 Random traffic
+------------------
+
+The throughput run (test=throughput) measures the throughput target of the specification on
+random traffic that is not shaped around stalls. A probe is presented in every cycle, of random
+type, with a requester timestamp up to 500 cycles old, to a line that all threads share (20%), to
+a line of one thread (15%) or to a line that no thread uses. Both access ports present an access
+in every cycle, to two different slices drawn at random, from a running thread where there is
+one. A quarter of the accesses write, and 8% go to shared lines. A request stays on its port until
+it is taken, so every cycle in which a ready is low counts against the rate. Each thread commits
+after 40 to 160 accesses and begins again once txn_busy allows it. Seeds come from the simulator
+(make sim uses seed 1).
+
+The run counts the requests taken in 10,000 cycles, starting 400 cycles after the ports rise, and
+prints FIGURE requests_per_cycle and FIGURE probe_latency_cycles, the only FIGURE lines of the
+bench. Its outcomes are not compared with the model, since the timing of random traffic is not
+known ahead. The bench's invariants judge every cycle instead:
+
+* every probe is answered exactly six cycles after it is taken,
+* a live holder of a probed line (a writer, for a share probe) aborts unless the response is
+  conflict, a conflict needs a local transaction older than the requester, and no thread loses to
+  a younger probe,
+* an access that meets a live holder of its line leaves one of the two aborted within 64 cycles,
+* an abort comes only inside a transaction and with a valid cause, txn_promoted follows the
+  losses and the threshold, and no begin is taken while txn_busy is high,
+* the event counters read over APB match the events seen at the ports, and every thread is idle
+  at the end.
+
+6.4 Signature aliasing
+----------------------
+
+The model holds the H3 constants of model/signature_hash.py, so false hits are part of the
+expected outcome. The evict run shows both sides. Lines whose index is clear in one bank of a
+thread's signatures and set in the other never conflict, whether probed or accessed, and lines
+that alias a folded line in both banks give the predicted false hit.
+
+6.5 Bad inputs
+--------------
+
+make sim-exact-test plays tests/cases/stream_bad.hex, which holds one wrong expected word for each
+output compared in a stream, cycles left open around a rise of txn_busy, an access that cannot
+conflict expected to abort, and two accesses to one slice in one cycle. The run must fail on each
+of them.

@@ -999,14 +999,18 @@ are listed below.
 =====================  ========================================================================
 Run                    Covers
 =====================  ========================================================================
-test=workload          One probe and two accesses a cycle, all threads in transactions. Prints
-                       FIGURE requests_per_cycle and FIGURE probe_latency_cycles, and gives the
-                       activity for power.
+test=workload          One probe and two accesses a cycle from a stream of the cycle-timed model,
+                       every probe response, abort, txn_busy and txn_promoted compared in every
+                       cycle. Gives the activity for power.
+test=throughput        One probe and two accesses a cycle on random slices and lines, with the
+                       testbench's invariant checks. Prints FIGURE requests_per_cycle and FIGURE
+                       probe_latency_cycles over 10,000 cycles.
 test=conflict          Age rule with wrap-around, promotion at the APB threshold, probe and
                        access rules, abort vector and cause, txn_promoted
 test=evict             Evictions, victim choice, live-bit folding, signature hits
 test=sweep             Sweeps and epochs, begins during a sweep, txn_busy, short transactions
-test=reset             Each reset alone in mid-traffic, and a request in the first cycle after it
+test=reset             Each reset alone in mid-traffic, and a request in the first cycle after it,
+                       compared with the cycle-timed model
 test=apb               All registers, strobes, pslverr, counters
 test=tap               IDCODE after trst_n, BYPASS, MBIST from the TAP, status, refusal
 test=cases             One case for each row of doc/design_review.rst that a unit bench can show

@@ -8,6 +8,7 @@ import argparse
 import contextlib
 import importlib.util
 import pathlib
+import random
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -15,11 +16,11 @@ if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
 from model.tcu_model import (  # noqa: E402
-    MASK32, SETS, TcuModel, abort_words, make_line,
+    ACTIVE, MASK32, SETS, THREADS, CycleModel, abort_words, bits, make_line,
 )
 
 CASES = ROOT / "tests" / "cases"
-RUNS = ("conflict", "evict", "sweep", "cases")
+RUNS = ("conflict", "evict", "sweep", "cases", "workload", "reset", "stream_bad")
 
 # ----------------------------------------------------------------------------
 # Step word layout, shared with tb/tcu_tb_pkg.sv
@@ -67,8 +68,37 @@ OP_CORE_RESET = 9
 OP_MBIST = 10
 OP_WAIT_READY = 11
 OP_FAULT = 12
+OP_CYCLE = 13
+OP_TXN = 14
+OP_MARK = 15
 
 PORT_OPS = (OP_BEGIN, OP_COMMIT, OP_ACCESS, OP_PROBE)
+
+# One cycle of a stream: the requests presented and the outputs expected in it.
+# An OP_TXN word before it presents a begin or commit, taken in the next cycle.
+CYCLE_FIELDS = {
+    "op":              (0, 4),
+    "probe_valid":     (4, 1),
+    "probe_inv":       (5, 1),
+    "probe_address":   (6, 46),
+    "probe_ts":        (52, 32),
+    "access0_valid":   (84, 1),
+    "access0_write":   (85, 1),
+    "access0_thread":  (86, 3),
+    "access0_address": (89, 46),
+    "access1_valid":   (135, 1),
+    "access1_write":   (136, 1),
+    "access1_thread":  (137, 3),
+    "access1_address": (140, 46),
+    "response":        (186, 1),
+    "conflict":        (187, 1),
+    "vector":          (188, 8),
+    "cause":           (196, 16),
+    "promoted":        (212, 8),
+    "busy":            (220, 8),
+    "busy_known":      (228, 8),
+    "window":          (236, 1),
+}
 
 # APB register map
 REG_ID = 0x000
@@ -92,10 +122,10 @@ SETTLE = 24
 DRAIN = 1500
 
 
-def pack(values):
+def pack(values, fields=FIELDS):
     word = 0
     for name, value in values.items():
-        lsb, width = FIELDS[name]
+        lsb, width = fields[name]
         if value < 0 or value >= (1 << width):
             raise ValueError(f"field {name} = {value:#x} does not fit {width} bits")
         word |= value << lsb
@@ -258,10 +288,10 @@ class Scenario:
     # Port requests
     # ------------------------------------------------------------------
 
-    def begin(self, thread, timestamp, at=0, late=False, exact=False):
+    def begin(self, thread, timestamp, at=0, late=False, exact=False, flow=False):
         self._add(self._timed({"op": OP_BEGIN, "thread": thread, "data": timestamp & MASK32,
                                "text": f"begin t{thread} ts={timestamp & MASK32:#010x}"},
-                              at, late, exact))
+                              at, late, exact, flow))
 
     def commit(self, thread, at=0, late=False, exact=False, flow=False):
         self._add(self._timed({"op": OP_COMMIT, "thread": thread, "text": f"commit t{thread}"},
@@ -410,6 +440,312 @@ class Scenario:
                    4000 if runs else APB_CYCLES)
 
 
+    def mark(self, text):
+        """Hands control back to the run's own code, which carries on from here."""
+        self._solo({"op": OP_MARK, "text": f"mark: {text}"}, 0)
+
+    def stream(self, cycles, seed, cut=False, **options):
+        """Full-rate traffic for `cycles` cycles, compared cycle by cycle. The stream then
+        winds down until every thread has ended, or with cut, stops two cycles later
+        with requests in flight, for a reset to cut off."""
+        if self.group_steps is not None:
+            raise ScenarioError("a stream cannot stand in a group")
+        traffic = Traffic(self.model, random.Random(seed), **options)
+        self.steps.extend(traffic.run(cycles, cut))
+        return traffic
+
+
+# ----------------------------------------------------------------------------
+# Full-rate traffic streams
+# ----------------------------------------------------------------------------
+
+# Timestamps carry a 23-bit time above the core and thread number. The time
+# starts close to its wrap, so that every stream crosses it.
+TIME_BASE = (1 << 23) - 1500
+CORE = 5
+REMOTE_CORE = 2
+
+# Cycles between a thread's last access and its commit or begin presentation,
+# longer than an access takes to pass the age rule
+ACCESS_CLEAR = 10
+# Cycles from an abort pulse until the core stops the thread's accesses
+REACTION = 2
+# Cycles that a probe and an access of one set keep apart on either side. Closer
+# pairs depend on the in-flight match and the newest-word rule, and a probe and an
+# access of one cycle meet in a free order (interface specification, section 5.1).
+# The directed runs cover those pairs one by one.
+PROBE_BEFORE_ACCESS = 3
+ACCESS_BEFORE_PROBE = 4
+# Cycles of a cut stream after its last requests
+CUT_TAIL = 2
+
+
+def time_stamp(cycle, offset, low):
+    now = (TIME_BASE + cycle - offset) & ((1 << 23) - 1)
+    return ((now << 9) | low) & MASK32
+
+
+class TrafficThread:
+    def __init__(self):
+        self.phase = "idle"
+        self.target = 0
+        self.issued = 0
+        self.last_access = -1000
+        self.first_access = 0
+        self.stop_at = 0
+        self.committed = False
+
+
+class Traffic:
+    """One probe and two accesses in every cycle, with each block of four cycles
+    sending one access to each slice, and the threads of the core beginning,
+    accessing, committing and restarting after aborts. The model gives the
+    outputs of every cycle. The core reacts to an abort pulse REACTION cycles
+    later, and presents a begin only when the model knows it will not wait.
+    """
+
+    def __init__(self, model, generator, warm_up=200, shared=0.08, writes=0.25,
+                 accesses=(40, 160), fill=True, quiet=()):
+        self.model = model
+        self.random = generator
+        self.warm_up = warm_up
+        self.shared = shared
+        self.writes = writes
+        self.accesses = accesses
+        self.fill = fill
+        self.quiet = set(quiet)
+        self.threads = [TrafficThread() for _ in range(THREADS)]
+        self.access_sets = {}
+        self.probe_sets = {}
+        self.last_probe_slice = 0
+        self.requests = 0
+        self.window = 0
+        self.empty = 0
+
+    # ------------------------------------------------------------------
+    # Lines
+    # ------------------------------------------------------------------
+
+    # Threads use every fourth set only. A sweep then changes at most one set in
+    # four, and its buffered writes and those of the accesses never fill half the
+    # write buffer, which would hold the probe port.
+    def private_line(self, thread, slice_index):
+        tag = 0x1000 + 0x100 * thread + self.random.randrange(16)
+        return make_line(slice_index, 4 * self.random.randrange(16), tag)
+
+    def shared_line(self, slice_index):
+        return make_line(slice_index, 4 * self.random.randrange(2), 0x2000 + self.random.randrange(8))
+
+    def probe_line(self):
+        choice = self.random.randrange(100)
+        # Consecutive probes go to different slices, so that SRAM P is free for
+        # buffered writes at least every other cycle
+        slice_index = (self.last_probe_slice + 1 + self.random.randrange(7)) % 8
+        if choice < 20:
+            return self.shared_line(slice_index)
+        if choice < 35:
+            return self.private_line(self.random.randrange(THREADS), slice_index)
+        return make_line(slice_index, self.random.randrange(SETS), 0x3000 + self.random.randrange(4096))
+
+    @staticmethod
+    def set_of(line):
+        return line & 0x7, (line >> 3) & 0xFF
+
+    def near(self, table, line, first, last):
+        key = self.set_of(line)
+        return any(key in table.get(cycle, ()) for cycle in range(first, last + 1))
+
+    # ------------------------------------------------------------------
+    # Cycle loop
+    # ------------------------------------------------------------------
+
+    def run(self, cycles, cut=False):
+        model = self.model
+        outputs = model.start_stream()
+        steps = []
+        presented = None
+        cycle = 0
+        quiet_since = None
+        while True:
+            winding = cycle >= cycles
+            if cut and winding:
+                steps.append(self.cycle_word(cycle, None, [], outputs, False))
+                if cycle == cycles + CUT_TAIL - 1:
+                    model.abandon_stream()
+                    return steps
+                taken = presented[1] if presented is not None and presented[0] == cycle - 1 else None
+                outputs = model.step(None, [], taken)
+                cycle += 1
+                continue
+            self.see(cycle, outputs)
+
+            # The txn request presented in the previous cycle is taken now
+            taken = None
+            if presented is not None and presented[0] == cycle - 1:
+                taken = presented[1]
+                self.taken(cycle, taken)
+            can_present = presented is None or presented[0] < cycle - 1
+
+            accesses = self.choose_accesses(cycle, winding)
+            idle = all(t.phase == "idle" for t in self.threads)
+            probe = None if (winding and idle) else self.choose_probe(cycle)
+            request = self.choose_txn(cycle, winding) if can_present else None
+            if request is not None:
+                presented = (cycle, request)
+
+            if cycle >= cycles:
+                if idle and not accesses and probe is None and request is None and taken is None:
+                    quiet_since = cycle if quiet_since is None else quiet_since
+                else:
+                    quiet_since = None
+            window = self.warm_up <= cycle < cycles
+            if window:
+                self.window += 1
+                self.requests += len(accesses) + (probe is not None)
+                self.empty += 3 - len(accesses) - (probe is not None)
+
+            if request is not None:
+                thread, commit, timestamp = request
+                steps.append({"op": OP_TXN, "thread": thread, "flag": int(commit), "data": timestamp,
+                              "text": f"cycle {cycle}: present {'commit' if commit else 'begin'} t{thread}"
+                                      + ("" if commit else f" ts={timestamp:#010x}")})
+            steps.append(self.cycle_word(cycle, probe, accesses, outputs, window))
+            if quiet_since is not None and cycle - quiet_since >= 12:
+                break
+            outputs = model.step(probe, accesses, taken)
+            cycle += 1
+        model.end_stream()
+        return steps
+
+    def see(self, cycle, outputs):
+        """Abort pulses of this cycle end the core's view of the attempts."""
+        for thread in bits(outputs["vector"]):
+            state = self.threads[thread]
+            if state.phase in ("run", "commit_wait"):
+                state.phase = "stopped"
+                state.stop_at = cycle + REACTION
+        for state in self.threads:
+            if state.phase == "stopped" and cycle >= state.stop_at:
+                state.phase = "idle"
+
+    def taken(self, cycle, request):
+        thread, commit, _ = request
+        state = self.threads[thread]
+        if commit:
+            state.committed = True
+            if state.phase == "commit":
+                state.phase = "idle"
+            return
+        state.committed = False
+        state.phase = "run"
+        state.issued = 0
+        state.first_access = cycle + 1
+        state.target = self.random.randint(*self.accesses)
+
+    def choose_accesses(self, cycle, winding):
+        if cycle % 4 == 0:
+            self.order = list(range(8))
+            self.random.shuffle(self.order)
+        slices = self.order[2 * (cycle % 4):2 * (cycle % 4) + 2]
+        chosen = []
+        for slice_index in slices:
+            runners = [t for t, state in enumerate(self.threads)
+                       if (state.phase == "run" and cycle >= state.first_access)
+                       or (state.phase == "stopped" and cycle < state.stop_at)]
+            if winding:
+                for t in runners:
+                    if self.threads[t].phase == "run":
+                        self.threads[t].phase = "commit_wait"
+                runners = [t for t in runners if self.threads[t].phase == "stopped"]
+            # A thread may access outside a transaction, but not between its
+            # commit and its next begin
+            if not runners and self.fill and not winding:
+                runners = [t for t, state in enumerate(self.threads)
+                           if state.phase == "idle" and not state.committed
+                           and self.model.threads[t].state != ACTIVE]
+            if not runners:
+                continue
+            thread = self.random.choice(runners)
+            line = None
+            for _ in range(20):
+                if self.random.random() < self.shared:
+                    candidate = self.shared_line(slice_index)
+                else:
+                    candidate = self.private_line(thread, slice_index)
+                if not self.near(self.probe_sets, candidate, cycle - PROBE_BEFORE_ACCESS + 1, cycle):
+                    line = candidate
+                    break
+            if line is None:
+                continue
+            write = self.random.random() < self.writes
+            chosen.append((thread, line, int(write)))
+            self.access_sets.setdefault(cycle, set()).add(self.set_of(line))
+            state = self.threads[thread]
+            state.last_access = cycle
+            if state.phase == "run":
+                state.issued += 1
+                if state.issued >= state.target:
+                    state.phase = "commit_wait"
+        self.access_sets.pop(cycle - 8, None)
+        return chosen
+
+    def choose_probe(self, cycle):
+        for _ in range(20):
+            line = self.probe_line()
+            if not self.near(self.access_sets, line, cycle - ACCESS_BEFORE_PROBE + 1, cycle):
+                break
+        else:
+            return None
+        self.last_probe_slice = line & 0x7
+        self.probe_sets.setdefault(cycle, set()).add(self.set_of(line))
+        self.probe_sets.pop(cycle - 8, None)
+        invalidate = self.random.randrange(2)
+        low = (REMOTE_CORE << 6) | (self.random.randrange(8) << 3)
+        return line, invalidate, time_stamp(cycle, self.random.randrange(501), low)
+
+    def choose_txn(self, cycle, winding):
+        for thread, state in enumerate(self.threads):
+            if state.phase == "commit_wait" and state.last_access <= cycle - ACCESS_CLEAR:
+                state.phase = "commit"
+                return thread, True, 0
+        if winding:
+            return None
+        start = cycle % THREADS
+        for offset in range(THREADS):
+            thread = (start + offset) % THREADS
+            state = self.threads[thread]
+            if (state.phase == "idle" and thread not in self.quiet
+                    and state.last_access <= cycle - ACCESS_CLEAR
+                    and self.model.threads[thread].state != ACTIVE
+                    and self.model.begin_allowed(thread, cycle + 1)):
+                state.phase = "begin"
+                low = (CORE << 6) | (thread << 3)
+                return thread, False, time_stamp(cycle, 0, low)
+        return None
+
+    def cycle_word(self, cycle, probe, accesses, outputs, window):
+        word = {"op": OP_CYCLE, "window": int(window), "vector": outputs["vector"],
+                "cause": outputs["cause"], "promoted": outputs["promoted"], "busy": outputs["busy"],
+                "busy_known": outputs["busy_known"]}
+        if probe is not None:
+            word.update(probe_valid=1, probe_address=probe[0], probe_inv=probe[1], probe_ts=probe[2])
+        for port, (thread, line, write) in enumerate(accesses):
+            word.update({f"access{port}_valid": 1, f"access{port}_thread": thread,
+                         f"access{port}_address": line, f"access{port}_write": write})
+        notes = []
+        if outputs["response"] is not None:
+            word["response"] = 1
+            word["conflict"] = int(outputs["response"])
+            if outputs["response"]:
+                notes.append("response conflict")
+        if outputs["vector"]:
+            aborts = {t: (outputs["cause"] >> (2 * t)) & 3 for t in bits(outputs["vector"])}
+            notes.append(f"aborts {describe_aborts(aborts)}")
+        if notes:
+            word["text"] = f"cycle {cycle}: " + ", ".join(notes) + f", promoted {outputs['promoted']:#04x}"
+        return word
+
+
 def describe_aborts(aborts):
     if not aborts:
         return "none"
@@ -422,11 +758,14 @@ def describe_aborts(aborts):
 # ----------------------------------------------------------------------------
 
 def encode(step):
-    values = {name: step[name] for name in FIELDS if name in step}
-    return pack(values)
+    fields = CYCLE_FIELDS if step["op"] == OP_CYCLE else FIELDS
+    values = {name: step[name] for name in fields if name in step}
+    return pack(values, fields)
 
 
 def comment(index, step):
+    if step["op"] == OP_CYCLE:
+        return f"// {index:4d} {step['text']}" if step.get("text") else None
     text = f"// {index:4d} {step['text']}"
     if step.get("at"):
         text += f" at {step['at']}"
@@ -457,7 +796,7 @@ def build_steps(run, signature=None):
     builder = load_builder(run)
 
     def play(choices=()):
-        scenario = Scenario(TcuModel(signature=signature), choices)
+        scenario = Scenario(CycleModel(signature=signature), choices)
         builder(scenario)
         scenario.steps.append({"op": OP_END, "last": 1, "text": "end", "abort_text": "none",
                                "expected_promoted": scenario.model.promoted_vector()})
@@ -495,7 +834,9 @@ def expected_text(run, steps):
         f"// {len(steps)} steps of {WORD_BITS} bits, fields as in tb/tcu_tb_pkg.sv",
     ]
     for index, step in enumerate(steps):
-        lines.append(comment(index, step))
+        note = comment(index, step)
+        if note:
+            lines.append(note)
         lines.append(f"{encode(step):0{WORD_BITS // 4}x}")
     return "\n".join(lines) + "\n"
 

@@ -201,9 +201,17 @@ class TcuModel:
         return value, known
 
     def live(self, way, thread):
-        if not self.active(thread):
+        if not self.counts(thread):
             return False
-        return ((way.epoch >> thread) & 1) == self.threads[thread].epoch
+        return ((way.epoch >> thread) & 1) == self.epoch_of(thread)
+
+    # The directory and the signatures read a thread through these two, so that
+    # a subclass can show them the registered view of an earlier cycle
+    def counts(self, thread):
+        return self.active(thread)
+
+    def epoch_of(self, thread):
+        return self.threads[thread].epoch
 
     def live_bits(self, way):
         read = 0
@@ -271,9 +279,11 @@ class TcuModel:
 
     def _start_sweep(self, thread):
         state = self.threads[thread]
-        epoch = state.epoch
         state.state = SWEEPING
-        state.sweeps[epoch] = self.time
+        state.sweeps[state.epoch] = self.time
+        self._clear_thread(thread, state.epoch)
+
+    def _clear_thread(self, thread, epoch):
         for unit in self.slices:
             unit.read_signature[thread].clear()
             unit.write_signature[thread].clear()
@@ -301,7 +311,7 @@ class TcuModel:
         indices = self.signature_indices(line >> 3)
         hits = 0
         for t in range(THREADS):
-            if t == exclude or not self.active(t):
+            if t == exclude or not self.counts(t):
                 continue
             if unit.write_signature[t].hit(indices):
                 hits |= 1 << t
@@ -338,7 +348,7 @@ class TcuModel:
     def _record(self, thread, line, write):
         slice_index, set_index, tag = split_line(line)
         entry, index = self._find(line)
-        epoch = self.threads[thread].epoch
+        epoch = self.epoch_of(thread)
         bit = 1 << thread
 
         if index is not None:
@@ -366,14 +376,8 @@ class TcuModel:
         folded = None
         if evicted.valid:
             read, write_bits = self.live_bits(evicted)
-            indices = self.signature_indices(make_line(slice_index, set_index, evicted.tag) >> 3)
-            unit = self.slices[slice_index]
-            for t in range(THREADS):
-                if read & (1 << t):
-                    unit.read_signature[t].insert(indices)
-                if write_bits & (1 << t):
-                    unit.write_signature[t].insert(indices)
             folded = (make_line(slice_index, set_index, evicted.tag), read, write_bits)
+            self._fold(*folded)
 
         way = Way()
         way.valid = True
@@ -386,6 +390,16 @@ class TcuModel:
         entry.ways[victim] = way
         entry.lru = 1 - victim
         return folded
+
+    def _fold(self, line, read, write):
+        """Sets the evicted line's bank bits in the signatures of its live readers and writers."""
+        indices = self.signature_indices(line >> 3)
+        unit = self.slices[line & 0x7]
+        for t in range(THREADS):
+            if read & (1 << t):
+                unit.read_signature[t].insert(indices)
+            if write & (1 << t):
+                unit.write_signature[t].insert(indices)
 
     def _victim(self, entry):
         for index in range(WAYS):
@@ -466,6 +480,386 @@ class TcuModel:
         """(value, known) of MBIST_STATUS with no MBIST running and no SRAM fault."""
         value = (int(self.mbist_refused) << 31) | (int(self.mbist_done) << 29)
         return value, 0xF000FFFF
+
+
+# ----------------------------------------------------------------------------
+# Cycle-timed model
+# ----------------------------------------------------------------------------
+
+# Stage cycles after the handshake, from the probe and access pipeline tables
+PROBE_SIGNATURES = 2
+PROBE_LOOKUP = 3
+PROBE_RESULT = 4
+PROBE_RULE = 5
+ACCESS_LOOKUP = 4
+ACCESS_RESULT = 5
+ACCESS_RULE = 6
+
+# A sweep makes 256 reads after its start, so it surely runs that long. How long
+# it may take under traffic is not fixed. The specification expects about 1,000
+# cycles under full access traffic; a stream keeps begins this far behind the
+# sweeps that they wait for, and a longer sweep fails the comparison.
+SWEEP_SHORTEST = 256
+SWEEP_LONGEST = 1200
+
+
+class Probe:
+    def __init__(self, line, invalidate, timestamp, forwarded):
+        self.line = line
+        self.invalidate = invalidate
+        self.timestamp = timestamp & MASK32
+        self.forwarded = forwarded
+        self.signature = 0
+        self.hit = 0
+        self.older = 0
+        self.result = 0
+
+
+class Access:
+    def __init__(self, thread, line, write):
+        self.thread = thread
+        self.line = line
+        self.write = write
+        self.hit = 0
+        self.captured = 0
+        self.loss = 0
+
+
+class Sweep:
+    """Start window [first, last] of one sweep, in cycles of the age rule that ended
+    its transaction. The slices pulse req_sweep one cycle later."""
+
+    def __init__(self, epoch, first, last):
+        self.epoch = epoch
+        self.first = first
+        self.last = last
+
+    def running(self, cycle, longest):
+        """Whether the sweep runs in a cycle: 1, 0 or None when it may or may not."""
+        if cycle <= self.first or cycle > self.last + longest:
+            return 0
+        if self.last < cycle <= self.first + SWEEP_SHORTEST:
+            return 1
+        return None
+
+
+def bits(mask):
+    return [t for t in range(THREADS) if (mask >> t) & 1]
+
+
+class CycleModel(TcuModel):
+    """Port outputs cycle by cycle for handshakes given cycle by cycle.
+
+    Each request passes the stages of the pipeline tables (specification, sections
+    4.1 and 4.2) at fixed cycles after its handshake. A probe reads the signatures in
+    P3 and the directory in P4, and meets the age rule in P6. An access reads the
+    signatures in A3, looks up and updates the directory in A4, folds its victim at
+    the end of A5 and meets the age rule in A6. Each stage sees the thread view of its
+    own cycle, and the update the view of the cycle before (section 3.5). All
+    decisions of one cycle use the same thread view (section 5.4), and a state change
+    takes effect in the cycle after its event (section 5.6). A stream has no waits:
+    every request is taken in its cycle, and the txn port takes a request in the
+    cycle after it is presented. The directed steps of TcuModel stay available
+    between streams, with no request in flight.
+    """
+
+    def __init__(self, signature=None, sweep_longest=SWEEP_LONGEST):
+        self.sweep_longest = sweep_longest
+        super().__init__(signature)
+
+    def reset(self):
+        super().reset()
+        self.cycle = 0
+        self.streaming = False
+        self.view = None
+        self.before = None
+        self.probes = {}
+        self.accesses = {}
+        self.folds = {}
+        self.access_cycles = [[] for _ in range(THREADS)]
+        self.sweep_windows = [[] for _ in range(THREADS)]
+        self.most_losses = 0
+
+    def finish_sweeps(self):
+        super().finish_sweeps()
+        self.sweep_windows = [[] for _ in range(THREADS)]
+
+    # ------------------------------------------------------------------
+    # Views
+    # ------------------------------------------------------------------
+
+    def counts(self, thread):
+        if self.view is None:
+            return super().counts(thread)
+        return bool((self.view[0] >> thread) & 1)
+
+    def epoch_of(self, thread):
+        if self.view is None:
+            return super().epoch_of(thread)
+        return (self.view[1] >> thread) & 1
+
+    def masks(self):
+        """(active, epoch) bit vectors of the threads in the current cycle."""
+        active = sum(1 << t for t in range(THREADS) if self.threads[t].state == ACTIVE)
+        epochs = sum(self.threads[t].epoch << t for t in range(THREADS))
+        return active, epochs
+
+    def _fold(self, line, read, write):
+        if self.streaming:
+            self.folds.setdefault(self.cycle + 1, []).append((line, read, write))
+        else:
+            super()._fold(line, read, write)
+
+    def _directory_bits(self, line, view):
+        self.view = view
+        entry, index = self._find(line)
+        found = self.live_bits(entry.ways[index]) if index is not None else (0, 0)
+        self.view = None
+        return found
+
+    def _signature_bits(self, line, with_read, visible):
+        unit = self.slices[line & 0x7]
+        indices = self.signature_indices(line >> 3)
+        hits = 0
+        for t in bits(visible):
+            if unit.write_signature[t].hit(indices):
+                hits |= 1 << t
+            elif with_read and unit.read_signature[t].hit(indices):
+                hits |= 1 << t
+        return hits
+
+    # ------------------------------------------------------------------
+    # Stream control
+    # ------------------------------------------------------------------
+
+    def start_stream(self):
+        if any(t.sweeps for t in self.threads):
+            raise ValueError("a stream starts with every sweep finished; drain first")
+        self.streaming = True
+        self.before = None
+        return self.outputs()
+
+    def abandon_stream(self):
+        """A reset cuts off the requests in flight."""
+        self.streaming = False
+        self.before = None
+        self.probes = {}
+        self.accesses = {}
+        self.folds = {}
+
+    def end_stream(self):
+        if self.probes or any(self.accesses.values()) or any(self.folds.values()):
+            raise ValueError("a stream ended with requests in flight")
+        self.streaming = False
+        self.before = None
+        self.probes = {}
+        self.accesses = {}
+        self.folds = {}
+
+    # ------------------------------------------------------------------
+    # One cycle
+    # ------------------------------------------------------------------
+
+    def step(self, probe=None, accesses=(), txn=None):
+        """Runs the cycle in which the given requests are handshaken and returns the
+        port outputs of the next cycle.
+
+        probe: (line, invalidate, timestamp). accesses: (thread, line, write) on
+        different slices. txn: (thread, commit, timestamp), presented in the cycle
+        before.
+        """
+        cycle = self.cycle
+        now = self.masks()
+        before = self.before if self.before is not None else now
+        active, epochs = now
+        active_before = before[0]
+
+        # A5 folds of the previous cycle's updates. A thread masked now has its
+        # sweep pulse in this cycle or the one before, which drops the fold.
+        for line, read, write in self.folds.pop(cycle, ()):
+            super()._fold(line, read & active, write & active)
+
+        # A4 lookups, then the update on the registered view
+        for record in self.accesses.get(cycle - ACCESS_LOOKUP, ()):
+            thread = record.thread
+            if (active >> thread) & 1:
+                read_bits, write_bits = self._directory_bits(record.line, now)
+                hits = write_bits | (read_bits if record.write else 0)
+                hits |= self._signature_bits(record.line, record.write, active & active_before)
+                record.hit = hits & active & ~(1 << thread)
+            if (active_before >> thread) & 1:
+                self.view = before
+                self._record(thread, record.line, record.write)
+                self.view = None
+
+        # Sweep starts: the thread's bits of the ended epoch never count again
+        for thread in bits(active_before & ~active):
+            self._clear_thread(thread, self.threads[thread].epoch)
+
+        # P3 signature reads, P4 directory lookup and timestamp compare
+        record = self.probes.get(cycle - PROBE_SIGNATURES)
+        if record is not None and record.forwarded:
+            record.signature = self._signature_bits(record.line, record.invalidate, active)
+        record = self.probes.get(cycle - PROBE_LOOKUP)
+        if record is not None and record.forwarded:
+            read_bits, write_bits = self._directory_bits(record.line, now)
+            hits = write_bits | (read_bits if record.invalidate else 0) | record.signature
+            record.hit = hits & active
+            record.older = sum(1 << t for t in range(THREADS)
+                               if older(self.threads[t].timestamp, record.timestamp))
+
+        # P5 and A5 result registers keep threads active in their cycle
+        record = self.probes.get(cycle - PROBE_RESULT)
+        if record is not None:
+            record.result = record.hit & active
+        for record in self.accesses.get(cycle - ACCESS_RESULT, ()):
+            record.captured = record.hit & active
+            record.loss = sum(1 << t for t in bits(record.captured)
+                              if not self.wins(record.thread, t))
+
+        # Age rule, every decision of the cycle on the same thread view
+        committing = 0
+        if txn is not None and txn[1]:
+            committing = 1 << txn[0]
+        opponents = active & ~committing
+        response = None
+        probe_abort = 0
+        record = self.probes.pop(cycle - PROBE_RULE, None)
+        if record is not None:
+            response = bool(record.result & record.older & opponents)
+            if response:
+                self.probe_conflict_count += 1
+            else:
+                probe_abort = record.result
+        local_abort = 0
+        for record in self.accesses.pop(cycle - ACCESS_RULE, ()):
+            if not (active >> record.thread) & 1:
+                continue
+            if record.loss & opponents:
+                local_abort |= 1 << record.thread
+            else:
+                local_abort |= record.captured
+        abort_now = (probe_abort | local_abort) & active & ~committing
+        cause = 0
+        for thread in bits(abort_now):
+            reason = CAUSE_PROBE if (probe_abort >> thread) & 1 else CAUSE_ACCESS
+            cause |= reason << (2 * thread)
+
+        # Requests handshaken in this cycle
+        if probe is not None:
+            line, invalidate, timestamp = probe
+            self.probe_count += 1
+            self.probes[cycle] = Probe(line, bool(invalidate), timestamp, active != 0)
+        if accesses:
+            slices = [line & 0x7 for _, line, _ in accesses]
+            if len(set(slices)) != len(slices):
+                raise ValueError(f"cycle {cycle}: two accesses to one slice")
+            self.accesses[cycle] = [Access(t, line, bool(write)) for t, line, write in accesses]
+            for thread, _, _ in accesses:
+                self.access_cycles[thread].append(cycle)
+
+        # Thread transitions, in effect from the next cycle
+        begin = None
+        if txn is not None:
+            thread, commit, timestamp = txn
+            state = self.threads[thread]
+            if commit:
+                if (active >> thread) & 1:
+                    self.commit_count += 1
+                    state.state = SWEEPING
+                    state.losses = 0
+                    state.promoted = False
+                    self._sweep_started(thread, cycle)
+            elif (active_before >> thread) & 1:
+                self.protocol_error_count += 1
+            else:
+                begin = (thread, timestamp)
+        for thread in bits(abort_now):
+            state = self.threads[thread]
+            self.abort_count += 1
+            if not state.promoted:
+                state.losses = min(state.losses + 1, 15)
+                self.most_losses = max(self.most_losses, state.losses)
+                if state.losses >= self.threshold:
+                    state.promoted = True
+            state.state = ABORTED
+            self._sweep_started(thread, cycle)
+        for thread, state in enumerate(self.threads):
+            if (abort_now >> thread) & 1 or (committing >> thread) & 1:
+                continue
+            if state.state == ABORTED:
+                state.state = SWEEPING
+        if begin is not None:
+            thread, timestamp = begin
+            state = self.threads[thread]
+            target = state.epoch ^ 1
+            state.sweeps.pop(target, None)
+            self.sweep_windows[thread] = [s for s in self.sweep_windows[thread] if s.epoch != target]
+            state.epoch = target
+            state.state = ACTIVE
+            if not state.promoted:
+                state.timestamp = timestamp & MASK32
+
+        self.before = now
+        self.cycle += 1
+        self.time += 1
+        outputs = self.outputs()
+        outputs["response"] = response
+        outputs["vector"] = abort_now
+        outputs["cause"] = cause
+        return outputs
+
+    def _sweep_started(self, thread, cycle):
+        """The age rule of `cycle` starts a sweep, or queues it behind a running one."""
+        state = self.threads[thread]
+        state.sweeps[state.epoch] = self.time
+        first = last = cycle
+        for sweep in self.sweep_windows[thread]:
+            if sweep.last + self.sweep_longest >= cycle:
+                first = max(first, sweep.first + SWEEP_SHORTEST)
+                last = max(last, sweep.last + self.sweep_longest)
+        self.sweep_windows[thread].append(Sweep(state.epoch, first, last))
+
+    def outputs(self):
+        """Outputs of the current cycle that follow from state: txn_promoted and
+        txn_busy with the bits that are known."""
+        active, epochs = self.masks()
+        busy = 0
+        known = 0
+        last = self.cycle - 1
+        for thread in range(THREADS):
+            if (active >> thread) & 1:
+                known |= 1 << thread
+                continue
+            reasons = []
+            epoch = (epochs >> thread) & 1
+            for sweep in self.sweep_windows[thread]:
+                if sweep.epoch != epoch:
+                    reasons.append(sweep.running(last, self.sweep_longest))
+            # An access is in flight from its handshake until its age rule, six
+            # cycles later. Whether the cycle after that still shows it is not
+            # fixed (interface specification, section 2.4), so it is left open.
+            recent = [c for c in self.access_cycles[thread] if c >= self.cycle - 8]
+            self.access_cycles[thread] = recent
+            if any(self.cycle - 6 <= c < self.cycle for c in recent):
+                reasons.append(1)
+            elif any(c == self.cycle - 7 for c in recent):
+                reasons.append(None)
+            if 1 in reasons:
+                busy |= 1 << thread
+                known |= 1 << thread
+            elif None not in reasons:
+                known |= 1 << thread
+        return {"response": None, "vector": 0, "cause": 0, "promoted": self.promoted_vector(),
+                "busy": busy, "busy_known": known}
+
+    def begin_allowed(self, thread, cycle):
+        """True when a begin handshaken in `cycle` surely finds its sweep finished."""
+        target = self.threads[thread].epoch ^ 1
+        for sweep in self.sweep_windows[thread]:
+            if sweep.epoch == target and sweep.last + self.sweep_longest >= cycle - 2:
+                return False
+        return True
 
 
 def abort_words(aborts):

@@ -13,8 +13,8 @@ if str(ROOT) not in sys.path:
 
 from model import gen_expected  # noqa: E402
 from model.tcu_model import (  # noqa: E402
-    ACTIVE, CAUSE_ACCESS, CAUSE_PROBE, IDLE, SWEEPING, TcuModel, abort_words, make_line,
-    older, split_line,
+    ACTIVE, CAUSE_ACCESS, CAUSE_PROBE, IDLE, SWEEPING, CycleModel, TcuModel, abort_words,
+    make_line, older, split_line,
 )
 
 
@@ -280,6 +280,153 @@ def test_mbist_is_refused_with_an_active_thread(model):
     assert model.mbist_request()
     value, known = model.mbist_status_expectation()
     assert value & (1 << 29)
+
+
+# ----------------------------------------------------------------------------
+# Cycle-timed model
+# ----------------------------------------------------------------------------
+
+def run_cycles(model, schedule, cycles):
+    """Outputs of cycles 0 to `cycles`, with the handshakes of `schedule`
+    ({cycle: {"probe": ..., "accesses": [...], "txn": ...}}) in their cycles."""
+    outputs = [model.start_stream()]
+    for cycle in range(cycles):
+        requests = schedule.get(cycle, {})
+        outputs.append(model.step(requests.get("probe"), requests.get("accesses", ()),
+                                  requests.get("txn")))
+    return outputs
+
+
+def begins(*threads):
+    """Begin handshakes two cycles apart from cycle 0, timestamp 100 + thread."""
+    return {2 * i: {"txn": (t, False, 100 + t)} for i, t in enumerate(threads)}
+
+
+def aborts_in(outputs):
+    return {cycle: (out["vector"], out["cause"]) for cycle, out in enumerate(outputs) if out["vector"]}
+
+
+@pytest.fixture
+def cycle_model():
+    return CycleModel(signature=TOY)
+
+
+def test_probe_answers_six_cycles_after_its_handshake(cycle_model):
+    a = line(1, 0x20, 0x30)
+    schedule = begins(1)
+    schedule[5] = {"accesses": [(1, a, True)]}
+    schedule[20] = {"probe": (a, True, 50)}
+    outputs = run_cycles(cycle_model, schedule, 30)
+    assert [c for c, out in enumerate(outputs) if out["response"] is not None] == [26]
+    assert outputs[26]["response"] is False
+    assert aborts_in(outputs) == {26: (1 << 1, CAUSE_PROBE << 2)}
+
+
+def test_access_aborts_seven_cycles_after_its_handshake(cycle_model):
+    a = line(2, 0x21, 0x31)
+    schedule = begins(1, 2)
+    schedule[5] = {"accesses": [(1, a, True)]}
+    schedule[15] = {"accesses": [(2, a, False)]}
+    outputs = run_cycles(cycle_model, schedule, 30)
+    assert aborts_in(outputs) == {22: (1 << 2, CAUSE_ACCESS << 4)}
+
+
+def test_decisions_of_one_cycle_are_independent(cycle_model):
+    # Thread 2 loses to thread 1 and beats thread 3 in the same age rule cycle,
+    # so both abort. Applied one after the other, thread 3 would survive.
+    a = line(0, 0x22, 0x32)
+    b = line(1, 0x23, 0x33)
+    schedule = begins(1, 2, 3)
+    schedule[8] = {"accesses": [(2, a, True), (3, b, True)]}
+    schedule[20] = {"accesses": [(1, a, False), (2, b, False)]}
+    outputs = run_cycles(cycle_model, schedule, 30)
+    assert aborts_in(outputs) == {27: ((1 << 2) | (1 << 3), (CAUSE_ACCESS << 4) | (CAUSE_ACCESS << 6))}
+
+
+def test_update_uses_the_view_of_the_cycle_before(cycle_model):
+    # Thread 2 aborts by the age rule of cycle 26 and is masked from cycle 27. Its
+    # access of cycle 23 updates in A4 (cycle 27) on the view of cycle 26, so it
+    # still allocates and evicts, while its lookup already returns nothing.
+    x0, x1, z = line(3, 0x24, 0x40), line(3, 0x24, 0x41), line(3, 0x24, 0x42)
+    y = line(4, 0x25, 0x43)
+    schedule = begins(0, 1, 2)
+    schedule[6] = {"accesses": [(1, x0, True)]}
+    schedule[8] = {"accesses": [(1, x1, True)]}
+    schedule[10] = {"accesses": [(2, y, True)]}
+    schedule[20] = {"accesses": [(0, y, False)]}
+    schedule[23] = {"accesses": [(2, z, False)]}
+    outputs = run_cycles(cycle_model, schedule, 40)
+    assert aborts_in(outputs) == {27: (1 << 2, CAUSE_ACCESS << 4)}
+    tags = [way.tag for way in cycle_model.slices[3].sets[0x24].ways if way.valid]
+    assert z >> 11 in tags
+    assert cycle_model.slices[3].write_signature[1].hit(toy_indices(x0 >> 3))
+
+
+@pytest.mark.parametrize("distance, hit", [(1, False), (2, False), (3, True), (4, True)])
+def test_probe_sees_a_fold_from_three_cycles_after_the_evicting_access(cycle_model, distance, hit):
+    # With the toy hash, tags that differ above bit 3 alias in both banks
+    v0, v1, w = line(5, 0x26, 0x10), line(5, 0x26, 0x11), line(5, 0x26, 0x12)
+    alias = line(5, 0x26, 0x110)
+    schedule = begins(1)
+    schedule[4] = {"accesses": [(1, v0, True)]}
+    schedule[6] = {"accesses": [(1, v1, True)]}
+    schedule[20] = {"accesses": [(1, w, True)]}
+    schedule[20 + distance] = {"probe": (alias, False, 50)}
+    outputs = run_cycles(cycle_model, schedule, 40)
+    assert outputs[26 + distance]["vector"] == (1 << 1 if hit else 0)
+
+
+def test_busy_shows_accesses_until_their_age_rule(cycle_model):
+    outputs = run_cycles(cycle_model, {10: {"accesses": [(3, line(0, 1, 1), False)]}}, 20)
+    for cycle in range(11, 17):
+        assert outputs[cycle]["busy"] & outputs[cycle]["busy_known"] & (1 << 3)
+    assert not outputs[17]["busy_known"] & (1 << 3)
+    assert outputs[18]["busy_known"] & (1 << 3) and not outputs[18]["busy"] & (1 << 3)
+
+
+def test_begin_in_the_cycle_of_the_abort_pulse_is_ignored(cycle_model):
+    a = line(6, 0x27, 0x50)
+    schedule = begins(1)
+    schedule[4] = {"accesses": [(1, a, True)]}
+    schedule[10] = {"probe": (a, True, 50)}
+    schedule[16] = {"txn": (1, False, 900)}
+    outputs = run_cycles(cycle_model, schedule, 20)
+    assert outputs[16]["vector"] == 1 << 1
+    assert cycle_model.protocol_error_count == 1
+    assert not cycle_model.active(1)
+
+
+def test_stream_starts_only_with_sweeps_finished(cycle_model):
+    cycle_model.begin(1, 100)
+    cycle_model.commit(1)
+    with pytest.raises(ValueError):
+        cycle_model.start_stream()
+
+
+def test_traffic_spreads_accesses_and_probes():
+    scenario = gen_expected.Scenario(CycleModel(signature=TOY))
+    scenario.stream(400, seed=3)
+    words = [step for step in scenario.steps if step["op"] == gen_expected.OP_CYCLE]
+    probe_slices = [w["probe_address"] & 7 for w in words if w.get("probe_valid")]
+    assert all(a != b for a, b in zip(probe_slices, probe_slices[1:]))
+    for block in range(0, 400, 4):
+        slices = [w[f"access{port}_address"] & 7 for w in words[block:block + 4]
+                  for port in (0, 1) if w.get(f"access{port}_valid")]
+        assert len(slices) == len(set(slices))
+    for w in words:
+        for port in (0, 1):
+            if w.get(f"access{port}_valid"):
+                assert (w[f"access{port}_address"] >> 3) & 3 == 0
+    assert not any(t.state == ACTIVE for t in scenario.model.threads)
+
+
+def test_cycle_fields_do_not_overlap():
+    used = 0
+    for lsb, width in gen_expected.CYCLE_FIELDS.values():
+        mask = ((1 << width) - 1) << lsb
+        assert not used & mask
+        used |= mask
+    assert used < (1 << gen_expected.WORD_BITS)
 
 
 # ----------------------------------------------------------------------------

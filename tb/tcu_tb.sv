@@ -10,7 +10,7 @@ module tcu_tb;
 
   localparam int THREADS       = 8;
   localparam int SCAN_CHAINS   = 68;
-  localparam int STEP_LIMIT    = 8192;
+  localparam int STEP_LIMIT    = 16384;
   localparam int PROBE_LATENCY = 6;
   localparam int PROMPT        = 2;
   localparam int ACCESS_WINDOW = 64;
@@ -633,6 +633,9 @@ module tcu_tb;
     if (abort_vector != 0) begin
       text = {text, $sformatf(" abort %h cause %h", abort_vector, abort_cause)};
     end
+    if (txn_busy != busy_before) begin
+      text = {text, $sformatf(" busy %h", txn_busy)};
+    end
     if (text != "") begin
       $display("cycle %0d:%s", cycle, text);
     end
@@ -1001,6 +1004,26 @@ module tcu_tb;
   endtask
 
   // ==========================================================================
+  // Measured window
+  // ==========================================================================
+
+  // Requests taken in the window, and slots that the bench left empty. The
+  // activity dump of the power scripts reads the window too.
+  int unsigned window_start    = 0;
+  int unsigned window_end      = 0;
+  int unsigned window_requests = 0;
+  int unsigned window_empty    = 0;
+
+  always @(posedge clk) begin
+    if (cycle >= window_start && cycle < window_end) begin
+      window_requests += (probe_valid && probe_ready ? 1 : 0)
+                         + (access0_valid && access0_ready ? 1 : 0)
+                         + (access1_valid && access1_ready ? 1 : 0);
+      window_empty += (probe_valid ? 0 : 1) + (access0_valid ? 0 : 1) + (access1_valid ? 0 : 1);
+    end
+  end
+
+  // ==========================================================================
   // Directed scenario player
   // ==========================================================================
 
@@ -1306,31 +1329,238 @@ module tcu_tb;
     check_thread_outputs(step, $sformatf("after step %0d", index));
   endtask
 
-  task automatic play(input string path);
-    int index;
-    int last;
+  string play_path = "";
+  int    play_index = 0;
+
+  task automatic load_steps(input string path);
     for (int i = 0; i < STEP_LIMIT; i++) begin
       steps[i] = '0;
     end
     $readmemh(path, steps);
+    play_path  = path;
+    play_index = 0;
     if (step_op(steps[0]) == OP_END) begin
       fail($sformatf("no steps read from %s", path));
-      return;
+    end
+  endtask
+
+  // Plays the steps up to the next mark, or to the end
+  task automatic play_part();
+    int last;
+    while (step_op(steps[play_index]) != OP_END) begin
+      case (step_op(steps[play_index]))
+        OP_MARK: begin
+          play_index++;
+          return;
+        end
+        OP_CYCLE, OP_TXN: begin
+          play_stream();
+        end
+        OP_BEGIN, OP_COMMIT, OP_ACCESS, OP_PROBE: begin
+          last = play_index;
+          while (!steps[last][F_LAST]) begin
+            last++;
+          end
+          run_group(play_index, last);
+          play_index = last + 1;
+        end
+        default: begin
+          run_solo(play_index);
+          play_index++;
+        end
+      endcase
+    end
+    $display("played %0d steps of %s", play_index, play_path);
+  endtask
+
+  // The player runs in a process of its own and every run calls it through
+  // play_next. Verilator copies a task into each place that calls it, and the
+  // player's tasks are large.
+  bit play_request = 1'b0;
+
+  initial begin
+    forever begin
+      wait (play_request);
+      play_part();
+      play_request = 1'b0;
+    end
+  end
+
+  task automatic play_next();
+    play_request = 1'b1;
+    wait (!play_request);
+  endtask
+
+  task automatic play(input string path);
+    load_steps(path);
+    play_next();
+  endtask
+
+  // ==========================================================================
+  // Streams compared cycle by cycle
+  // ==========================================================================
+
+  // A stream presents its requests in fixed cycles and expects each one taken in
+  // its cycle, a begin or commit in the cycle after it is presented. The
+  // reference model gives the outputs of every cycle. txn_busy is left open where
+  // only the length of a sweep decides it (specification, section 5.7) and in the
+  // cycle after an access's age rule (interface specification, section 2.4).
+  bit          streaming   = 1'b0;
+  int unsigned stream_left = 0;
+  logic [7:0]  open_before = '0;
+  logic [7:0]  busy_seen   = '0;
+
+  task automatic compare_cycle(input logic [STEP_BITS-1:0] word, input int unsigned offset);
+    logic [7:0] known;
+    logic [7:0] rose;
+    if (probe_resp_valid !== word[C_RESPONSE] || probe_resp_conflict !== word[C_CONFLICT]) begin
+      fail($sformatf("stream cycle %0d: probe response valid %b conflict %b, expected %b %b",
+                     offset, probe_resp_valid, probe_resp_conflict, word[C_RESPONSE], word[C_CONFLICT]));
+    end
+    if (abort_vector !== word[C_VECTOR +: 8]) begin
+      fail($sformatf("stream cycle %0d: abort_vector %h, expected %h", offset, abort_vector,
+                     word[C_VECTOR +: 8]));
+    end
+    if (abort_cause !== word[C_CAUSE +: 16]) begin
+      fail($sformatf("stream cycle %0d: abort_cause %h, expected %h", offset, abort_cause,
+                     word[C_CAUSE +: 16]));
+    end
+    if (txn_promoted !== word[C_PROMOTED +: 8]) begin
+      fail($sformatf("stream cycle %0d: txn_promoted %h, expected %h", offset, txn_promoted,
+                     word[C_PROMOTED +: 8]));
+    end
+    known = word[C_BUSY_KNOWN +: 8];
+    if (((txn_busy ^ word[C_BUSY +: 8]) & known) !== 8'd0) begin
+      fail($sformatf("stream cycle %0d: txn_busy %h, expected %h under %h", offset, txn_busy,
+                     word[C_BUSY +: 8], known));
     end
 
-    index = 0;
-    while (step_op(steps[index]) != OP_END) begin
-      last = index;
-      while (!steps[last][F_LAST]) begin
-        last++;
-      end
-      case (step_op(steps[index]))
-        OP_BEGIN, OP_COMMIT, OP_ACCESS, OP_PROBE: run_group(index, last);
-        default: run_solo(index);
-      endcase
-      index = last + 1;
+    // Through cycles left open only a sweep can end, so a bit may fall but not rise
+    rose = ~known & open_before & txn_busy & ~busy_seen;
+    if (rose != 8'd0) begin
+      fail($sformatf("stream cycle %0d: txn_busy %h rose in bits %h while only a sweep could end",
+                     offset, txn_busy, rose));
     end
-    $display("played %0d steps of %s", index, path);
+    open_before = ~known;
+    busy_seen   = txn_busy;
+  endtask
+
+  task automatic play_stream();
+    int                   first;
+    int                   words;
+    int                   window_first;
+    int                   window_last;
+    int unsigned          start;
+    int unsigned          taken_cycle;
+    bit                   txn_open;
+    bit                   driven [3];
+    logic [STEP_BITS-1:0] word;
+
+    // Length and measured window
+    first        = play_index;
+    words        = 0;
+    window_first = -1;
+    window_last  = -1;
+    for (int i = first; step_op(steps[i]) == OP_CYCLE || step_op(steps[i]) == OP_TXN; i++) begin
+      if (step_op(steps[i]) == OP_CYCLE) begin
+        if (steps[i][C_WINDOW]) begin
+          window_first = window_first < 0 ? words : window_first;
+          window_last  = words;
+        end
+        words++;
+      end
+    end
+
+    @(negedge clk);
+    start = cycle;
+    if (window_first >= 0) begin
+      window_start = start + window_first;
+      window_end   = start + window_last + 1;
+    end
+    streaming   = 1'b1;
+    stream_left = words;
+    open_before = '0;
+    txn_open    = 1'b0;
+    driven      = '{1'b0, 1'b0, 1'b0};
+
+    forever begin
+      // Requests of the previous cycle
+      if (driven[P_PROBE] && handshake_cycle[P_PROBE] != cycle - 1) begin
+        fail($sformatf("stream cycle %0d: the probe was not taken", cycle - 1 - start));
+      end
+      if (driven[P_ACC0] && handshake_cycle[P_ACC0] != cycle - 1) begin
+        fail($sformatf("stream cycle %0d: the access on port 0 was not taken", cycle - 1 - start));
+      end
+      if (driven[P_ACC1] && handshake_cycle[P_ACC1] != cycle - 1) begin
+        fail($sformatf("stream cycle %0d: the access on port 1 was not taken", cycle - 1 - start));
+      end
+      if (txn_open && cycle == taken_cycle + 1) begin
+        if (handshake_cycle[P_TXN] != taken_cycle) begin
+          fail($sformatf("stream cycle %0d: the begin or commit presented in the cycle before was not taken",
+                         taken_cycle - start));
+        end
+        txn_valid = 1'b0;
+        txn_open  = 1'b0;
+      end
+      idle_ports_but_txn();
+      driven = '{1'b0, 1'b0, 1'b0};
+      if (stream_left == 0) begin
+        if (!txn_open) begin
+          break;
+        end
+        @(negedge clk);
+        continue;
+      end
+
+      if (step_op(steps[play_index]) == OP_TXN) begin
+        txn_valid   = 1'b1;
+        txn_thread  = steps[play_index][F_THREAD +: 3];
+        txn_commit  = steps[play_index][F_FLAG];
+        txn_ts      = steps[play_index][F_DATA +: 32];
+        txn_open    = 1'b1;
+        taken_cycle = cycle + 1;
+        play_index++;
+      end
+      word = steps[play_index];
+      if (step_op(word) != OP_CYCLE) begin
+        fail($sformatf("step %0d: a begin or commit of a stream without its cycle", play_index));
+        break;
+      end
+      compare_cycle(word, cycle - start);
+
+      if (word[C_PROBE_VALID]) begin
+        probe_valid = 1'b1;
+        probe_addr  = word[C_PROBE_ADDRESS +: 46];
+        probe_inv   = word[C_PROBE_INV];
+        probe_ts    = word[C_PROBE_TS +: 32];
+        driven[P_PROBE] = 1'b1;
+      end
+      if (word[C_ACCESS0_VALID]) begin
+        access0_valid  = 1'b1;
+        access0_addr   = word[C_ACCESS0_ADDRESS +: 46];
+        access0_thread = word[C_ACCESS0_THREAD +: 3];
+        access0_write  = word[C_ACCESS0_WRITE];
+        driven[P_ACC0] = 1'b1;
+      end
+      if (word[C_ACCESS1_VALID]) begin
+        access1_valid  = 1'b1;
+        access1_addr   = word[C_ACCESS1_ADDRESS +: 46];
+        access1_thread = word[C_ACCESS1_THREAD +: 3];
+        access1_write  = word[C_ACCESS1_WRITE];
+        driven[P_ACC1] = 1'b1;
+      end
+      play_index++;
+      stream_left--;
+      @(negedge clk);
+    end
+    idle_ports();
+    streaming = 1'b0;
+  endtask
+
+  task automatic idle_ports_but_txn();
+    probe_valid   = 1'b0;
+    access0_valid = 1'b0;
+    access1_valid = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1351,9 +1581,6 @@ module tcu_tb;
   int unsigned target [THREADS];
   bit          traffic_on = 1'b0;
   bit          traffic_txn = 1'b1;
-  int unsigned window_start = 0;
-  int unsigned window_end = 0;
-  int unsigned window_requests = 0;
 
   function automatic logic [31:0] time_stamp(input int unsigned offset, input logic [8:0] low);
     logic [31:0] now;
@@ -1525,18 +1752,6 @@ module tcu_tb;
     end
   endtask
 
-  // Requests taken in the measured window, and slots the bench left empty
-  int unsigned window_empty = 0;
-
-  always @(posedge clk) begin
-    if (cycle >= window_start && cycle < window_end) begin
-      window_requests += (probe_valid && probe_ready ? 1 : 0)
-                         + (access0_valid && access0_ready ? 1 : 0)
-                         + (access1_valid && access1_ready ? 1 : 0);
-      window_empty += (probe_valid ? 0 : 1) + (access0_valid ? 0 : 1) + (access1_valid ? 0 : 1);
-    end
-  end
-
   task automatic traffic_run(input int count);
     repeat (count) begin
       @(negedge clk);
@@ -1605,7 +1820,9 @@ module tcu_tb;
     wait_ports(INIT_LIMIT);
   endtask
 
-  task automatic run_workload();
+  // Random slices, lines and probes, with no shaping around stalls. This run
+  // gives the throughput and probe latency figures.
+  task automatic run_throughput();
     int unsigned measured;
     real         rate;
     start_up();
@@ -1617,12 +1834,35 @@ module tcu_tb;
     traffic_wind_down(1300);
     measured = window_end - window_start;
     rate = real'(window_requests) / real'(measured);
-    $display("workload: %0d requests in %0d cycles, %0d slots left empty, %0d commits, %0d aborts, %0d conflicts",
+    $display("throughput: %0d requests in %0d cycles, %0d slots left empty, %0d commits, %0d aborts, %0d conflicts",
              window_requests, measured, window_empty, count_commit, count_abort, count_probe_conflict);
     $display("FIGURE requests_per_cycle %0.3f", rate);
     $display("FIGURE probe_latency_cycles %0d", worst_latency);
     check_counters();
     apb_expect(REG_THREAD_STATE, 32'h0);
+    if (count_commit == 0 || count_abort == 0) begin
+      fail("the random traffic committed or aborted nothing");
+    end
+  endtask
+
+  // The measured window is the full-rate part of the stream of tests/cases/workload.hex.
+  // The stream is built never to stall, so its rate is not the throughput figure.
+  task automatic run_workload();
+    int unsigned measured;
+    real         rate;
+    start_up();
+    play("tests/cases/workload.hex");
+    measured = window_end - window_start;
+    if (measured == 0) begin
+      fail("the workload stream has no measured window");
+      return;
+    end
+    rate = real'(window_requests) / real'(measured);
+    $display("workload: %0d requests in %0d cycles, %0d slots left empty, %0d commits, %0d aborts, %0d conflicts",
+             window_requests, measured, window_empty, count_commit, count_abort, count_probe_conflict);
+    $display("STREAM requests_per_cycle %0.3f", rate);
+    $display("STREAM probe_latency_cycles %0d", worst_latency);
+    check_counters();
     if (count_commit == 0 || count_abort == 0) begin
       fail("the workload committed or aborted nothing");
     end
@@ -1635,7 +1875,6 @@ module tcu_tb;
     start_up();
     window_start = cycle + 400;
     window_end   = window_start + IDLE_WINDOW;
-    traffic_txn  = 1'b0;
     while (cycle < window_end + 10) begin
       @(negedge clk);
       if (probe_valid && handshake_cycle[P_PROBE] == cycle - 1) begin
@@ -1648,7 +1887,9 @@ module tcu_tb;
         probe_ts    = time_stamp($urandom_range(0, 500), {3'd2, 3'($urandom_range(0, 7)), 3'd0});
       end
     end
-    traffic_wind_down(20);
+    @(negedge clk);
+    idle_ports();
+    clocks(20);
     measured = window_end - window_start;
     $display("idle: %0d probes in %0d cycles, %0d conflicts, %0d access handshakes",
              window_requests, measured, count_probe_conflict, handshakes[P_ACC0] + handshakes[P_ACC1]);
@@ -1813,6 +2054,8 @@ module tcu_tb;
     apb_expect(REG_ID, ID_VALUE);
   endtask
 
+  // The traffic, the first requests after each reset and the register values come
+  // from tests/cases/reset.hex. Each of its marks hands over to the reset below.
   task automatic run_reset();
     logic [31:0]  data;
     bit           error;
@@ -1820,36 +2063,30 @@ module tcu_tb;
     logic [103:0] status;
 
     start_up();
-    apb_write(REG_CONTROL, 32'h6);
-    traffic_on  = 1'b1;
-    traffic_txn = 1'b1;
-    traffic_run(800);
+    load_steps("tests/cases/reset.hex");
 
-    // rst_n alone in mid-traffic, cutting off an APB transfer
+    // rst_n alone two cycles after a stream, cutting off an APB transfer
     fork
       begin
+        play_next();
+        core_reset(12);
+      end
+      begin
+        wait (streaming && stream_left <= 15);
         apb_transfer(1'b0, REG_ID, 32'h0, 4'h0, data, error);
         if (!error) begin
           fail("an APB read cut off by rst_n ended without pslverr");
         end
       end
-      begin
-        @(posedge pclk);
-        @(posedge pclk);
-        traffic_on = 1'b0;
-        core_reset(12);
-      end
     join
-    traffic_reset();
 
     // Requests at every port in the first cycle after the release
     fork
-      first_requests_after_reset();
+      play_next();
       apb_read_first("after rst_n");
       tap_idcode_scan("after rst_n");
     join
-    apb_expect(REG_CONTROL, 32'h4);
-    check_counters();
+    play_next();
 
     // APB while rst_n is low ends with pslverr and changes nothing
     @(negedge clk);
@@ -1859,27 +2096,31 @@ module tcu_tb;
     apb_read(REG_ID, data, 1'b1);
     tap_idcode_scan("while rst_n is low");
     rst_n = 1'b1;
-    traffic_reset();
     wait_ports(INIT_LIMIT);
-    apb_expect(REG_CONTROL, 32'h4);
+    play_next();
 
-    // presetn alone in mid-traffic and in mid-transfer
-    traffic_on  = 1'b1;
-    traffic_txn = 1'b1;
+    // presetn alone in mid-stream and in mid-transfer. The stream keeps every
+    // thread below the thresholds written here, so that the write cut off by
+    // presetn, which may or may not take effect, changes no promotion.
+    play_next();
     fork
-      traffic_run(1400);
+      play_next();
       begin
-        apb_write(REG_CONTROL, 32'h7);
+        wait (streaming);
+        clocks(100);
         @(negedge pclk);
         psel    = 1'b1;
         penable = 1'b0;
         pwrite  = 1'b1;
         paddr   = REG_CONTROL;
-        pwdata  = 32'h2;
+        pwdata  = 32'h9;
         pstrb   = 4'hF;
         @(negedge pclk);
         penable = 1'b1;
         @(negedge pclk);
+        if (!streaming) begin
+          fail("presetn fell after the stream had ended");
+        end
         presetn = 1'b0;
         repeat (4) begin
           @(posedge pclk);
@@ -1892,17 +2133,16 @@ module tcu_tb;
         penable = 1'b0;
         presetn = 1'b1;
         fork
-          apb_write(REG_CONTROL, 32'h3);
+          apb_write(REG_CONTROL, 32'h8);
           tap_idcode_scan("after presetn");
         join
         repeat (20) @(posedge pclk);
-        apb_expect(REG_CONTROL, 32'h3);
+        apb_expect(REG_CONTROL, 32'h8);
       end
     join
-    traffic_wind_down(1300);
-    check_counters();
+    play_next();
 
-    // trst_n alone in mid-traffic, in mid-scan and in an MBIST run
+    // trst_n alone in mid-scan and in an MBIST run
     clocks(200);
     apb_write(REG_MBIST_CONTROL, 32'h1);
     fork
@@ -1936,40 +2176,34 @@ module tcu_tb;
       end
     join
     apb_expect(REG_MBIST_STATUS, 32'h2000_0000);
-    traffic_on  = 1'b1;
-    traffic_txn = 1'b1;
+
+    // trst_n alone in mid-stream
     fork
-      traffic_run(900);
+      play_next();
       begin
+        wait (streaming);
         clocks(300);
         tap_reset();
         tap_idcode_scan("after trst_n in traffic");
       end
     join
-    traffic_wind_down(1300);
-    check_counters();
 
     // rst_n after an MBIST run starts no second run
-    core_reset(8);
-    wait_ports(INIT_LIMIT);
-    clocks(60);
+    play_next();
     if (!access0_ready) begin
       fail("the access ports fell again after rst_n");
     end
-    apb_expect(REG_MBIST_STATUS, 32'h0);
     tap_status(status);
     if (status[STATUS_RUNNING] || status[STATUS_DONE]) begin
       fail($sformatf("TAP status %h after rst_n", status[31:0]));
     end
 
-    // Scan shift through every chain, then resets and a first transaction
+    // Scan shift through every chain, then both resets end together and the
+    // first requests come at once
     scan_shift();
     rst_n   = 1'b1;
     presetn = 1'b1;
-    traffic_reset();
-    wait_ports(INIT_LIMIT);
-    first_requests_after_reset();
-    apb_expect(REG_CONTROL, 32'h4);
+    play_next();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2359,16 +2593,19 @@ module tcu_tb;
   initial begin
     #1;
     case (test_name)
-      "workload": run_workload();
-      "idle":     run_idle();
-      "conflict": run_directed("conflict");
-      "evict":    run_directed("evict");
-      "sweep":    run_directed("sweep");
-      "cases":    run_directed("cases");
-      "reset":    run_reset();
-      "apb":      run_apb();
-      "tap":      run_tap();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":   run_workload();
+      "throughput": run_throughput();
+      "idle":       run_idle();
+      "conflict":   run_directed("conflict");
+      "evict":      run_directed("evict");
+      "sweep":      run_directed("sweep");
+      "cases":      run_directed("cases");
+      "reset":      run_reset();
+      "apb":        run_apb();
+      "tap":        run_tap();
+      // Expected to fail: each stream comparison meets one wrong expectation
+      "stream_bad": run_directed("stream_bad");
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
@@ -2377,7 +2614,7 @@ module tcu_tb;
   initial begin
     int unsigned limit;
     #1;
-    limit = test_name == "workload" ? 40_000 : 200_000;
+    limit = test_name == "workload" || test_name == "throughput" ? 40_000 : 200_000;
     while (cycle < limit) begin
       @(negedge clk);
     end

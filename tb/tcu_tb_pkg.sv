@@ -49,6 +49,34 @@ package tcu_tb_pkg;
   localparam logic [3:0] OP_MBIST      = 4'd10;
   localparam logic [3:0] OP_WAIT_READY = 4'd11;
   localparam logic [3:0] OP_FAULT      = 4'd12;
+  localparam logic [3:0] OP_CYCLE      = 4'd13;
+  localparam logic [3:0] OP_TXN        = 4'd14;
+  localparam logic [3:0] OP_MARK       = 4'd15;
+
+  // --------------------------------------------------------------------------
+  // Cycle word of a stream: requests presented and outputs expected in one cycle
+  // --------------------------------------------------------------------------
+
+  localparam int C_PROBE_VALID     = 4;
+  localparam int C_PROBE_INV       = 5;
+  localparam int C_PROBE_ADDRESS   = 6;
+  localparam int C_PROBE_TS        = 52;
+  localparam int C_ACCESS0_VALID   = 84;
+  localparam int C_ACCESS0_WRITE   = 85;
+  localparam int C_ACCESS0_THREAD  = 86;
+  localparam int C_ACCESS0_ADDRESS = 89;
+  localparam int C_ACCESS1_VALID   = 135;
+  localparam int C_ACCESS1_WRITE   = 136;
+  localparam int C_ACCESS1_THREAD  = 137;
+  localparam int C_ACCESS1_ADDRESS = 140;
+  localparam int C_RESPONSE        = 186;
+  localparam int C_CONFLICT        = 187;
+  localparam int C_VECTOR          = 188;
+  localparam int C_CAUSE           = 196;
+  localparam int C_PROMOTED        = 212;
+  localparam int C_BUSY            = 220;
+  localparam int C_BUSY_KNOWN      = 228;
+  localparam int C_WINDOW          = 236;
 
   // --------------------------------------------------------------------------
   // Register map

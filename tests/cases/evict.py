@@ -107,6 +107,7 @@ def build(s):
     epoch_zero_in_way_one(s)
     fold_in_flight_reader(s)
     signature_bank_edges(s)
+    accesses_that_cannot_conflict(s)
     s.check_counters()
 
 
@@ -346,3 +347,65 @@ def signature_bank_edges(s):
         s.commit(2)
         s.commit(7)
         s.drain()
+
+
+def signature_banks(s, slice_index, thread):
+    """Bits set in each bank of the thread's read and write signatures together."""
+    unit = s.model.slices[slice_index]
+    read, write = unit.read_signature[thread].banks, unit.write_signature[thread].banks
+    return read[0] | write[0], read[1] | write[1]
+
+
+def clear_in_bank(s, slice_index, banks, clear, start):
+    """A line of the slice, outside the directory, whose index is clear in bank `clear`
+    of the given bank bits and set in the other bank."""
+    tag = start
+    while True:
+        for set_index in range(0x80, 0x100):
+            line = make_line(slice_index, set_index, tag)
+            indices = s.model.signature_indices(line >> 3)
+            other = 1 - clear
+            if (not (banks[clear] >> indices[clear]) & 1 and (banks[other] >> indices[other]) & 1
+                    and line >> 11 not in way_tags(s, line)):
+                return line
+        tag += 1
+
+
+def accesses_that_cannot_conflict(s):
+    """Thread 1 folds reads and writes into its signatures of every slice. Another
+    thread then writes lines whose index is clear in one bank of those signatures and
+    set in the other: no lookup can hit, so none may abort. A read of a line that
+    aliases a folded write in both banks hits. The younger reader loses, and in the
+    last slice an older reader wins and thread 1 aborts."""
+    # Commits clear any promotion left from earlier cases
+    for thread in range(8):
+        s.begin(thread, local(0x4500 + thread, thread))
+        s.commit(thread)
+    s.drain()
+
+    s.begin(1, local(0x4600, 1))
+    folded = []
+    for slice_index in range(8):
+        writes, reads = fold_sequence(slice_index, 0x70 + slice_index, 1)
+        for line in writes[:6]:
+            s.write(1, line)
+        for line in reads[:6]:
+            s.read(1, line)
+        folded.append(writes[0])
+
+    # Thread 0 reads twice, the second time restarted and older than thread 1
+    readers = (2, 3, 4, 5, 6, 7, 0, 0)
+    for slice_index, reader in enumerate(readers):
+        older_reader = slice_index == 7
+        s.begin(reader, local(0x4580 if older_reader else 0x4700 + slice_index, reader))
+        banks = signature_banks(s, slice_index, 1)
+        for number in range(8):
+            line = clear_in_bank(s, slice_index, banks, number % 2, 0xC000 + 0x40 * number)
+            assert s.model.access_conflicts(reader, line, True) == 0
+            s.write(reader, line)
+        alias = s.alias(folded[slice_index], start=0xD000)
+        assert s.model.access_conflicts(reader, alias, False) == 1 << 1
+        s.read(reader, alias)
+        assert s.model.active(reader) == older_reader
+    assert not s.model.active(1)
+    s.drain()
