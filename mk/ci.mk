@@ -3,7 +3,7 @@
 # ============================================================================
 
 CI_DIR    := build/ci
-CI_CHECKS := model-tests pin-limits mbist-sequence bench-slice bench-top xsim slice-gpl floorplan-check \
+CI_CHECKS := model-tests pin-limits mbist-sequence sim-exact bench-slice bench-top xsim slice-gpl floorplan-check \
              vt-share early-slice early-top unit-floorplan
 
 # ----------------------------------------------------------------------------
@@ -17,7 +17,7 @@ CI_CHECKS := model-tests pin-limits mbist-sequence bench-slice bench-top xsim sl
 #   bench-slice                                           3
 #   slice-gpl, top synthesis, then early-top (2) beside
 #   unit-floorplan (1)                                    3
-#   model-tests, pin-limits, mbist-sequence, xsim,
+#   model-tests, pin-limits, mbist-sequence, sim-exact, xsim,
 #   floorplan-check, vt-share, early-slice                1
 # The checks after slice-gpl read its database, and early-top and
 # unit-floorplan read the top synthesis built on its views.
@@ -35,7 +35,8 @@ $(CI_DIR)/early-top.result $(CI_DIR)/unit-floorplan.result: $(CI_DIR)/top-synth.
 # One lane's checks follow each other
 $(CI_DIR)/pin-limits.result: | $(CI_DIR)/model-tests.result
 $(CI_DIR)/mbist-sequence.result: | $(CI_DIR)/pin-limits.result
-$(CI_DIR)/xsim.result: | $(CI_DIR)/mbist-sequence.result
+$(CI_DIR)/sim-exact.result: | $(CI_DIR)/mbist-sequence.result
+$(CI_DIR)/xsim.result: | $(CI_DIR)/sim-exact.result
 $(CI_DIR)/floorplan-check.result: | $(CI_DIR)/xsim.result
 $(CI_DIR)/vt-share.result: | $(CI_DIR)/floorplan-check.result
 $(CI_DIR)/early-slice.result: | $(CI_DIR)/vt-share.result
@@ -95,6 +96,9 @@ ci-step-pin-limits:
 
 ci-step-mbist-sequence:
 	$(MAKE) --no-print-directory mbist-sequence mbist-sequence-test
+
+ci-step-sim-exact:
+	$(MAKE) --no-print-directory sim-exact-test
 
 ci-step-bench-slice:
 	signoff run signoff/tcu_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_SLICE_BENCH_CORES) --out build/signoff/ci_bench_slice
