@@ -684,9 +684,28 @@ the spine. The channels between slices are at most 10 um wide and hold no logic.
 the west edge carries the west pins to the spine.
 
 Pins are placed by function. The probe port is on the north edge, which faces the L2. The access,
-begin/commit and abort ports are on the south edge, which faces the core, and clk and rst_n are at
-the centre of the south edge. APB, TAP and scan pins are on the west edge. North and south pins are
-on M7 and run over the slice rows to the spine.
+begin/commit and abort ports are on the south edge, which faces the core, with clk and rst_n
+between the begin/commit and abort buses. APB, TAP and scan pins are on the west edge, whose
+channel leads to the spine.
+
+The north and south pins are placed by the flow's own script after the power grid. Each bus stands
+in bit order, the buses of an edge follow each other with a gap of one pitch, and each edge's band
+is centred on the die, over the spine logic that takes the ports. The pins are 0.384 um apart (six
+M7 tracks) and step over the M7 strap pairs, so the 83 north pins take about 39 um and the 184
+south pins about 89 um. Each port net runs straight down its track across the slice row on M7,
+about 116 um, to its first cell. These nets are drawn 0.16 um wide, the next width that M7
+allows, and M7 keeps 0.072 um beside such a wire. Each pin's buffer, and any register that it
+feeds or that drives it, stands at the spine edge directly under the pin. Output ports are driven
+by a BUFx6f there.
+
+The expected slew at the first cell follows from the extraction. A single-width wire (0.032 um)
+reads about 43 ohm per um and, with close neighbours, 0.36 fF per um, which gave about 630 ps at SS
+over 116 um. At five times the width the resistance falls to about 9 ohm per um, or 1.0 kohm over
+the row. The capacitance is taken to stay near 0.36 fF per um, about 42 fF, since the area term
+grows with the width while the coupling falls with the wider gap. The wire alone then adds about
+0.9 RC, near 40 ps, to the transition of the pin's driver (BUFx4 in the constraints) into 42 fF,
+about 160 ps, which gives about 200 ps at SS against the 320 ps limit. The routed figure is
+measured by sign-off's slew check on every port net.
 
 8.3 Layers
 ----------

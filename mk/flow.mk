@@ -112,20 +112,21 @@ slice-route: slice-grt
 slice-final: slice-route
 	$(SLICE_LATE_ORFS) finish
 
-slice-eco: slice-final
-
-# ECO on the routed slice: the lockup latch clocks move to the tree net
-# nearest the port registers' mean arrival, and the final stage and GDS are
-# written again from the patched database, on which the views and sign-off
-# then run. Its detailed route took about an hour on 7 threads (four
-# iterations, from 344 violations to 0). Run it once after slice-final:
-# it reads the final database that it then replaces.
+# Hold repair on the routed slice in shift mode, in place: the routed
+# database is kept as 6_1_fill_pre_eco.odb, the patched one becomes
+# 6_1_fill.odb, and the flow writes the final report and GDS again from it.
+# The round times the slice on the parasitics of a sign-off run of the routed
+# database (SLICE_ECO_PARASITICS, from signoff run --only parasitics).
+SLICE_ECO_PARASITICS ?= build/signoff/tcu_slice_parasitics/parasitics
 .PHONY: slice-eco
 slice-eco:
-	ECO_INPUT=$(SLICE_RESULTS)/6_final.odb ECO_OUTPUT=$(SLICE_RESULTS)/6_1_fill.odb \
-	    ECO_SDC=constraints/tcu_slice.sdc ECO_GUIDES=$(SLICE_RESULTS)/route.guide ECO_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_REPORT=$(SLICE_REPORTS)/eco_drc.rpt FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) flow/scripts/eco_latch_clocks.tcl > $(SLICE_REPORTS)/eco.log 2>&1
-	grep '^Latch' $(SLICE_REPORTS)/eco.log
+	test -f $(SLICE_RESULTS)/6_1_fill_pre_eco.odb || cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_fill_pre_eco.odb
+	ECO_INPUT=$(SLICE_RESULTS)/6_1_fill_pre_eco.odb ECO_OUTPUT=$(SLICE_RESULTS)/6_1_fill.odb \
+	    ECO_SPEF_SLOW=$(SLICE_ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(SLICE_ECO_PARASITICS)/FF.spef \
+	    ECO_SDC=constraints/tcu_slice.sdc ECO_REPORT=$(SLICE_REPORTS)/eco_drc.rpt ECO_HOLD_MARGIN=5 \
+	    ECO_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/slice_eco.tcl > $(SLICE_REPORTS)/eco.log 2>&1 || { tail -20 $(SLICE_REPORTS)/eco.log; exit 1; }
+	grep '^ECO' $(SLICE_REPORTS)/eco.log
 	$(SLICE_LATE_ORFS) do-6_report do-gds
 
 # Parasitics of a stage: a repeated global route for 5_1_grt, else extraction.
