@@ -151,6 +151,34 @@ detailed routing.
      - slices and the spine of a 522.72 x 261.36 die
      - top_eco.rst
 
+   * - s96, commit 0addbc3 (SIG_BITS 96)
+     - tcu_slice
+     - GDS, full sign-off run: SIGNOFF FAIL on shift hold only
+     - +50.5 at SS in func, capture and mbist; shift +1,983
+     - +1.7 at FF in func; shift -9.5 at FF (36 endpoints)
+     - 0
+     - 0 (deck and router)
+     - 3,612 of cells, 53.3% with the SRAMs
+     - slice_s96.rst
+   * - s96, shift hold repair of commit 2f06dd5
+     - tcu_slice
+     - routed again after 44 hold buffers
+     - unchanged
+     - shift +19.1 at SS, +5.0 at FF on sign-off's extraction
+     - 0
+     - see its sign-off run
+     - 53.3%
+     - slice_s96.rst
+   * - pinplan, on the slice_eco views
+     - tcu
+     - global route, stopped with the rule dropped on 14 port nets
+     - -7.0 after the tree, placement estimate
+     - +19.9 after the tree, placement estimate
+     - overflow over the slice rows
+     - not routed
+     - slices and the spine of a 522.72 x 261.36 die
+     - top_pinplan_trial.rst
+
 2. Other records
 ----------------
 

@@ -73,6 +73,42 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Neighbours of the new and moved cells route again too: in the first trial
+# the router found no access point on an SE pin beside a new hold buffer
+# (DRT-1231), on a net that kept its old route.
+set margin [expr {round($::env(ECO_NEIGHBOUR) * [$block getDbUnitsPerMicron])}]
+set boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            incr neighbours
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+            break
+        }
+    }
+}
+utl::report "ECO: $neighbours cells beside them"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
