@@ -209,7 +209,10 @@ def check_port_pins(report, block, expected, sides, rows):
                      f"{len(crossing)} M7 straps" + (f", e.g. {on_strap[0]}" if on_strap else ""))
 
         # Each bus in bit order, in one band that no other pin enters and that
-        # opens only to step over a strap
+        # opens only to step over a strap. A gap is judged against the edge's
+        # usual pitch, the median step, which may exceed the minimum.
+        all_steps = sorted(b - a for (a, _), (b, _) in zip(pins, pins[1:]))
+        edge_pitch = max(pitch, all_steps[len(all_steps) // 2]) if all_steps else pitch
         order = [name for _, name in pins]
         buses = {}
         for name in order:
@@ -227,7 +230,7 @@ def check_port_pins(report, block, expected, sides, rows):
             strangers = [name for name in order[low:high + 1] if bus_bit(name)[0] != bus]
             xs = [centres[name][0] for name in order[low:high + 1]]
             gaps = [(a, b) for a, b in zip(xs, xs[1:])
-                    if b - a > 2 * pitch and not any(x0 > a and x1 < b for x0, x1 in crossing)]
+                    if b - a > 2 * edge_pitch + TOLERANCE_UM and not any(x0 > a and x1 < b for x0, x1 in crossing)]
             detail = "bits in order" if not turned else f"bits out of order at {turned[0]}"
             detail += f", band of {xs[-1] - xs[0]:.2f} um from x = {xs[0]:.2f} um"
             detail += f", {len(strangers)} other pins inside" + (f" (e.g. {strangers[0]})" if strangers else "")

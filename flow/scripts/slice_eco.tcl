@@ -53,6 +53,18 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 hold_figures repaired
+
+# New cells keep a gap to their neighbours: abutted to a flop, a hold buffer
+# left its SE pin without an access point (DRT-1231) in two trials.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend new_cells [$inst getName]
+    }
+}
+if {[llength $new_cells]} {
+    set_placement_padding -instances [get_cells $new_cells] -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
+}
 detailed_placement
 check_placement -verbose
 

@@ -78,7 +78,10 @@ move_pin $west_pin 0 [list [expr {[$die xMax] - ($x1 - $x0)}] $y0 [$die xMax] $y
 # North pin two tracks from its neighbour
 # The pin stays between the bits around it, so only the pitch is wrong.
 set north [edge_pins north]
-set pitch [expr {5 * $track_pitch}]
+set pitch [expr {[lindex $north 1 0] - [lindex $north 0 0]}]
+for {set i 1} {$i < [llength $north] - 1} {incr i} {
+    set pitch [expr {min($pitch, [lindex $north [expr {$i + 1}] 0] - [lindex $north $i 0])}]
+}
 set pitch_pin ""
 for {set i 0} {$i < [llength $north] - 2} {incr i} {
     lassign [lindex $north $i] x_low
