@@ -123,7 +123,7 @@ slice-eco:
 	test -f $(SLICE_RESULTS)/6_1_fill_pre_eco.odb || cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_fill_pre_eco.odb
 	ECO_INPUT=$(SLICE_RESULTS)/6_1_fill_pre_eco.odb ECO_OUTPUT=$(SLICE_RESULTS)/6_1_fill.odb \
 	    ECO_SPEF_SLOW=$(SLICE_ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(SLICE_ECO_PARASITICS)/FF.spef \
-	    ECO_SDC=constraints/tcu_slice.sdc ECO_REPORT=$(SLICE_REPORTS)/eco_drc.rpt ECO_HOLD_MARGIN=5 ECO_NEIGHBOUR=1.0 ECO_PADDING=2 \
+	    ECO_SDC=constraints/tcu_slice.sdc ECO_REPORT=$(SLICE_REPORTS)/eco_drc.rpt ECO_HOLD_MARGIN=5 ECO_NEIGHBOUR=1.0 \
 	    ECO_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/scripts/slice_eco.tcl > $(SLICE_REPORTS)/eco.log 2>&1 || { tail -20 $(SLICE_REPORTS)/eco.log; exit 1; }
 	grep '^ECO' $(SLICE_REPORTS)/eco.log

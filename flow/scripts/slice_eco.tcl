@@ -54,18 +54,20 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 hold_figures repaired
 
-# New cells keep a gap to their neighbours: abutted to a flop, a hold buffer
-# left its SE pin without an access point (DRT-1231) in two trials.
-set new_cells {}
+# Only the new cells move. In three trials that let legalizing move the old
+# cells too, a moved flop's SE pin had no access point in detailed routing
+# (DRT-1231).
+set locked {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        lappend new_cells [$inst getName]
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
-if {[llength $new_cells]} {
-    set_placement_padding -instances [get_cells $new_cells] -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
-}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets whose pins were added, resized or moved lose their routes
