@@ -18,10 +18,7 @@ signoff:
 	done; exit $$status
 
 signoff-build:
-	$(MAKE) -f mk/flow.mk slice-final FLOW_CORES=$(SIGNOFF_CORES)
-	signoff run signoff/tcu_slice.toml --only parasitics --out build/signoff/tcu_slice_parasitics
-	$(MAKE) -f mk/flow.mk slice-eco FLOW_CORES=$(SIGNOFF_CORES) SLICE_ECO_PARASITICS=build/signoff/tcu_slice_parasitics/parasitics
-	$(MAKE) -f mk/flow.mk slice-views FLOW_CORES=$(SIGNOFF_CORES) SLICE_VIEW_TARGET=
+	$(MAKE) -f mk/flow.mk slice-views FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) -f mk/flow.mk top-final FLOW_CORES=$(SIGNOFF_CORES)
 	signoff run signoff/tcu.toml --only parasitics --out build/signoff/tcu_parasitics
 	$(MAKE) -f mk/flow.mk top-eco FLOW_CORES=$(SIGNOFF_CORES) ECO_PARASITICS=build/signoff/tcu_parasitics/parasitics

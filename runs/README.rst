@@ -160,13 +160,13 @@ detailed routing.
      - 0 (deck and router)
      - 3,612 of cells, 53.3% with the SRAMs
      - slice_s96.rst
-   * - s96, shift hold repair of commit 2f06dd5
+   * - s96, shift hold repair of commits 2f06dd5 to 572c830
      - tcu_slice
-     - routed again after 44 hold buffers
+     - 44 hold buffers placed; detailed route stopped in four trials (DRT-1231); not applied
      - unchanged
-     - shift +19.1 at SS, +5.0 at FF on sign-off's extraction
+     - shift +19.1 at SS, +5.0 at FF on sign-off's extraction, before routing
      - 0
-     - see its sign-off run
+     - not routed
      - 53.3%
      - slice_s96.rst
    * - pinplan, on the slice_eco views

@@ -8,8 +8,8 @@ The slice was built to GDS from synthesis with the flow of commit 0addbc3 (SIG_B
 links repaired at their own hold margin, lockup latch clocks moved at the tree step), 8 threads,
 as FLOW_VARIANT s96, then moved to base. Its views were written one corner per session with the
 pin limits of commit 8f463b0. ``signoff run signoff/tcu_slice.toml --record -j 4`` judged it, and
-the shift-mode hold repair of commit 2f06dd5 (``make slice-eco``) was applied on the routed
-database.
+the shift-mode hold repair of commits 2f06dd5 to 572c830 (``make slice-eco``) was tried on the
+routed database.
 
 =======================================  ====================  ====================
 Stage                                    Time                  Threads
@@ -65,8 +65,25 @@ mode only, scan_en into the SE pins of 36 registers at FF (8 at SS), worst u_ing
 The flow repairs hold in its own mode, with scan_en and test_mode free, on its own parasitics, and
 read these paths with at least its 10 ps margin. Timed in shift mode on sign-off's extraction,
 the repair round of ``make slice-eco`` read -3.2 ps at SS and -8.8 ps at FF on 35 endpoints, added
-44 hold buffers (110 cells added, resized or moved) and reached +19.1 ps at SS and +5.0 ps at FF,
-then routed the 202 touched nets again.
+44 hold buffers and reached +19.1 ps at SS and +5.0 ps at FF. Its detailed route did not finish:
+
+=====================================================  ==============================================
+Trial                                                  Result
+=====================================================  ==============================================
+Touched nets routed again (202), old cells free        DRT-1231 after 12 minutes: no access point on
+                                                       u_signatures/...bank0[36]/SE
+Nets of cells within 1 um of new and moved cells too   The same pin (2,589 nets)
+(2,589)
+New cells padded by two sites                          The same pin (2,605 nets)
+Old cells locked, only the 44 new cells move           DRT-1231 after 25 minutes on
+                                                       u_sweep/sweep_set[3]/SE (2,440 nets)
+=====================================================  ==============================================
+
+The pins that lose their access point are SE pins on scan_en branches that the repair rerouted,
+among routes of untouched nets that the router keeps. The repair is therefore not applied, and the
+miss stands in ``signoff/pending``. Routing every net of the cells on the repaired branches again,
+or repairing these paths in the flow's own hold step in shift mode before routing, are the next
+steps; neither was tried.
 
 3. Not checked
 --------------
