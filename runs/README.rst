@@ -179,6 +179,16 @@ detailed routing.
      - slices and the spine of a 522.72 x 261.36 die
      - top_pinplan_trial.rst
 
+   * - s96, commits 8f463b0 to 3b9472a on the slice_s96 views
+     - tcu
+     - global route, stopped at landing with the rule dropped on 52 port nets
+     - +15.0 after the tree, placement estimate
+     - +10.0 at FF after the tree, placement estimate
+     - 81,297 after 25 iterations, mostly port nets over the slice rows
+     - not routed
+     - slices and the spine of a 501.12 x 250.56 die
+     - top_s96.rst
+
 2. Other records
 ----------------
 
