@@ -382,3 +382,12 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
        tracks (0.576 um) apart, so that no cell column holds two port nets.
      - Global route of the placed unit: no overflow, the rule kept on every port net, no port
        net below M7 over a slice row. Sign-off's slew check on every port net.
+   * - I14
+     - Global routing counts M8 between the 2.0 um supply straps as free beside them, where M8
+       wants 1.0 um of spacing over a parallel run of 1.8 um. The first detailed-route pass of
+       the unit (run top_m8) gave 820 short and 592 step markers on M8.
+     - Medium
+     - M8 reduced by half in global routing (4.5 um of each 12.5 um strap pitch stay usable).
+       Closed entirely, the unit's global route overflowed and dropped the port-net rule net by
+       net.
+     - Global route of the unit: no overflow, the rule kept on every port net. Detailed route.

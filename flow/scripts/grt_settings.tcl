@@ -78,6 +78,15 @@ if {[info exists ::env(MAX_ROUTING_LAYER)] && $::env(MAX_ROUTING_LAYER) in {M8 M
     source [file join [file dirname [info script]] top_layer_rc.tcl]
 }
 
+# Layer reductions of the unit's own (GRT_LAYER_ADJUSTMENTS, pairs of layer
+# and reduction, reason in the unit's configuration)
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+        utl::report "Layer $layer reduced by $adjustment in global routing"
+    }
+}
+
 # Lower layers closed beside the slices, so that port nets cross the slice
 # rows on M7 (slice_row_obstructions.tcl). The stage's database keeps the
 # obstructions for detailed routing.

@@ -102,6 +102,12 @@ remove_fillers
 # platform lacks (top_layer_rc.tcl).
 set_routing_layers -signal M2-M8 -clock M2-M8
 source [file join [file dirname [info script]] top_layer_rc.tcl]
+# M8's reduction of the flow's global routing (GRT_LAYER_ADJUSTMENTS)
+if {[info exists ::env(ECO_GRT_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(ECO_GRT_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
 # The incremental window drops the parasitics read above (a leaf with 89 ps

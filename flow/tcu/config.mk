@@ -87,9 +87,16 @@ export MIN_ROUTING_LAYER = M2
 # Global routing counts M7 over a hardened block as closed while M7 is the top
 # routing layer, however free it is (total M7 capacity 654,750 with the slices
 # placed, the area beside them alone, against 3,046,941 without them; with M8
-# as the top layer, 1,657,956). M8 is therefore a routing layer too; between
-# its supply straps it carries a few top nets across the slice rows.
+# as the top layer, 1,657,956). M8 is therefore a routing layer too. Beside
+# its 2.0 um supply straps (pairs at 12.5 um) M8 wants 1.0 um of spacing over
+# a parallel run of 1.8 um, which global routing does not model: with the
+# platform's reduction it placed signals there, and the first detailed-route
+# pass of run top_m8 gave 820 short markers on M8. Of each 12.5 um, 4.5 um
+# stay usable against about 8.5 um that global routing counts, so M8 is
+# reduced by half (GRT_LAYER_ADJUSTMENTS). Closed entirely, the unit's global
+# route overflowed and dropped the port-net rule net by net (GRT-0273).
 export MAX_ROUTING_LAYER = M8
+export GRT_LAYER_ADJUSTMENTS = M8 0.5
 export SLICE_ROW_OBSTRUCTIONS = 1
 
 # ----------------------------------------------------------------------------
