@@ -390,4 +390,19 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
      - M8 reduced by half in global routing (4.5 um of each 12.5 um strap pitch stay usable).
        Closed entirely, the unit's global route overflowed and dropped the port-net rule net by
        net.
-     - Global route of the unit: no overflow, the rule kept on every port net. Detailed route.
+     - Global route of the unit: no overflow, the rule kept on every port net (run top_m8,
+       second route). Its detailed route still did not converge, on M7 at the edge pins and on
+       M8 (row I15).
+   * - I15
+     - At an edge pin the detailed router takes an access point off the pin's centre track and
+       steps over M8, so that the 0.16 um port wire runs 0.032 um beside the 0.16 um pin; global
+       routing sends port nets sideways on M6 in the strip between the die edge and the slice
+       rows, which no obstruction closes. Routed alone, the 267 port nets gave 2,054 markers in
+       one pass, most of them Rect Only, spacing and shorts on M7 and Min Step on M8.
+     - High
+     - Open. Tried on the port nets alone: guides straight down each pin's M7 column removed the
+       shorts (849 markers in one pass against 2,054); M7 tracks at 0.192 um through the pins'
+       centres with M8 closed over the pins left 1 marker on six nets against 7. Still to try
+       together on all port nets and the unit; closing the strip at the die edge is not tried.
+     - Port nets routed alone (flow/scripts/port_route_trial.tcl): no marker. Then the unit's
+       detailed route.

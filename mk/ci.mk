@@ -90,6 +90,7 @@ CI_CASES        = $(FLOW_WORK)/cases
 .PHONY: $(addprefix ci-step-,$(CI_CHECKS) top-synth)
 ci-step-model-tests:
 	python3 -m pytest -q model
+	$(MAKE) --no-print-directory -f mk/flow.mk drc-markers-test
 
 ci-step-pin-limits:
 	$(MAKE) --no-print-directory pin-limits-test

@@ -197,6 +197,25 @@ top-eco:
 	grep '^ECO\|^worst slack' $(TOP_REPORTS)/eco.log
 	$(TOP_LATE_ORFS) do-6_report do-gds
 
+# Detailed route of the unit's port nets alone on its global-route database, a
+# trial (flow/scripts/port_route_trial.tcl; TRIAL_GUIDES=straight replaces
+# their guides, TRIAL_NETS limits the nets), with its markers counted.
+TRIAL_DIR          ?= $(TOP_REPORTS)/port_route_trial
+.PHONY: top-port-trial
+top-port-trial:
+	mkdir -p $(TRIAL_DIR)
+	TRIAL_ODB=$(TOP_RESULTS)/5_1_grt.odb TRIAL_OUT=$(TRIAL_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/port_route_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 || { tail -20 $(TRIAL_DIR)/trial.log; exit 1; }
+	python3 scripts/drc_markers.py $(TRIAL_DIR)/port_route_drc.rpt
+
+# The marker count reads a report of three markers, and stops on a report
+# with a box in another format.
+.PHONY: drc-markers-test
+drc-markers-test:
+	python3 scripts/drc_markers.py tests/fixtures/drc_markers_trial.rpt | grep -q '^MARKERS 3 '
+	! python3 scripts/drc_markers.py tests/cases/drc_markers_bad.rpt
+	@echo "drc-markers-test: PASS"
+
 # ----------------------------------------------------------------------------
 # Timing at placement, one session per mode
 # ----------------------------------------------------------------------------

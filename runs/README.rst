@@ -206,6 +206,15 @@ detailed routing.
      - not finished
      - slices and the spine of a 501.12 x 250.56 die
      - top_m8.rst
+   * - base, second global and detailed route, M8 reduced by half (3bfef3c)
+     - tcu
+     - detailed route stopped after two passes, not converging on M7 and M8
+     - +20.0 margin met after global-route repair
+     - +20.2 at FF in shift mode after global-route repair
+     - 0; rule kept on all 267 port nets
+     - 11,510 after the first pass, 5,872 after the second (4,313 on M7 and M8)
+     - slices and the spine of a 501.12 x 250.56 die
+     - top_m8.rst, sections 5 and 6
 
 2. Other records
 ----------------

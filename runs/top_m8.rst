@@ -119,7 +119,114 @@ port net (access0_addr[10], GRT-0273). M7 kept its capacity over the slices (1,6
 M8 is still the top layer. This is the candidate for the next run; it was not taken to detailed
 routing.
 
-5. Not checked
+5. Second global and detailed route: M8 reduced by half (commit 3bfef3c)
+------------------------------------------------------------------------
+
+The unit was routed again from the tree-step database of section 1, with M8 reduced by half in
+global routing (design review row I14) and the routed slice's views from global routing on
+(``FLOW_VARIANT=base``, global routing on 14 threads, detailed routing on 14). A trial that
+closed M8 to signals entirely (adjustment 1.0, commit not kept) overflowed after 30 extra
+iterations, dropped the rule on access1_addr[22] (GRT-0273) and started another 30; it was
+stopped. Scratch global routes of the same database with M8 at 1.0 and at 0.5 (``global_route
+-allow_congestion``, 8 extra iterations): 1.0 still overflowed after 8, 0.5 had no overflow
+before its extra iterations.
+
+Global route, 10 minutes 29 s: no overflow, the rule kept on every port net, setup repaired to
++20.0 ps with 276 buffers, 72 hold buffers on scan links, 1 in shift mode.
+
+.. code-block:: text
+
+   M7             1657956        104897            6.33%             0 /  0 /  0
+   M8              849223         16963            2.00%             0 /  0 /  0
+   Total          5277267        597582           11.32%             0 /  0 /  0
+
+Of the port nets' guides, 7 use M8 over part of a slice row (17 in the first run), and 36 run
+on an M7 column more than 5 um from their pin's (worst 25.6 um, access0_addr[7]).
+
+Detailed route, 14 threads: the first pass took 37 minutes (71 on 10 threads in the first run)
+and ended with 11,510 violations, the second took 64 minutes and ended with 5,872. The route
+was stopped there, since the classes on M7 and M8 grew while those below fell:
+
+.. code-block:: text
+
+   Pass  Viol/Layer        M2     M3     M4     M6     M7     V7     M8
+   0     eolKeepOut      2418    367    319     36      1      0      0
+   0     Short           1017    188    223     84    516     16    228
+   0     Metal Spacing    215    456    200     25    537      0     46
+   0     Rect Only          0      0      0      0    792      0      0
+   0     Min Step           0      0      0      0      0      0    527
+   1     eolKeepOut       411     69    125      9      0      0      0
+   1     Short             77     59     42      3    731     10    179
+   1     Metal Spacing     35    234     48      3    669      0    172
+   1     Rect Only          0      0      0      0   1348      0      0
+   1     Min Step           0      0      0      0      0      0   1213
+
+6. Port nets routed alone
+-------------------------
+
+``flow/scripts/port_route_trial.tcl`` reads the global-route database, removes every signal
+net but the port nets and routes those alone with the flow's detailed router, so that its
+markers come from the port nets, their pins, the supply and the obstructions only. Markers are
+counted by ``scripts/drc_markers.py``.
+
+==================================================  ===========  ==================================
+Trial (first pass, then second where it ran)        Threads      Markers
+==================================================  ===========  ==================================
+All 267 port nets, the stage's guides               11           2,054 after the first pass (41
+                                                                 minutes): Rect Only 634 and Metal
+                                                                 Spacing 495 on M7, Short 394 on
+                                                                 M7, Min Step 434 on M8
+20 port nets, the stage's guides                    2            59 after the first pass (Rect Only
+                                                                 32 and Metal Spacing 19 on M7, Min
+                                                                 Step 8 on M8); stopped in the
+                                                                 second
+As above, the rule's M7 wire extension set to       4            the same 59 after the first pass,
+0.08 um                                                          so the router does not take it;
+                                                                 34 after the second (18 Metal
+                                                                 Spacing and 12 Rect Only on M7, 4
+                                                                 Min Step on M8), 27 of them within
+                                                                 2 um of the die edge
+As above, the rule given its own vias with a        3            129 after the first pass (118
+0.16 um M7 pad                                                   Rect Only)
+All port nets, each guide replaced by its pin's     10           849 after the first pass (44
+M7 column down to its cell (TRIAL_GUIDES set to                  minutes): Rect Only 380 and Metal
+straight)                                                        Spacing 274 on M7, Min Step 174 on
+                                                                 M8, no Short
+==================================================  ===========  ==================================
+
+A second set ran ``make -f mk/flow.mk top-port-trial`` with the first three nets of each
+edge, one pass (``TRIAL_NETS=3 TRIAL_ITER=0``, 4 or 3 threads, about 5 minutes each), and the
+change under trial in ``TRIAL_EXTRA``:
+
+==================================================  ==================================================
+Change, on the same 6 nets                          Markers after one pass
+==================================================  ==================================================
+None (the stage's guides)                           7: Metal Spacing 5 on M7, Min Step 2 on M8, all
+                                                    at the edge pins
+Edge pins 0.032 um wide and 0.16 um deep            27: Rect Only 24 on M7
+M8 closed over each edge pin, 0.8 um wide and       20: Rect Only on M7, all at the edge pins; the
+2 um into the die                                   wire comes up to M7 one track off the pin's
+                                                    centre (probe_addr[0] at -0.064 um)
+M7 tracks at 0.192 um (three of the layer's         3: Min Step 2 on M8, Metal Spacing 1 on M7
+pitch) through the pins' centres, so that a 0.16
+um pin holds one track
+Both of the last two                                1: Metal Spacing on M7, at an edge pin
+==================================================  ==================================================
+
+The routed wires of one net, abort_cause[3], show both causes. Its global-route guide leaves the
+pin's column at once: it runs west for 10.2 um on M6 in the 1.08 um strip between the die edge
+and the slice row, which no obstruction closes, climbs the slice row on M7 at x = 261.0 um and
+comes back east on M6 and M4 in the spine to its cell under the pin at x = 270.9 um. At the pin
+the router takes an access point one track east of the pin's centre, climbs to M8 there, steps
+two tracks east and comes down to M7 again, so that the 0.16 um wire runs 0.032 um beside the
+0.16 um pin: a same-net spacing marker, and a shape that is not a rectangle. The port nets'
+markers therefore come from the plan's geometry at the pins and from the guides' detours, not
+from crowding. The straight guides remove the shorts; M7 tracks through the pins' centres and M8
+closed over the pins remove most of what is left at the pins. None of these was taken to the
+unit's detailed route in this run: the next run takes the three together to the port nets alone
+(all 267, two passes or more) and then to the unit.
+
+7. Not checked
 --------------
 
 The routed unit, its extraction and every sign-off figure. The port nets' routed slew against the
