@@ -213,6 +213,10 @@ um pin holds one track
 Both of the last two                                1: Metal Spacing on M7, at an edge pin
 ==================================================  ==================================================
 
+With all three changes (straight guides, M7 tracks at 0.192 um through the pins' centres, M8
+closed over the pins) on the first ten nets of each edge (``TRIAL_NETS=10``, two passes allowed,
+3 threads), the router reported 0 violations after its first pass; the whole trial took about 13 minutes.
+
 The routed wires of one net, abort_cause[3], show both causes. Its global-route guide leaves the
 pin's column at once: it runs west for 10.2 um on M6 in the 1.08 um strip between the die edge
 and the slice row, which no obstruction closes, climbs the slice row on M7 at x = 261.0 um and
@@ -222,9 +226,11 @@ two tracks east and comes down to M7 again, so that the 0.16 um wire runs 0.032 
 0.16 um pin: a same-net spacing marker, and a shape that is not a rectangle. The port nets'
 markers therefore come from the plan's geometry at the pins and from the guides' detours, not
 from crowding. The straight guides remove the shorts; M7 tracks through the pins' centres and M8
-closed over the pins remove most of what is left at the pins. None of these was taken to the
-unit's detailed route in this run: the next run takes the three together to the port nets alone
-(all 267, two passes or more) and then to the unit.
+closed over the pins remove most of what is left at the pins; the three together left no marker
+on 20 nets. None of these was taken to the unit's detailed route in this run: the next run takes
+the three together to all 267 port nets alone and then to the unit, where the M7 tracks at three
+times the pitch also cut M7's capacity over the spine to a third (M7 carried 6.3% of its
+capacity at global routing).
 
 7. Not checked
 --------------
