@@ -403,7 +403,7 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
      - Open. Tried on the port nets alone: guides straight down each pin's M7 column removed the
        shorts (849 markers in one pass against 2,054); M7 tracks at 0.192 um through the pins'
        centres with M8 closed over the pins left 1 marker on six nets against 7, and the three
-       together none on 20 nets. Still to try on all port nets and the unit; closing the strip at
-       the die edge is not tried.
+       together none on 20 nets, but 649 markers at 30% of a first pass on all 267. Not tried on
+       the unit; closing the strip at the die edge is not tried.
      - Port nets routed alone (flow/scripts/port_route_trial.tcl): no marker. Then the unit's
        detailed route.

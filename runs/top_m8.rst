@@ -216,7 +216,9 @@ Both of the last two                                1: Metal Spacing on M7, at a
 With all three changes (straight guides, M7 tracks at 0.192 um through the pins' centres, M8
 closed over the pins) on the first ten nets of each edge (``TRIAL_NETS=10``, two passes allowed,
 3 threads), the router reported 0 violations after its first pass; the whole trial took about 13
-minutes.
+minutes. The same trial on all 267 port nets (3 threads) had counted 649 markers at 30% of its
+first pass when this record was written; its classes and its end are not known, so the three
+changes are not shown to suffice for every port net.
 
 The routed wires of one net, abort_cause[3], show both causes. Its global-route guide leaves the
 pin's column at once: it runs west for 10.2 um on M6 in the 1.08 um strip between the die edge
