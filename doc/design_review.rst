@@ -400,10 +400,34 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
        rows, which no obstruction closes. Routed alone, the 267 port nets gave 2,054 markers in
        one pass, most of them Rect Only, spacing and shorts on M7 and Min Step on M8.
      - High
-     - Open. Tried on the port nets alone: guides straight down each pin's M7 column removed the
+     - Tried on the port nets alone: guides straight down each pin's M7 column removed the
        shorts (849 markers in one pass against 2,054); M7 tracks at 0.192 um through the pins'
        centres with M8 closed over the pins left 1 marker on six nets against 7, and the three
-       together none on 20 nets, but 649 markers at 30% of a first pass on all 267. Not tried on
-       the unit; closing the strip at the die edge is not tried.
+       together none on 20 nets, but 649 markers at 30% of a first pass on all 267, where 131 of
+       the 267 pins stood off the 0.192 um tracks, since the bands step over the straps by single
+       tracks. In the flow now: the pins' centres on a grid of three M7 tracks (PORT_PIN_GRID,
+       held by the unit floorplan check), M7's tracks through them at 0.192 um and M8 closed over
+       each pin before global routing, and each port net's guide replaced by its pin's M7 column
+       before detailed routing (port_access.tcl). Result in run top_access.
      - Port nets routed alone (flow/scripts/port_route_trial.tcl): no marker. Then the unit's
        detailed route.
+   * - I16
+     - At SIG_BITS = 96 the slice chains hold 483 flops and the exit flop, so the mean of all 68
+       chains fell to about 479, and the top's three clk chains of 512 flops (whole chains per
+       clock, 56 flops on pclk in the fourth) broke the 1.05 limit (unit placement check of run
+       top_access: longest 512, mean 478.7).
+     - Medium
+     - The four top chains are cut to equal counts over both clocks; the one that passes from clk
+       to pclk does so through a lockup latch on clk (scan_stitch.tcl, SCAN_LOCKUP_LATCH). The
+       chain map and the placement check follow chains through such a latch.
+     - Unit placement check: longest 484 (a slice chain), mean 478.7. Chain map and netlist
+       simulation on the final unit.
+   * - I17
+     - The unit's edge-pin cells were made dont_touch where they are placed under their pins, so
+       placement's repair could not put a buffer ahead of an output buffer (RSZ-3006, met in the
+       pin-plan trial before) and, with the output driver swapped in after the hold, stopped on
+       ODB-0368. The previous unit runs had placed the unit before that change.
+     - High
+     - Only the pin nets are held at placement; the cells are held from global routing on
+       (port_cells_dont_touch), as that change meant.
+     - Unit placement of run top_access ends without error.

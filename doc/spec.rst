@@ -878,11 +878,16 @@ fails when the reference is not that register.
 ----------------------
 
 No chain may be longer than 1.05 times the mean of all chains. A slice chain holds a slice's flops
-in eighths plus the top exit flop, L_s flops in all. The top's own F_t scan flops are split by clock
-into k chains, so the rule holds when L_s is at most 1.05 (64 L_s + F_t) / (64 + k). With the
-placed netlists (L_s about 580 and F_t about 1,650, of which 56 are on pclk), four top chains, three
-on clk and one on pclk, give a longest chain of about 1.02 times the mean, and eight would give
-1.08. The unit therefore has 68 chains. The measured lengths are in the README's results table.
+in eighths plus the top exit flop, L_s flops in all. The top's own F_t scan flops are cut into k
+chains of equal counts, each a stripe of the placement, so the rule holds when L_s is at most 1.05
+(64 L_s + F_t) / (64 + k) and F_t / k is at most the same bound. A chain that takes flops of both
+clk and pclk passes from one to the other once, through a lockup latch on the clock of the flops
+before it, open while that clock is low; in shift mode the two clocks run in phase. With
+SIG_BITS = 96 (L_s = 484, F_t = 1,591, of which 56 are on pclk) and four top chains, the top
+chains hold 397 or 398 flops, one of them passing from clk to pclk, and the longest chain is a
+slice chain at about 1.01 times the mean of about 479. Whole chains per clock (three on clk at 512,
+one on pclk at 56) would give 1.07 times the mean. The unit therefore has 68 chains. The measured
+lengths are in the README's results table.
 
 
 9.8 Cell counts

@@ -35,16 +35,17 @@ unit-floorplan-check:
 	python3 scripts/check_floorplan.py --level tcu --stage floorplan --odb $(UNIT_FLOORPLAN_ODB) \
 	    --config flow/tcu/config.mk
 
-# The check must reject a copy with one fault planted for each of seven
-# checks, on exactly those seven
-UNIT_FAULTS := 'pin sides' 'north pin pitch' 'south pins off M7 straps' 'south bus access1_addr' \
-               'port net rule' 'slice orientation' 'channel cells'
+# The check must reject a copy with one fault planted for each of eight
+# checks, on exactly those eight
+UNIT_FAULTS := 'pin sides' 'north pin pitch' 'south pins off M7 straps' 'north pin grid' \
+               'south bus access1_addr' 'port net rule' 'slice orientation' 'channel cells'
 unit-floorplan-check-test:
 	mkdir -p $(UNIT_CASES)
 	GOOD_ODB=$(UNIT_FLOORPLAN_ODB) BAD_ODB=$(UNIT_CASES)/bad_unit.odb \
+	    PORT_PIN_GRID=$$(sed -n 's/^export PORT_PIN_GRID *= *//p' flow/tcu/config.mk) \
 	    openroad -no_init -exit tests/cases/floorplan_bad_unit.tcl > $(UNIT_CASES)/bad_unit.log 2>&1
 	! python3 scripts/check_floorplan.py --level tcu --stage floorplan --odb $(UNIT_CASES)/bad_unit.odb \
 	    --config flow/tcu/config.mk > $(UNIT_CASES)/bad_unit_check.log 2>&1
-	test "$$(grep -c '^FAIL' $(UNIT_CASES)/bad_unit_check.log)" = 7
+	test "$$(grep -c '^FAIL' $(UNIT_CASES)/bad_unit_check.log)" = 8
 	for fault in $(UNIT_FAULTS); do grep -q "^FAIL $$fault:" $(UNIT_CASES)/bad_unit_check.log || exit 1; done
 	@echo "floorplan check rejects the faulty unit: PASS"

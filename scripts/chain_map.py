@@ -233,9 +233,14 @@ def read_map(path):
             current = int(index)
             if current in chains:
                 fail(f"{path}:{number}: chain {current} given twice")
-            chains[current] = {"clock": clock, "length": int(length), "flops": []}
+            chains[current] = {"clock": clock, "length": int(length), "flops": [], "elements": []}
+        elif line.startswith("  latch ") and current is not None:
+            name = plain(line.strip()[len("latch "):].replace("\\", ""))
+            chains[current]["elements"].append(("latch", name))
         elif line.startswith("  ") and current is not None:
-            chains[current]["flops"].append(plain(line.strip().replace("\\", "")))
+            name = plain(line.strip().replace("\\", ""))
+            chains[current]["flops"].append(name)
+            chains[current]["elements"].append(("flop", name))
         else:
             fail(f"{path}:{number}: unparsed line: {line}")
     for index, chain in chains.items():
@@ -249,26 +254,39 @@ def read_map(path):
 # ----------------------------------------------------------------------------
 
 def check_chain(design, level, index, chain, start, end):
-    """Follows the stitched order through the netlist, returning inversions."""
-    flops = chain["flops"]
+    """Follows the stitched order through the netlist, returning inversions.
+    A lockup latch in the list passes its D to its Q without inversion."""
     inversions = 0
-    for flop in flops:
-        master = design.netlist.cells.get(flop)
+    for kind, name in chain["elements"]:
+        master = design.netlist.cells.get(name)
         if master is None:
-            error(f"{level} chain {index}: {flop} is not in {design.netlist.path}")
+            error(f"{level} chain {index}: {name} is not in {design.netlist.path}")
             return None
-        if not SCAN_FLOP.match(master):
-            error(f"{level} chain {index}: {flop} is a {master}, not a scan flop")
+        if kind == "flop" and not SCAN_FLOP.match(master):
+            error(f"{level} chain {index}: {name} is a {master}, not a scan flop")
+            return None
+        if kind == "latch" and not LATCH.match(master):
+            error(f"{level} chain {index}: {name} is a {master}, not a latch")
             return None
 
     expected = ("port", start, None)
-    for position, flop in enumerate(flops):
-        source, passed = design.trace(flop, "SI")
+    position = 0
+    for kind, name in chain["elements"]:
+        if kind == "latch":
+            source, passed = design.trace(name, "D")
+            if source != expected:
+                error(f"{level} chain {index}: D of lockup latch {name} comes from "
+                      f"{describe(source)}, not {describe(expected)}")
+            inversions += passed
+            expected = ("cell", name, "Q")
+            continue
+        position += 1
+        source, passed = design.trace(name, "SI")
         if source != expected:
-            error(f"{level} chain {index}: SI of flop {position + 1} ({flop}) comes from "
+            error(f"{level} chain {index}: SI of flop {position} ({name}) comes from "
                   f"{describe(source)}, not {describe(expected)}")
         inversions += passed + 1
-        expected = ("cell", flop, "QN")
+        expected = ("cell", name, "QN")
 
     source, passed = end
     if source != expected:
@@ -409,11 +427,21 @@ def main():
         chain = top_chains[k]
         end = port_source(top_design, f"scan_out[{k}]")
         inversions = check_chain(top_design, "top", k, chain, f"scan_in[{k}]", end)
-        elements = [("flop", unit_clock("top", flop), top_netlist.cells.get(flop, "-"), flop)
-                    for flop in chain["flops"]]
-        for _, clock, _, flop in elements:
-            if clock != chain["clock"]:
-                error(f"unit chain {k}: {flop} is clocked from {clock}, its chain list says {chain['clock']}")
+        elements = [(kind, unit_clock("top", name), top_netlist.cells.get(name, "-"), name)
+                    for kind, name in chain["elements"]]
+        # The clocks of the flops, in order, are those that the header lists
+        flop_clocks = []
+        for kind, clock, _, name in elements:
+            if kind == "flop" and (not flop_clocks or flop_clocks[-1] != clock):
+                flop_clocks.append(clock)
+        # A lockup latch runs on the clock of the flop before it
+        for before, element in zip(elements, elements[1:]):
+            if element[0] == "latch" and (before[0] != "flop" or before[1] != element[1]):
+                error(f"unit chain {k}: lockup latch {element[3]} is clocked from {element[1]}, "
+                      f"the flop before it from {before[1]}")
+        if ",".join(flop_clocks) != chain["clock"]:
+            error(f"unit chain {k}: its flops are clocked from {','.join(flop_clocks)} in order, "
+                  f"its chain list says {chain['clock']}")
         rows.append({"index": k, "elements": elements, "inversions": inversions, "copy": None,
                      "slice_chain": None})
 

@@ -178,12 +178,21 @@ def track_pitch(block, layer_name):
     return microns(block, layer.getPitch()) if layer else 0.0
 
 
-def check_port_pins(report, block, expected, sides, rows):
-    """Order, bands, pitch and strap clearance of the north and south pins,
-    and the wide M7 rule on their nets."""
+def check_port_pins(report, block, expected, sides, rows, grid_tracks):
+    """Order, bands, pitch, grid and strap clearance of the north and south
+    pins, and the wide M7 rule on their nets."""
     edges = {name: edge for name, edge, _ in expected if edge in ("north", "south") and sides[name][0] == edge}
     centres = pin_centres(block, edges)
     pitch = PORT_PIN_TRACKS * track_pitch(block, "M7")
+    # The pin grid: grid_tracks of M7's own pitch from its track origin
+    m7 = block.getDataBase().getTech().findLayer("M7")
+    m7_grid = block.findTrackGrid(m7)
+    if m7_grid is None or m7_grid.getNumGridPatternsX() == 0:
+        report.skip("pin grid", "M7 has no tracks")
+        grid_origin, grid_pitch = 0.0, 0.0
+    else:
+        grid_origin = microns(block, m7_grid.getGridPatternX(0)[0])
+        grid_pitch = grid_tracks * microns(block, m7.getPitchX())
     straps = strap_spans(block, "M7")
     clearance = PORT_WIRE_WIDTH_UM / 2 + PORT_WIRE_SPACING_UM
 
@@ -198,6 +207,16 @@ def check_port_pins(report, block, expected, sides, rows):
         report.check(f"{edge} pin pitch", not close,
                      f"{len(close)} of {len(steps)} steps under {pitch:.3f} um ({PORT_PIN_TRACKS} M7 tracks), "
                      f"closest {step:.3f} um between {first} and {second}")
+
+        # Every pin centre on the pin grid, through which port_access.tcl puts
+        # M7's tracks before routing
+        if grid_pitch > 0:
+            off_grid = [name for x, name in pins
+                        if abs(((x - grid_origin + grid_pitch / 2) % grid_pitch) - grid_pitch / 2) > TOLERANCE_UM]
+            report.check(f"{edge} pin grid", not off_grid,
+                         f"{len(off_grid)} of {len(pins)} pin centres off the grid of {grid_tracks} M7 tracks "
+                         f"({grid_pitch:.3f} um from x = {grid_origin:.3f} um)"
+                         + (f", e.g. {off_grid[0]}" if off_grid else ""))
 
         # Straps that cross the slice row between this edge and the spine
         row_low, row_high = rows[edge]
@@ -371,7 +390,8 @@ def reaches_exit(net):
 
 
 def next_scan_input(net, seen):
-    """The SI pin that a net reaches directly or through buffers and inverters."""
+    """The SI pin that a net reaches directly or through buffers, inverters
+    and a lockup latch between clocks (its D to its Q)."""
     frontier = [net]
     for _ in range(8):
         following = []
@@ -381,7 +401,8 @@ def next_scan_input(net, seen):
                 if iterm.getMTerm().getName() == "SI" and inst.getName() not in seen:
                     return inst
                 master = inst.getMaster().getName()
-                if iterm.isInputSignal() and master.startswith(("BUF", "INV", "HB")):
+                through_latch = iterm.getMTerm().getName() == "D" and re.match(r"^D[HL]Lx", master)
+                if iterm.isInputSignal() and (master.startswith(("BUF", "INV", "HB")) or through_latch):
                     for output in inst.getITerms():
                         if output.isOutputSignal() and output.getNet() is not None:
                             following.append(output.getNet())
@@ -626,7 +647,7 @@ def check_top(report, block, settings, slice_lengths, stage):
                  + (f", e.g. {wrong[0][0]} wanted {wrong[0][1]}, found {sides[wrong[0][0]][0]}" if wrong else ""))
     rows = {"north": (min(b[1] for b in north), max(b[3] for b in north)),
             "south": (min(b[1] for b in south), max(b[3] for b in south))}
-    check_port_pins(report, block, expected, sides, rows)
+    check_port_pins(report, block, expected, sides, rows, int(settings.get("PORT_PIN_GRID", "1")))
 
     check_common(report, block, settings, TOP_TOP_LAYER, slice_lengths, stage)
 

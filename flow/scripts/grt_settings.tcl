@@ -97,6 +97,15 @@ if {[info exists ::env(SLICE_ROW_OBSTRUCTIONS)] && $::env(SLICE_ROW_OBSTRUCTIONS
     }
 }
 
+# Edge pin access: M7 tracks through the pins' centres and M8 closed over the
+# pins (port_access.tcl). After the slice row obstructions, which are made
+# only on a database without obstructions.
+if {[info exists ::env(PORT_PIN_ACCESS)] && $::env(PORT_PIN_ACCESS)} {
+    source [file join [file dirname [info script]] port_nets.tcl]
+    source [file join [file dirname [info script]] port_access.tcl]
+    port_pin_access
+}
+
 # Scan links
 # The stage's repair keeps ROUTE_HOLD_SLACK_MARGIN for every endpoint but the
 # scan links, which grt_scan_links.tcl repairs at their own margin afterwards.

@@ -200,8 +200,11 @@ proc port_first_cells {spine_low spine_high} {
             if {$inst eq "NULL"} {
                 continue
             }
+            # Only the pin net is held here: a held output buffer blocks the
+            # buffer that repair puts ahead of it (RSZ-3006), and a held cell
+            # cannot take the output driver (ODB-0368). The cells are held at
+            # their size from global routing on (port_cells_dont_touch).
             [$bterm getNet] setDoNotTouch 1
-            $inst setDoNotTouch 1
             if {[$inst isFixed]} {
                 continue
             }

@@ -11,6 +11,15 @@ set ::die [$block getDieArea]
 set m7 [$tech findLayer M7]
 lassign [[$block findTrackGrid $m7] getGridPatternX 0] ::track_origin track_count ::track_pitch
 set ::pitch [expr {$::env(PORT_PIN_TRACKS) * $::track_pitch}]
+# Every pin centre lies on one grid of PORT_PIN_GRID tracks from the track
+# origin, so that M7's tracks can be put through all of them at that pitch
+# (port_access.tcl): the bands start on that grid and step over the straps
+# by it.
+set grid_tracks [expr {[info exists ::env(PORT_PIN_GRID)] ? $::env(PORT_PIN_GRID) : 1}]
+if {$::env(PORT_PIN_TRACKS) % $grid_tracks} {
+    utl::error FLW 961 "PORT_PIN_TRACKS is not a multiple of PORT_PIN_GRID."
+}
+set ::grid_pitch [expr {$grid_tracks * $::track_pitch}]
 set half_width [expr {round($::env(PORT_NET_WIDTH) * $dbu / 2)}]
 set ::clearance [expr {$half_width + round($::env(PORT_NET_SPACING) * $dbu)}]
 set pin_length [expr {round($::env(PORT_PIN_LENGTH) * $dbu)}]
@@ -79,7 +88,7 @@ proc band_tracks {first slots} {
             continue
         }
         while {![track_free $x]} {
-            set x [expr {$x + $::track_pitch}]
+            set x [expr {$x + $::grid_pitch}]
         }
         if {$x > [$::die xMax] - $::pitch} {
             utl::error FLW 941 "Pin band runs past the die edge."
@@ -114,12 +123,12 @@ foreach edge {north south} {
     # slices' columns, and found again once its span with the skipped straps
     # is known.
     set centre [expr {([$::die xMin] + [$::die xMax]) / 2}]
-    set first [expr {$::track_origin + round(double($centre - $::track_origin) / $::track_pitch) * $::track_pitch}]
+    set first [expr {$::track_origin + round(double($centre - $::track_origin) / $::grid_pitch) * $::grid_pitch}]
     for {set pass 0} {$pass < 3} {incr pass} {
         set tracks [band_tracks $first $slots]
         set span [expr {[lindex $tracks end] - [lindex $tracks 0]}]
         set first [expr {$centre - $span / 2}]
-        set first [expr {$::track_origin + round(double($first - $::track_origin) / $::track_pitch) * $::track_pitch}]
+        set first [expr {$::track_origin + round(double($first - $::track_origin) / $::grid_pitch) * $::grid_pitch}]
     }
     set tracks [band_tracks $first $slots]
 

@@ -98,6 +98,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M8
 export GRT_LAYER_ADJUSTMENTS = M8 0.5
 export SLICE_ROW_OBSTRUCTIONS = 1
+# At each edge pin the detailed router took an access point beside the pin's
+# centre and stepped up to M8, and global routing sent port nets sideways on
+# M6 between the die edge and the slice rows (run top_m8: 2,054 markers with
+# the port nets routed alone). The pins' centres lie on a grid of three M7
+# tracks, M7's tracks are put through them at that pitch (0.192 um), M8 is
+# closed over the pins, and each port net's guide is its pin's M7 column
+# (port_access.tcl, design review row I15).
+export PORT_PIN_ACCESS  = 1
+export PORT_PIN_GRID    = 3
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_settings.tcl
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -113,6 +123,10 @@ export SCAN_EXCLUDE     = scan_out*
 export SCAN_FIRST_CHAIN = 64
 export SCAN_CHAIN_COUNT = 4
 export SCAN_AVOID_END   = *first_sync_reg*
+# The four chains are cut to equal counts over both clocks, so one of them
+# passes from clk to pclk through a lockup latch (scan_stitch.tcl), the
+# latch of the RTL's lockup_latch.
+export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Placement

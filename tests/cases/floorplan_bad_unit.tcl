@@ -1,10 +1,11 @@
 # ============================================================================
-# floorplan_bad_unit.tcl  Unit floorplan with seven planted faults
+# floorplan_bad_unit.tcl  Unit floorplan with eight planted faults
 # ============================================================================
 # Writes a copy of a unit floorplan with one fault for each of the checks
-# "pin sides", "north pin pitch", "south pins off M7 straps", "south bus
-# access1_addr", "port net rule", "slice orientation" and "channel cells".
-# check_floorplan.py must fail the copy on exactly these seven.
+# "pin sides", "north pin pitch", "south pins off M7 straps", "north pin
+# grid", "south bus access1_addr", "port net rule", "slice orientation" and
+# "channel cells". check_floorplan.py must fail the copy on exactly these
+# eight.
 
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
@@ -75,8 +76,10 @@ set west_pin tdo
 lassign [pin_box $west_pin] layer x0 y0 x1 y1
 move_pin $west_pin 0 [list [expr {[$die xMax] - ($x1 - $x0)}] $y0 [$die xMax] $y1]
 
-# North pin two tracks from its neighbour
-# The pin stays between the bits around it, so only the pitch is wrong.
+# North pin one pin-grid step from its neighbour
+# The pin stays between the bits around it and on the pin grid, so only the
+# pitch is wrong.
+set grid [expr {$::env(PORT_PIN_GRID) * $track_pitch}]
 set north [edge_pins north]
 set pitch [expr {[lindex $north 1 0] - [lindex $north 0 0]}]
 for {set i 1} {$i < [llength $north] - 1} {incr i} {
@@ -88,15 +91,17 @@ for {set i 0} {$i < [llength $north] - 2} {incr i} {
     lassign [lindex $north [expr {$i + 1}]] x_mid name
     lassign [lindex $north [expr {$i + 2}]] x_high
     if {$x_mid - $x_low == $pitch && $x_high - $x_mid == $pitch} {
-        move_pin $name [expr {$x_low + 2 * $track_pitch}]
+        move_pin $name [expr {$x_low + $grid}]
         set pitch_pin $name
         break
     }
 }
 
-# South pin one track beside a strap
-# The first pin past a strap moves to the track next to its edge, which
-# keeps the strap between it and the pin before.
+# South pin beside a strap
+# The first pin past a strap moves to the last point of the pin grid closer
+# to the strap than a port wire's clearance, which keeps it on the grid and
+# after the pin before.
+set clearance [expr {round(0.152 * $dbu)}]
 set south [edge_pins south]
 set strap_pin ""
 for {set i 1} {$i < [llength $south] && $strap_pin eq ""} {incr i} {
@@ -105,13 +110,19 @@ for {set i 1} {$i < [llength $south] && $strap_pin eq ""} {incr i} {
     foreach strap $straps {
         lassign $strap strap_low strap_high
         if {$strap_low > $x_before && $strap_high < $x} {
-            set track [expr {$track_origin + (($strap_high - $track_origin) / $track_pitch + 1) * $track_pitch}]
+            set limit [expr {$strap_high + $clearance - 1}]
+            set track [expr {$track_origin + (($limit - $track_origin) / $grid) * $grid}]
             move_pin $name $track
             set strap_pin $name
             break
         }
     }
 }
+
+# Last north pin one track east, off the pin grid: its step from the pin
+# before grows by a track, so pitch and band stay as they were.
+set grid_pin [lindex [edge_pins north] end 1]
+move_pin $grid_pin [expr {[pin_x $grid_pin] + $track_pitch}]
 
 # Two bits of access1_addr swapped
 # The pair is taken from the middle of the bus, away from the moved pin.
@@ -160,5 +171,5 @@ foreach inst [$block getInsts] {
     }
 }
 
-utl::report "Faults: $west_pin east, $pitch_pin pitch, $strap_pin on a strap, $first and $second swapped, rule, slice 5, tap cell"
+utl::report "Faults: $west_pin east, $pitch_pin pitch, $strap_pin on a strap, $grid_pin off the grid, $first and $second swapped, rule, slice 5, tap cell"
 write_db $::env(BAD_ODB)
