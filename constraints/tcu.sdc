@@ -210,9 +210,8 @@ if {$mode ni {shift capture}} {
 }
 
 # Scan data at speed
-# The pclk chain's scan_in and scan_out are timed against clk, as all scan
-# ports are, so the exceptions below name clk and leave that chain's ends to
-# the crossing bounds above.
+# Scan ports are timed against clk. The chain that ends on pclk flops leaves
+# its scan_out end to the crossing bounds above.
 if {$mode ne "shift"} {
     # scan_in drives only SI pins, of the top chains and through the slices'
     # scan_in pins, and an SDFH flop loads SI only while SE is high. scan_en
@@ -220,16 +219,10 @@ if {$mode ne "shift"} {
     # hold checks stay.
     set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks clk]
 
-    # The top's own chains exist only once the flow has stitched them, and
-    # scan_in[64] to scan_in[67] are unread in the synthesized netlist.
-    set top_chains [get_pins -quiet -of_objects [get_nets -quiet {scan_in[64] scan_in[65] scan_in[66] scan_in[67]}]]
-    if {[llength $top_chains]} {
-        # One top chain feeds the pclk flops. Its crossing bound of one core
-        # period would count from the half-period scan budget, though at
-        # speed the SI pins load nothing. It is bounded by the pclk period
-        # instead, the rate at which the chain shifts.
-        set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks pclk] 10000
-    }
+    # No scan_in reaches a pclk flop: the top chain that takes the pclk flops
+    # starts on clk flops and passes to pclk through a lockup latch
+    # (specification, section 9.7), so the bound that scan_in once had
+    # towards pclk matched no path and is gone.
 
     # The scan budgets apply in shift mode only, and at speed no register or
     # tester strobe samples scan_out (interface specification, section 1.1).

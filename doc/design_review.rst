@@ -431,3 +431,41 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
      - Only the pin nets are held at placement; the cells are held from global routing on
        (port_cells_dont_touch), as that change meant.
      - Unit placement of run top_access ends without error.
+   * - I18
+     - Row I13 let the unit's routers reach M8, where the requirements keep M8 and M9 for the
+       supply and route the top's signals on M1 to M7. Sign-off's routing check on the first
+       routed unit of the pin grid (run top_access) found 152 nets with M8 wires: 142 inside
+       the spine, 7 west port nets and 3 south port nets near the spine edge.
+     - High
+     - The repair round routes every net with an M8 wire again on M2 to M7: edge port nets on
+       their pin's M7 column, the others on guides with M8 moved to M6 (``top_eco.tcl``). The
+       flow itself still routes up to M8, for the reason of row I13; closing M8 to signals
+       from global routing on is not tried on the pin grid.
+     - Sign-off's routing check after the repair round.
+   * - I19
+     - ``global_connect`` skips dont_touch cells (ODB-0383). The edge-pin cells are held from
+       global routing on, before any global connection of the flow reached them, so their 532
+       supply pins stayed open; sign-off's grid check failed and its drop analysis could not
+       run.
+     - High
+     - The repair round releases held cells with open supply pins for the connection, holds
+       them again, and stops if any supply pin stays open. The flow's own stage is not
+       changed in this build.
+     - Sign-off's grid and IR checks after the repair round.
+   * - I20
+     - The RTL ties scan_out[64] to [67] low. Stitching moves those ports onto the top chains
+       and left the tie cells and their buffers driving nets that kept the ports' names, so a
+       netlist written from the database drives each port from both (sign-off's structure
+       check: drivers that can fight; the chain map refuses the netlist's assigns).
+     - High
+     - The repair round removes tie cells and the buffers and inverters on tied nets whose
+       outputs reach no load, and gives each output port's net its port's name.
+     - Sign-off's structure check and the chain map after the repair round.
+   * - I21
+     - test_mode has no input buffer: its port net runs straight to the eight slices and the
+       reset synchronizers, and reached the slices with up to 1,594 ps at SS against their
+       50 ps limit, the synchronizers' gates with up to 1,282 ps against 320 ps. Why the
+       flow's port buffering and repair left this net alone was not traced.
+     - High
+     - The repair round's design repair buffers these nets (20 buffers in 16 nets).
+     - Sign-off's electrical check after the repair round.

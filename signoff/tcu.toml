@@ -54,6 +54,13 @@ reason = """Every clk and pclk flop of the top becomes a scan flop on scan_en af
 floorplan, and after global placement chains 64 to 67 are stitched from scan_in to \
 scan_out, whose ports the RTL leaves unread and tied low."""
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = """Scan lockup latch where the top chain that takes flops of both clocks passes \
+from clk to pclk, on clk and open while clk is low (specification, section 9.7); put in \
+by scan stitching with the chains."""
+
 # The flow's hierarchical synthesis names the thread-state bits bit before
 # thread, and the probe valid register inside probe_ingress, where the RTL read
 # flat names them thread before bit and after the top net. Listed here, they
@@ -76,15 +83,16 @@ from   = [
 reason = """Request and acknowledge toggles between clk, pclk and tck, each into a \
 sync_2ff."""
 
-# The pclk chain ends at a scan_out pin. Listed ahead of the qualified data, which
-# would otherwise take that path first.
+# The chain that takes the pclk flops ends at a scan_out pin. Listed ahead of
+# the qualified data, which would otherwise take that path first.
 [[crossing]]
 scheme = "other"
 modes  = ["func", "capture", "mbist"]
 from   = ["u_apb_bridge.*"]
 to     = ["scan_out"]
-reason = """The pclk chain ends at a scan_out pin, which the SDC times against clk. The \
-pin is sampled only in shift mode, where pclk runs in phase with clk."""
+reason = """The top chain that takes the pclk flops ends on them at a scan_out pin, \
+which the SDC times against clk. The pin is sampled only in shift mode, where pclk \
+runs in phase with clk."""
 
 [[crossing]]
 scheme = "qualified"
@@ -154,7 +162,7 @@ reason = """The registers take only pwdata[3:0] under pstrb[0], and pprot is ign
 # The supply enters where each 20 um bump pad lies on the M9 straps of its net:
 # points every 2 um along each stretch of strap under the pad. They are the
 # output of scripts/bump_sources.py (make -f mk/flow.mk top-bump-sources) on
-# the floorplan of the 522.72 x 261.36 um die, and are written again when the
+# the floorplan of the 501.12 x 250.56 um die, and are written again when the
 # die or the M8 and M9 straps move.
 [power]
 mode   = "func"

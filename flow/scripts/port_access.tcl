@@ -103,8 +103,9 @@ proc port_guide_rect {x0 y0 x1 y1} {
 # Straight guides
 # Each port net with one cell pin gets its pin's M7 gcell column from the
 # pin to its cell's gcell, and M1 to M6 in the gcells around the cell. A net
-# with more cell pins keeps its global route, and is counted.
-proc port_straight_guides {} {
+# with more cell pins keeps its global route, and is counted. Given a list of
+# net names, only those nets.
+proc port_straight_guides {{only {}}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set grid [$block getGCellGrid]
@@ -119,6 +120,9 @@ proc port_straight_guides {} {
     set kept 0
     foreach bterm [concat [port_edge_bterms north] [port_edge_bterms south]] {
         set net [$bterm getNet]
+        if {[llength $only] && [$net getName] ni $only} {
+            continue
+        }
         set iterms [$net getITerms]
         if {[llength $iterms] != 1} {
             incr kept

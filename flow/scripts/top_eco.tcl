@@ -98,6 +98,91 @@ source [file join [file dirname [info script]] clock_nets.tcl]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set touched [dict create]
 remove_fillers
+
+# Unloaded tie-offs
+# The RTL ties scan_out[64] to [67] low. Scan stitching moves those ports onto
+# the last flops of the top's chains and leaves the tie cell and the buffer
+# that placement put behind it driving a net with no load, which keeps the
+# port's name; the port's own net then bears another name, and a netlist
+# written from the database drives the port from both (an assign beside the
+# buffer, which the chain map refuses). Tie cells, and buffers and inverters
+# on a tied net, whose output reaches no cell pin and no port are removed
+# with their nets, until none is left; each output port's net then takes the
+# port's name where that name is free. Other unloaded cells, such as the
+# tree's dummy loads, stay.
+proc remove_unloaded {block} {
+    set removed {}
+    while {1} {
+        # Nets that a tie cell drives, directly or through buffers and inverters
+        set tied [dict create]
+        set grown 1
+        while {$grown} {
+            set grown 0
+            foreach inst [$block getInsts] {
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(TIE|BUF|INV|HB)} $master]} {
+                    continue
+                }
+                set constant [string match TIE* $master]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $tied [[$iterm getNet] getName]]} {
+                        set constant 1
+                    }
+                }
+                if {!$constant} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $tied [[$iterm getNet] getName]]} {
+                        dict set tied [[$iterm getNet] getName] 1
+                        set grown 1
+                    }
+                }
+            }
+        }
+        set found {}
+        dict for {name _} $tied {
+            set net [$block findNet $name]
+            if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+                continue
+            }
+            set driver [lindex [$net getITerms] 0]
+            if {[$driver isOutputSignal]} {
+                lappend found [$driver getInst]
+            }
+        }
+        if {![llength $found]} {
+            break
+        }
+        foreach inst $found {
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+            lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+    }
+    set renamed 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getName] eq [$bterm getName]} {
+            continue
+        }
+        if {[$block findNet [$bterm getName]] eq "NULL"} {
+            $net rename [$bterm getName]
+            incr renamed
+        }
+    }
+    utl::report "ECO: [llength $removed] unloaded tie-off cells removed ([join $removed {, }]); $renamed output port nets renamed to their ports"
+}
 # The unit routes up to M8 (flow/tcu/config.mk), whose layer values the
 # platform lacks (top_layer_rc.tcl).
 set_routing_layers -signal M2-M8 -clock M2-M8
@@ -110,6 +195,8 @@ if {[info exists ::env(ECO_GRT_ADJUSTMENTS)]} {
 }
 read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
+# After the guides are read, which name the tie-off nets
+remove_unloaded $block
 # The incremental window drops the parasitics read above (a leaf with 89 ps
 # at SS then read under 65), so they are read again.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
@@ -478,6 +565,81 @@ dict for {name net} $touched {
 utl::report "ECO: $changed cells added, resized or moved; [dict size $touched] nets routed again"
 global_route -end_incremental
 
+# Signals off M8
+# The requirements keep M8 and M9 for the supply: the unit routes its signals
+# on M1 to M7. The flow's global and detailed routing reach M8 (design review
+# row I13), and the first routed unit of the pin grid (run top_access) left 152
+# nets with M8 wires: 142 inside the spine, 7 west port nets and 3 south port
+# nets near the spine edge. Each net with an M8 wire loses its route. An edge
+# port net takes its pin's M7 column as its guide (port_access.tcl); every other
+# net's guides have M8 moved to M6, the next horizontal layer, which the spine
+# uses at about 16%, since the router refuses a guide above its top layer on
+# any net (DRT-0155). Detailed routing then stops at M7.
+proc m8_signal_nets {block} {
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {1} {
+            set op [$decoder next]
+            if {$op == 12} {
+                break
+            }
+            if {$op in {4 5 8} && [[$decoder getLayer] getName] eq "M8"} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}
+source [file join [file dirname [info script]] port_nets.tcl]
+source [file join [file dirname [info script]] port_access.tcl]
+set edge_nets {}
+foreach bterm [concat [port_edge_bterms north] [port_edge_bterms south]] {
+    lappend edge_nets [[$bterm getNet] getName]
+}
+set m8_nets [m8_signal_nets $block]
+set m8_edge {}
+foreach net $m8_nets {
+    odb::dbWire_destroy [$net getWire]
+    if {[$net getName] in $edge_nets} {
+        lappend m8_edge [$net getName]
+    } else {
+        dict set touched [$net getName] $net
+    }
+}
+if {[llength $m8_edge]} {
+    port_straight_guides $m8_edge
+}
+set tech [ord::get_db_tech]
+set m6 [$tech findLayer M6]
+set moved_guides 0
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        set via [[$guide getViaLayer] getName]
+        if {"M8" ni [list $layer $via]} {
+            continue
+        }
+        set box [$guide getBox]
+        set new_layer [expr {$layer eq "M8" ? $m6 : [$guide getLayer]}]
+        set new_via [expr {$via eq "M8" ? $m6 : [$guide getViaLayer]}]
+        if {$layer eq "M7" && $via eq "M8"} {
+            set new_layer $m6
+            set new_via [$guide getLayer]
+        }
+        odb::dbGuide_destroy $guide
+        odb::dbGuide_create $net $new_layer $new_via $box 0
+        incr moved_guides
+    }
+}
+utl::report "ECO: [llength $m8_nets] nets with M8 wires routed again, [llength $m8_edge] of them edge port nets on their pin's column; $moved_guides guides moved from M8 to M6"
+set_routing_layers -signal M2-M7 -clock M2-M7
+
 # Detailed route of the touched nets, then fill
 detailed_route -output_drc $::env(ECO_REPORT)/eco_route_drc.rpt -verbose 1
 set fill_cells {}
@@ -487,8 +649,43 @@ foreach vt {L R} {
     }
 }
 filler_placement $fill_cells
+# global_connect skips dont_touch cells (ODB-0383). The edge-pin cells are held
+# from global routing on (port_cells_dont_touch), before any global_connect of
+# the flow has reached them, so their supply pins stayed open (sign-off's grid
+# check on the first routed unit: 532 pins). They are released for the
+# connection and held again.
+set held {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend held $inst
+            $inst setDoNotTouch 0
+            break
+        }
+    }
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+set open 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open
+        }
+    }
+}
+utl::report "ECO: supplies connected on [llength $held] held cells; $open supply pins open"
+if {$open} {
+    utl::error FLW 963 "$open supply pins are on no net after global_connect."
+}
 check_placement
+set left [llength [m8_signal_nets $block]]
+utl::report "ECO: $left signal nets with M8 wires after the route"
 write_db $::env(ECO_OUTPUT)
 
 # Figures on the flow's extraction of the result, which reads lower clock

@@ -1,0 +1,93 @@
+Unit with edge-pin access on the pin grid and equal top chains (top_access)
+==========================================================================
+
+1. Run
+------
+
+The unit of SIG_BITS = 96 was built again from its floorplan with the flow of commit e6183b0, as
+FLOW_VARIANT base with the ORFS stages run one by one (``do-floorplan``, ``do-place``, ``do-cts``,
+``do-5_1_grt``, ``do-5_2_route`` and the rest, with the unit's configuration), on 14 threads at
+every stage, and on the routed slice's views (run slice_modes) from the floorplan on. Synthesis
+was that of run top_m8 (its inputs unchanged). The changes against run top_m8 (design review rows
+I15 to I17):
+
+* every north and south pin centre stands on a grid of three M7 tracks (0.192 um from the track
+  origin at 0.016 um), and the bands step over the straps by that grid;
+* before global routing, M7's tracks are made again at 0.192 um through the pins' centres and M8
+  is closed over each pin, 0.8 um wide and 2 um into the die (``port_access.tcl``);
+* before detailed routing, each port net with one cell pin gets its pin's M7 gcell column down to
+  its cell as its guide, and M1 to M6 around the cell (266 of 267; ``clk`` feeds two cells and
+  keeps its global route);
+* the top's four chains are cut to equal counts over both clocks, one passing from clk to pclk
+  through a DLLx1 lockup latch (``scan_stitch.tcl``);
+* the edge-pin cells are no longer held at placement.
+
+2. Failures met and their fixes
+-------------------------------
+
+==============================  ===================================================  ===========================================
+Stage, failure                  Cause                                                Fix
+==============================  ===================================================  ===========================================
+Resize, ODB-0368 on output653   Commit f27208a made the edge-pin cells dont_touch    Only the pin nets are held at placement;
+                                where they are placed, before the output driver is   the cells from global routing on, as
+                                swapped in. Run top_m8 had been placed before that   f27208a meant (row I17)
+                                commit, so the fault had not shown.
+Resize, RSZ-3006 on net734      With the swap put first, the held output buffer      As above
+                                blocked the buffer that repair puts ahead of it
+                                (seen in run pinplan)
+Unit placement check, scan      Whole chains per clock: three clk chains of 512      Chains of equal counts over both clocks,
+chain balance: longest 512,     flops, one pclk chain of 56; the slice chains of     a lockup latch where one passes from clk
+mean 478.7 (limit 1.05 x mean)  SIG_BITS = 96 lowered the mean (row I16)             to pclk: 398, 398, 397 and 398 flops;
+                                                                                     longest 484 (a slice chain)
+==============================  ===================================================  ===========================================
+
+3. Floorplan, placement and global route
+----------------------------------------
+
+* Pins: 83 north from x = 222.160 to 279.376 um and 184 south from 185.872 to 313.360 um, at a
+  0.576 um pitch, every centre on the 0.192 um grid. ``make -f mk/checks.mk unit-floorplan-check``
+  on the pin placement and ``make -f mk/flow.mk top-floorplan-check`` on the placed unit pass (the
+  latter: 68 chains, longest 484, mean 478.7); the faulty plan with eight planted faults fails on
+  exactly those eight.
+* Global route: M7 at 0.192 um gives global routing 989,559 of M7 against 1,657,956 at 0.064 um;
+  M7's demand fell from 104,897 to 52,592, since a port net now counts one track. The first route
+  overflowed and cleared it in 4 extra iterations: 0 overflow on every layer, no GRT-0273. Setup
+  repair met its 20 ps margin (+20.6 ps, 8 buffers); hold repair put in 518 buffers at the 20 ps
+  margin (worst -22.1 ps before, on ``u_thread_state/held_ts``), then 95 on scan links at 10 ps;
+  shift hold needed none (+51.2 ps at SS, +20.2 ps at FF).
+
+4. Detailed route
+-----------------
+
+First pass (37 minutes 49 seconds on 14 threads): 9,305 markers against 11,510 in run top_m8. On
+M7 14 (1,846 in the same pass of top_m8: Rect Only 792, Metal Spacing 537, Short 516), on M8
+296 (801: Short 219 against 228, Min Step 55 against 527, Metal Spacing 22 against 46), the rest on M2 to M6 and their vias in the spine: eolKeepOut 2,625,
+Short 1,076, Recheck 954 and EOL 532 on M2 lead.
+
+=============  =====  =====  ====  =====  ====  =====  ====  =====  ====  =====  ====  =====
+Class          M1     M2     V2    M3     V3    M4     V4    M5     V5    M6     M7    M8
+=============  =====  =====  ====  =====  ====  =====  ====  =====  ====  =====  ====  =====
+CutSpcTbl      0      0      0     0      109   0      73    0      42    0      0     0
+EOL            0      532    0     118    0     85     0     2      0     0      1     0
+Metal Spacing  33     222    0     485    0     207    0     17     0     9      2     22
+Min Step       0      0      0     0      0     0      0     0      0     0      0     55
+Recheck        0      954    0     694    0     198    0     65     0     24     3     0
+Short          0      1,076  33    207    6     225    6     26     11    86     2     219
+eolKeepOut     0      2,625  0     413    0     382    0     15     0     15     6     0
+=============  =====  =====  ====  =====  ====  =====  ====  =====  ====  =====  ====  =====
+
+The route converged in seven passes, 2 hours 15 minutes for the stage on 14 threads:
+
+=====  ========  ========  ============================================================
+Pass   Markers   Minutes   Remarks
+=====  ========  ========  ============================================================
+0      9,305     37.8      classes above
+1      1,713     52.4      M7 2, M8 105 (Short 54, Min Step 37, Metal Spacing 14)
+2      1,277     16.2      M7 2, M8 27; eolKeepOut 372 on M2 leads
+3      55        9.7       M7 1 (Metal Spacing), none on M8
+4      7         9.1
+5      7         0.8
+6      0         6.8
+=====  ========  ========  ============================================================
+
+Fill, final report and GDS followed (``do-5_3_fillcell`` to ``do-gds``, 3 minutes).
