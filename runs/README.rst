@@ -215,6 +215,16 @@ detailed routing.
      - 11,510 after the first pass, 5,872 after the second (4,313 on M7 and M8)
      - slices and the spine of a 501.12 x 250.56 die
      - top_m8.rst, sections 5 and 6
+   * - base, pins on a three-track grid, straight port guides, equal top chains (e6183b0)
+     - tcu
+     - detailed route, 0 violations after seven passes; sign-off without the DRC deck; repair
+       round in its detailed route at the record
+     - +1.1 at SS, sign-off (every mode; TT +195.7, FF +292.4)
+     - +5.7 at FF, +20.2 at SS, every mode, sign-off
+     - 0; rule kept on all 267 port nets
+     - 9,305 after the first pass, 0 after the seventh
+     - slices and the spine of a 501.12 x 250.56 die; 21,899 placed cells at the top
+     - top_access.rst
 
 2. Other records
 ----------------

@@ -91,3 +91,58 @@ Pass   Markers   Minutes   Remarks
 =====  ========  ========  ============================================================
 
 Fill, final report and GDS followed (``do-5_3_fillcell`` to ``do-gds``, 3 minutes).
+
+5. Sign-off of the routed database
+----------------------------------
+
+``signoff run signoff/tcu.toml --only`` every check but the DRC deck (out tcu_nodrc, ``-j 8``) ran
+on the routed database of commit e6183b0, and the DRC deck in a run of its own (out tcu_drc,
+``-j 4``) beside it. tcu_nodrc ended SIGNOFF FAIL with 21 checks passed:
+
+=================================  ==============================================================
+Figure                             tcu_nodrc on top_access
+=================================  ==============================================================
+Setup WNS, func / capture / mbist  SS +1.1, TT +195.7, FF +292.4 ps
+Setup WNS, shift                   SS +2,684 ps
+Hold WNS, every mode               SS +20.2, TT +14.8, FF +5.7 ps
+Port skew, clk, SS / TT / FF       44.1 / 42.3 / 42.0 ps (limit 58.8), 0 of 296 registers over
+Clock-pin slew at TT               28.8 ps (limit 60)
+Slew                               21 pins over at SS: test_mode at the slice pins (up to
+                                   1,594 ps against 50) and the reset synchronizers' test_mode
+                                   gates (up to 1,282 ps against 320); no north or south port net
+Power of the workload, TT          111.0 mW (the eight slices 106.6 mW from their own run)
+Bench, coverage, mutants           pass; lines 99.8%, branches 99.3%, mutants 90%, control 85%
+Equivalence, RTL, gate simulation  pass
+=================================  ==============================================================
+
+Failed checks and their causes:
+
+==============================================  ==============================================  =====================================
+Check, item                                     Cause                                           Fix
+==============================================  ==============================================  =====================================
+routing, top_layer: 152 nets above M7           The flow routes up to M8 (row I13); the         Repair round: each net with an M8
+                                                requirements keep M8 for the supply. 142 nets   wire routed again on M2 to M7 (I18)
+                                                in the spine, 7 west and 3 south port nets
+grid, pins: 532 supply pins on no net; ir:      global_connect skips dont_touch cells           Repair round: held cells released
+not run                                         (ODB-0383); the edge-pin cells are held from    for the connection (I19)
+                                                global routing on
+structure, drivers: scan_out[64] to [67]        Tie cells and their buffers left driving nets   Repair round: such cells removed,
+                                                that kept the ports' names                      port nets renamed (I20)
+structure, latch: scan_lockup_67_0              The top's lockup latch was not listed           [[allow]] in signoff/tcu.toml
+electrical, slew (open under its pending row)   test_mode has no input buffer                   Repair round's design repair (I21)
+exceptions: set_max_delay at tcu.sdc:231        scan_in no longer reaches a pclk flop           Exception removed
+clocks, pending/port_skew                       Nothing fails under the pending row             Row removed
+record                                          runs/signoff.csv has no unit row                A recording run, once the rest passes
+==============================================  ==============================================  =====================================
+
+6. Repair round
+---------------
+
+The repair round (``flow/scripts/top_eco.tcl`` with the settings of ``make top-eco``, on 6
+threads, timed on tcu_nodrc's extraction) started from the routed database: before it, the worst
+of SS and FF read setup +1.1 ps and hold +5.7 ps in the flow's mode. It removed the 8 tie-off
+cells, renamed the 4 port nets, buffered 16 nets for slew (20 buffers), put in 401 hold buffers
+at its 15 ps margin, spaced 3 clock nets above late port registers, and routed again 2,089 nets
+whose cells changed and 144 nets with M8 wires (4 of them edge port nets on their pin's
+column; 921 guides moved from M8 to M6). Its detailed route was in its first pass at this
+record (2,862 markers at 30%), so the round's database is not part of this record.
