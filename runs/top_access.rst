@@ -115,6 +115,18 @@ Bench, coverage, mutants           pass; lines 99.8%, branches 99.3%, mutants 90
 Equivalence, RTL, gate simulation  pass
 =================================  ==============================================================
 
+tcu_drc ended SIGNOFF FAIL on the deck alone: 33 markers of M8.S.5 (spacing between two M8 wires
+when one edge is 80 to 120 nm long) in the spine, such as at (240.40, 119.72) um, where signal
+wires run on M8; the deck ran on 266 of the die's 1,326 windows in 96 minutes, and 164,519 markers
+in 25 rules that stock blocks break too are not judged.
+
+``make flat-timing`` on the same database: the unit's 8 sessions fail, each on 4 partly annotated
+nets (scan_out[64] to [67], whose nets do not bear their ports' names), func and mbist at SS also
+on setup, -3.8 ps on one path from the clk reset synchronizer into slice 7's reset register
+through about 900 ps of buffers (sign-off with the slice views reads +1.1 ps on the top's worst
+path). Hold passes in every class (+1.8 ps at FF inside a slice, +5.7 ps at the top, +45.4 ps
+into the slices). On SIG_BITS = 144 the worst flat setup was -72.1 ps into slice 4.
+
 Failed checks and their causes:
 
 ==============================================  ==============================================  =====================================
