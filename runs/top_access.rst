@@ -1,5 +1,5 @@
 Unit with edge-pin access on the pin grid and equal top chains (top_access)
-==========================================================================
+===========================================================================
 
 1. Run
 ------
