@@ -49,6 +49,26 @@ create_clock -name tck -period 20000.0 [get_ports tck]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# Slice clock pins. The slice's Liberty views give its setup arcs at nominal
+# delay: write_timing_model leaves out the 5% derates on the slice's own clock
+# insertion and input paths, which flat timing counts. On run top_access the
+# views read +23.7 ps at SS into slice 7's rst_n where flat timing read -3.8 ps,
+# 27.5 ps apart; 5% of the slice's nominal insertion (337 ps) and of that
+# input's path to its register (196 ps through seven hold buffers, the slice's
+# longest input path) comes to 26.6 ps. Where the slice is read as a view, each
+# slice clock pin therefore takes 30 ps more setup uncertainty than the clock.
+# Flat timing, where the slice is hierarchical, counts the derates itself and
+# gets none. Hold keeps the clock's uncertainty (Albite-TCU Specification,
+# section 9.6).
+foreach slice [get_cells -quiet g_slice*] {
+    if {![get_property $slice is_hierarchical]} {
+        set clock_pin [get_pins -of_objects $slice -filter "name == clk"]
+        set_clock_uncertainty -setup 65 $clock_pin
+        # A pin's uncertainty replaces the clock's for both checks.
+        set_clock_uncertainty -hold 10 $clock_pin
+    }
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -469,3 +469,15 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
      - High
      - The repair round's design repair buffers these nets (20 buffers in 16 nets).
      - Sign-off's electrical check after the repair round.
+   * - I22
+     - The slice's Liberty views give its setup and hold arcs at nominal delay, without the 5%
+       derates on the slice's own clock insertion and input paths. On run top_access the views
+       read +23.7 ps at SS into slice 7's rst_n, where flat timing read -3.8 ps: 27.5 ps
+       apart, against 26.6 ps from 5% of the slice's insertion (337 ps) and of that input's
+       path (196 ps). The unit's repair and sign-off therefore left the path unrepaired.
+     - High
+     - The unit's constraints give each slice clock pin, where the slice is a view, 30 ps more
+       setup uncertainty than its clock (specification section 9.6), so that repair and
+       sign-off see the path. Hold keeps 10 ps; the hold side of the gap is left to flat timing.
+     - Flat timing after the repair round (make flat-timing); the views read -6.3 ps on that
+       path before the round.

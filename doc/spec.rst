@@ -874,6 +874,17 @@ flat session at its corner. Registers inside the slices and the SRAMs are left o
 as they are macros in the unit's sign-off. Each session reports the reference that it used and
 fails when the reference is not that register.
 
+The slice's views give its setup and hold arcs at nominal delay: write_timing_model leaves out the
+5% derates on the slice's own clock insertion and on its input paths, which flat timing counts. At
+SS the slice's nominal insertion is about 337 ps and its longest input path, rst_n to its register
+through seven hold buffers, about 196 ps, so a view's setup arc can be up to 0.05 x (337 + 196) =
+26.6 ps optimistic; on run top_access the views read +23.7 ps into slice 7's rst_n where flat
+timing read -3.8 ps. The unit's constraints therefore give each slice clock pin, where the slice is
+read as a view, 30 ps more setup uncertainty than its clock (65 ps), which the unit's repair and
+sign-off both see. Hold keeps the clock's 10 ps: the same derates make a view's hold arc up to
+about 0.05 x (337 + 196) ps optimistic too, which flat timing covers (hold into the slices +45.4 ps
+at FF on run top_access).
+
 9.7 Scan chain balance
 ----------------------
 
