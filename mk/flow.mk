@@ -184,6 +184,8 @@ top-final: top-route
 # the parasitics of a sign-off run of the routed database (ECO_PARASITICS,
 # for example from signoff run --only parasitics), so it runs after one.
 # ECO_GRT_ADJUSTMENTS repeats the unit configuration's GRT_LAYER_ADJUSTMENTS.
+# ECO_DRT_END_ITER bounds the round's detailed route at ten passes (the
+# flow's route of run top_access converged in seven).
 # The hold margin is 5 ps: on run top_access the round's worst hold slack
 # before repair (+5.7 ps at FF, a scan input) equalled sign-off's, so the
 # margin has no gap between the two to cover, and a margin of 15 ps added 401
@@ -196,7 +198,7 @@ top-eco:
 	ECO_INPUT=$(TOP_RESULTS)/6_1_fill_pre_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/6_1_fill.odb ECO_GUIDES=$(TOP_RESULTS)/route.guide \
 	    ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
 	    ECO_SDC=constraints/tcu.sdc ECO_VIEWS=$(SLICE_VIEWS) ECO_REPORT=$(TOP_REPORTS)/eco \
-	    ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=65 ECO_CLOCK_GROUP=20 ECO_CLOCK_LATE=40 ECO_CLOCK_SPAN=60 ECO_GRT_ADJUSTMENTS='M8 0.5' ECO_DONT_USE='$(FLOW_DONT_USE)' \
+	    ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=65 ECO_CLOCK_GROUP=20 ECO_CLOCK_LATE=40 ECO_CLOCK_SPAN=60 ECO_GRT_ADJUSTMENTS='M8 0.5' ECO_DRT_END_ITER=10 ECO_DONT_USE='$(FLOW_DONT_USE)' \
 	    FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP_REPORTS)/eco.log 2>&1 || { tail -20 $(TOP_REPORTS)/eco.log; exit 1; }
 	grep '^ECO\|^worst slack' $(TOP_REPORTS)/eco.log

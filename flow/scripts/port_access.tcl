@@ -103,9 +103,12 @@ proc port_guide_rect {x0 y0 x1 y1} {
 # Straight guides
 # Each port net with one cell pin gets its pin's M7 gcell column from the
 # pin to its cell's gcell, and M1 to M6 in the gcells around the cell. A net
-# with more cell pins keeps its global route, and is counted. Given a list of
-# net names, only those nets.
-proc port_straight_guides {{only {}}} {
+# with more cell pins keeps its global route, and is counted, unless multi is
+# 1: its column then runs to the row of the cell nearest the pin, and M1 to M6
+# cover the gcells around all its cells, so that no M7 wire of the net jogs
+# (M7 takes rectangles only, and the wide rule gives a jog a notch). Given a
+# list of net names, only those nets.
+proc port_straight_guides {{only {}} {multi 0}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set grid [$block getGCellGrid]
@@ -124,30 +127,43 @@ proc port_straight_guides {{only {}}} {
             continue
         }
         set iterms [$net getITerms]
-        if {[llength $iterms] != 1} {
+        if {[llength $iterms] == 0 || ([llength $iterms] > 1 && !$multi)} {
             incr kept
             continue
         }
         set pin [[lindex [$bterm getBPins] 0] getBBox]
-        set cell [[lindex $iterms 0] getBBox]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
         set column [expr {(([$pin xMin] + [$pin xMax]) / 2 / $xstep) * $xstep}]
-        set cell_x [expr {(([$cell xMin] + [$cell xMax]) / 2 / $xstep) * $xstep}]
-        set cell_y [expr {(([$cell yMin] + [$cell yMax]) / 2 / $ystep) * $ystep}]
+        # Cells in gcells; the column ends at the row of the nearest one
+        set xs {}
+        set ys {}
+        set cell_y {}
+        foreach iterm $iterms {
+            set cell [$iterm getBBox]
+            set x [expr {(([$cell xMin] + [$cell xMax]) / 2 / $xstep) * $xstep}]
+            set y [expr {(([$cell yMin] + [$cell yMax]) / 2 / $ystep) * $ystep}]
+            lappend xs $x
+            lappend ys $y
+            if {$cell_y eq "" || abs($y - $pin_y) < abs($cell_y - $pin_y)} {
+                set cell_y $y
+            }
+        }
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
         }
         set y0 [expr {(min([$pin yMin], $cell_y) / $ystep) * $ystep}]
         set y1 [expr {min(((max([$pin yMax], $cell_y + $ystep) + $ystep - 1) / $ystep) * $ystep, $ymax)}]
         odb::dbGuide_create $net $m7 $m7 [port_guide_rect $column $y0 [expr {$column + $xstep}] $y1] 0
-        set x0 [expr {min($cell_x, $column) - $xstep}]
-        set x1 [expr {max($cell_x, $column) + 2 * $xstep}]
-        set box [port_guide_rect $x0 [expr {$cell_y - $ystep}] $x1 [expr {$cell_y + 2 * $ystep}]]
+        set x0 [expr {min([tcl::mathfunc::min {*}$xs], $column) - $xstep}]
+        set x1 [expr {max([tcl::mathfunc::max {*}$xs], $column) + 2 * $xstep}]
+        set box [port_guide_rect $x0 [expr {[tcl::mathfunc::min {*}$ys] - $ystep}] \
+                     $x1 [expr {[tcl::mathfunc::max {*}$ys] + 2 * $ystep}]]
         foreach lower [lrange $layers 0 5] upper [lrange $layers 1 6] {
             odb::dbGuide_create $net [$tech findLayer $lower] [$tech findLayer $lower] $box 0
             odb::dbGuide_create $net [$tech findLayer $lower] [$tech findLayer $upper] $box 0
         }
         incr count
     }
-    utl::report "Straight guides on $count port nets; $kept with more than one cell pin keep their global route"
+    utl::report "Straight guides on $count port nets; $kept with more than one cell pin, or none, keep their global route"
     return $count
 }

@@ -542,6 +542,7 @@ check_placement -verbose
 # Nets whose pins were added, resized, moved or connected anew lose their
 # detailed routes.
 set changed 0
+set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -549,6 +550,7 @@ foreach inst [$block getInsts] {
         continue
     }
     incr changed
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -556,6 +558,38 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Cells that abut a changed cell in its row have their nets routed again too:
+# the first route of the round left 122 markers of M1 spacing that no pass
+# removed, where the router, keeping those nets' wires, could not move their
+# vias away from a new or moved cell's M1 pins.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCoreAutoPlaceable]} {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+}
+set neighbours 0
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+        continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x_low x_high other
+        if {$other eq $inst || $x_high < [$box xMin] || $x_low > [$box xMax]} {
+            continue
+        }
+        incr neighbours
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+utl::report "ECO: $neighbours cells abut a changed cell; their nets are routed again too"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -612,8 +646,18 @@ foreach net $m8_nets {
         dict set touched [$net getName] $net
     }
 }
-if {[llength $m8_edge]} {
-    port_straight_guides $m8_edge
+# Every edge port net routed again takes its pin's M7 column, clk too, which
+# feeds two cells: routed off M8 on global routing's guides, its wide M7 wire
+# jogged, and the round's first route gave 789 markers of M7's rectangle-only
+# rule that no later pass removed.
+set edge_routed $m8_edge
+foreach name $edge_nets {
+    if {[dict exists $touched $name] && $name ni $edge_routed} {
+        lappend edge_routed $name
+    }
+}
+if {[llength $edge_routed]} {
+    port_straight_guides $edge_routed 1
 }
 set tech [ord::get_db_tech]
 set m6 [$tech findLayer M6]
@@ -641,7 +685,14 @@ utl::report "ECO: [llength $m8_nets] nets with M8 wires routed again, [llength $
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Detailed route of the touched nets, then fill
-detailed_route -output_drc $::env(ECO_REPORT)/eco_route_drc.rpt -verbose 1
+# ECO_DRT_END_ITER bounds the passes, so that a round whose route does not
+# converge still ends with its database and its markers; sign-off then judges
+# the result.
+set route_args {}
+if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
+    lappend route_args -droute_end_iter $::env(ECO_DRT_END_ITER)
+}
+detailed_route -output_drc $::env(ECO_REPORT)/eco_route_drc.rpt -verbose 1 {*}$route_args
 set fill_cells {}
 foreach vt {L R} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
