@@ -186,6 +186,8 @@ top-final: top-route
 # ECO_GRT_ADJUSTMENTS repeats the unit configuration's GRT_LAYER_ADJUSTMENTS.
 # ECO_DRT_END_ITER bounds the round's detailed route at ten passes (the
 # flow's route of run top_access converged in seven).
+# ECO_FULL_ROUTE = 1 routes every signal net again from its guides, since the
+# router, keeping untouched nets' wires, stopped on one of them (DRT-1231).
 # The hold margin is 5 ps: on run top_access the round's worst hold slack
 # before repair (+5.7 ps at FF, a scan input) equalled sign-off's, so the
 # margin has no gap between the two to cover, and a margin of 15 ps added 401
@@ -198,7 +200,7 @@ top-eco:
 	ECO_INPUT=$(TOP_RESULTS)/6_1_fill_pre_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/6_1_fill.odb ECO_GUIDES=$(TOP_RESULTS)/route.guide \
 	    ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
 	    ECO_SDC=constraints/tcu.sdc ECO_VIEWS=$(SLICE_VIEWS) ECO_REPORT=$(TOP_REPORTS)/eco \
-	    ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=65 ECO_CLOCK_GROUP=20 ECO_CLOCK_LATE=40 ECO_CLOCK_SPAN=60 ECO_GRT_ADJUSTMENTS='M8 0.5' ECO_DRT_END_ITER=10 ECO_DONT_USE='$(FLOW_DONT_USE)' \
+	    ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=65 ECO_CLOCK_GROUP=20 ECO_CLOCK_LATE=40 ECO_CLOCK_SPAN=60 ECO_GRT_ADJUSTMENTS='M8 0.5' ECO_DRT_END_ITER=10 ECO_FULL_ROUTE=1 ECO_DONT_USE='$(FLOW_DONT_USE)' \
 	    FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP_REPORTS)/eco.log 2>&1 || { tail -20 $(TOP_REPORTS)/eco.log; exit 1; }
 	grep '^ECO\|^worst slack' $(TOP_REPORTS)/eco.log

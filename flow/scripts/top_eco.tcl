@@ -646,6 +646,22 @@ foreach net $m8_nets {
         dict set touched [$net getName] $net
     }
 }
+# With ECO_FULL_ROUTE = 1 every signal net loses its wires and the route starts
+# from the guides, as the flow's own detailed route does. The round's route
+# that kept the other nets' wires read 801 markers on wires that it had not
+# routed, where sign-off found none, and stopped in its third pass with
+# DRT-1231 on a pin of a net that it had not touched.
+if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            dict set touched [$net getName] $net
+            incr cleared
+        }
+    }
+    utl::report "ECO: full route, wires of $cleared signal nets removed"
+}
 # Every edge port net routed again takes its pin's M7 column, clk too, which
 # feeds two cells: routed off M8 on global routing's guides, its wide M7 wire
 # jogged, and the round's first route gave 789 markers of M7's rectangle-only
