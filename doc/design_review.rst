@@ -481,3 +481,15 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
        sign-off see the path. Hold keeps 10 ps; the hold side of the gap is left to flat timing.
      - Flat timing after the repair round (make flat-timing); the views read -6.3 ps on that
        path before the round.
+   * - I23
+     - The repair round's detailed route kept the wires of the nets that it did not change. It
+       then read markers on those wires that sign-off did not find on the same database (801 of
+       M7's rectangle-only rule at the port pins and 4 of M1 spacing, by the router's own check
+       of run top_access's routed database), could not remove them, and in its third pass
+       stopped on a pin of a kept net without an access point (DRT-1231).
+     - High
+     - The round removes every signal net's wires and routes from the guides
+       (ECO_FULL_ROUTE = 1), as the flow's route does, with each north and south port net on its
+       pin's M7 column and clk's column ending at its nearer cell.
+     - The round's detailed route ending at 0 violations, then sign-off's routing check and the
+       DRC deck on its database (run top_repair).

@@ -225,6 +225,18 @@ detailed routing.
      - 9,305 after the first pass, 0 after the seventh
      - slices and the spine of a 501.12 x 250.56 die; 21,899 placed cells at the top
      - top_access.rst
+   * - repair round on top_access (commits 09e0536 to 28390f5)
+     - tcu
+     - four starts without a database: stopped in the detailed route three times, the fourth
+       failed in its third pass (DRT-1231); the fifth, a full route, running at the record
+     - -6.3 before the round (slice 7's rst_n under the new slice-pin uncertainty), +16.9 after
+       its setup repair, round's estimate
+     - +5.7 at FF before the round, no hold buffer needed at 5 ps
+     - not run again (incremental global route)
+     - 6,497 after the first pass, 1,437 after the second, 674 of them on wires that the route
+       kept (M7 rectangle-only 552, M1 spacing 122)
+     - as top_access, 208 cells added, resized or moved
+     - top_repair.rst
 
 2. Other records
 ----------------
