@@ -50,6 +50,11 @@ if {$off_track} {
 if {[info exists ::env(PORT_NET_WIDTH)]} {
     source [file join [file dirname [info script]] port_nets.tcl]
     assign_port_rule
+    # global_connect skips dont_touch cells (ODB-0383), and no global
+    # connection of the flow had reached the edge-pin cells that placement
+    # put in: the first routed unit left 532 of their supply pins open. They
+    # are connected before they are held.
+    global_connect
     utl::report "Edge pin buffers kept at their size: [port_cells_dont_touch]"
     # A FIRM port cell that repair sized up before it was kept at its size
     # overlaps its neighbour, which legalizing does not move (DPL-0033 at the

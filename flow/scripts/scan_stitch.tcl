@@ -189,3 +189,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 utl::report "Lockup latches between clocks: $latches"
 close $map_file
+
+# The tie-offs that the top's scan_out ports have left (tie_offs.tcl), where
+# SCAN_TIE_OFFS is 1: the top's configuration only
+if {[info exists ::env(SCAN_TIE_OFFS)] && $::env(SCAN_TIE_OFFS)} {
+    source [file join [file dirname [info script]] tie_offs.tcl]
+    remove_unloaded $block Scan
+}

@@ -99,90 +99,6 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set touched [dict create]
 remove_fillers
 
-# Unloaded tie-offs
-# The RTL ties scan_out[64] to [67] low. Scan stitching moves those ports onto
-# the last flops of the top's chains and leaves the tie cell and the buffer
-# that placement put behind it driving a net with no load, which keeps the
-# port's name; the port's own net then bears another name, and a netlist
-# written from the database drives the port from both (an assign beside the
-# buffer, which the chain map refuses). Tie cells, and buffers and inverters
-# on a tied net, whose output reaches no cell pin and no port are removed
-# with their nets, until none is left; each output port's net then takes the
-# port's name where that name is free. Other unloaded cells, such as the
-# tree's dummy loads, stay.
-proc remove_unloaded {block} {
-    set removed {}
-    while {1} {
-        # Nets that a tie cell drives, directly or through buffers and inverters
-        set tied [dict create]
-        set grown 1
-        while {$grown} {
-            set grown 0
-            foreach inst [$block getInsts] {
-                set master [[$inst getMaster] getName]
-                if {![regexp {^(TIE|BUF|INV|HB)} $master]} {
-                    continue
-                }
-                set constant [string match TIE* $master]
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $tied [[$iterm getNet] getName]]} {
-                        set constant 1
-                    }
-                }
-                if {!$constant} {
-                    continue
-                }
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $tied [[$iterm getNet] getName]]} {
-                        dict set tied [[$iterm getNet] getName] 1
-                        set grown 1
-                    }
-                }
-            }
-        }
-        set found {}
-        dict for {name _} $tied {
-            set net [$block findNet $name]
-            if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
-                continue
-            }
-            set driver [lindex [$net getITerms] 0]
-            if {[$driver isOutputSignal]} {
-                lappend found [$driver getInst]
-            }
-        }
-        if {![llength $found]} {
-            break
-        }
-        foreach inst $found {
-            set nets {}
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                    lappend nets [$iterm getNet]
-                }
-            }
-            lappend removed "[$inst getName] ([[$inst getMaster] getName])"
-            odb::dbInst_destroy $inst
-            foreach net $nets {
-                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-                    odb::dbNet_destroy $net
-                }
-            }
-        }
-    }
-    set renamed 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getName] eq [$bterm getName]} {
-            continue
-        }
-        if {[$block findNet [$bterm getName]] eq "NULL"} {
-            $net rename [$bterm getName]
-            incr renamed
-        }
-    }
-    utl::report "ECO: [llength $removed] unloaded tie-off cells removed ([join $removed {, }]); $renamed output port nets renamed to their ports"
-}
 # The unit routes up to M8 (flow/tcu/config.mk), whose layer values the
 # platform lacks (top_layer_rc.tcl).
 set_routing_layers -signal M2-M8 -clock M2-M8
@@ -195,8 +111,11 @@ if {[info exists ::env(ECO_GRT_ADJUSTMENTS)]} {
 }
 read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
-# After the guides are read, which name the tie-off nets
-remove_unloaded $block
+# Unloaded tie-offs (tie_offs.tcl), after the guides are read, which name the
+# tie-off nets. Scan stitching now removes them as well; a unit stitched
+# before that, such as run top_access, still has them.
+source [file join [file dirname [info script]] tie_offs.tcl]
+remove_unloaded $block ECO
 # The incremental window drops the parasitics read above (a leaf with 89 ps
 # at SS then read under 65), so they are read again.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)

@@ -127,6 +127,9 @@ export SCAN_AVOID_END   = *first_sync_reg*
 # passes from clk to pclk through a lockup latch (scan_stitch.tcl), the
 # latch of the RTL's lockup_latch.
 export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_L
+# The top's own chains end on scan_out ports that the RTL ties low; stitching
+# removes the tie cells and buffers that then drive nothing (tie_offs.tcl).
+export SCAN_TIE_OFFS    = 1
 
 # ----------------------------------------------------------------------------
 # Placement
