@@ -449,8 +449,9 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
        run.
      - High
      - The repair round releases held cells with open supply pins for the connection, holds
-       them again, and stops if any supply pin stays open. The flow's own stage is not
-       changed in this build.
+       them again, and stops if any supply pin stays open. The flow's global-route stage now
+       runs ``global_connect`` before it holds the cells (seen to run on the top_access tree
+       database; no unit has been routed with it yet).
      - Sign-off's grid and IR checks after the repair round.
    * - I20
      - The RTL ties scan_out[64] to [67] low. Stitching moves those ports onto the top chains
@@ -459,13 +460,16 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
        check: drivers that can fight; the chain map refuses the netlist's assigns).
      - High
      - The repair round removes tie cells and the buffers and inverters on tied nets whose
-       outputs reach no load, and gives each output port's net its port's name.
+       outputs reach no load, and gives each output port's net its port's name. Stitching now
+       does the same at its stage (``tie_offs.tcl``; on a stitch of the top_access floorplan it
+       removed the same 8 cells and renamed the 4 nets).
      - Sign-off's structure check and the chain map after the repair round.
    * - I21
      - test_mode has no input buffer: its port net runs straight to the eight slices and the
        reset synchronizers, and reached the slices with up to 1,594 ps at SS against their
-       50 ps limit, the synchronizers' gates with up to 1,282 ps against 320 ps. Why the
-       flow's port buffering and repair left this net alone was not traced.
+       50 ps limit, the synchronizers' gates with up to 1,282 ps against 320 ps. The flow's
+       mode holds test_mode at 0 by case analysis; that port buffering and design repair skip
+       such an input is the likely cause, not yet shown by a run.
      - High
      - The repair round's design repair buffers these nets (20 buffers in 16 nets).
      - Sign-off's electrical check after the repair round.
