@@ -227,8 +227,9 @@ detailed routing.
      - top_access.rst
    * - repair round on top_access (commits 09e0536 to 28390f5)
      - tcu
-     - four starts without a database: stopped in the detailed route three times, the fourth
-       failed in its third pass (DRT-1231); the fifth, a full route, running at the record
+     - five starts without a database: stopped in the detailed route three times, the fourth
+       failed in its third pass (DRT-1231), the fifth ended early; the sixth, a full route,
+       running at the record
      - -6.3 before the round (slice 7's rst_n under the new slice-pin uncertainty), +16.9 after
        its setup repair, round's estimate
      - +5.7 at FF before the round, no hold buffer needed at 5 ps

@@ -4,9 +4,9 @@ Repair round on the routed unit of run top_access (top_repair)
 1. Run
 ------
 
-The repair round (``make top-eco``, ``flow/scripts/top_eco.tcl``) was started five times on the
+The repair round (``make top-eco``, ``flow/scripts/top_eco.tcl``) was started six times on the
 routed database of run top_access (flow of commit e6183b0), each time timed on the extraction of
-the sign-off run tcu_nodrc of that database. None of the first four wrote a database; the fifth
+the sign-off run tcu_nodrc of that database. None of the first five wrote a database; the sixth
 was running when this record was written:
 
 =========================  ===========================================  ==========================================
@@ -27,7 +27,14 @@ its third pass             markers, of which 789 of M7's                 abuttin
                            unchanged from pass to pass
 4: straight port guides    Both classes stayed after two passes (552     Every signal net routed again from its
 (6f50bc9); failed at its   and 122); the route stopped on DRT-1231       guides (``ECO_FULL_ROUTE = 1``, commit
-third pass                 (section 3)                                   28390f5), the fifth start
+third pass                 (section 3)                                   28390f5)
+5: full route (28390f5);   ``top_eco.tcl`` was edited while the round    None: started again unchanged (commit
+ended before its route     ran; the round reads its script as it goes,   136b33e), not to be edited while it runs
+                           and ended after removing the wires, with
+                           exit status 0 and no database. The flow's
+                           final report and GDS then ran again on the
+                           routed database of top_access
+6: full route (136b33e)    running at this record
 =========================  ===========================================  ==========================================
 
 2. Repairs
@@ -72,7 +79,7 @@ check (0 rule violations) nor the DRC deck (only M8.S.5) found them on that data
 the round thus reads markers on wires that it read from the database, which it neither removes nor
 needs to, and it stopped on a pin of a kept net (DRT-1231).
 
-No database came out of the round, so nothing of it is signed off. The fifth start routes every
-signal net again from its guides (``ECO_FULL_ROUTE = 1``, commit 28390f5), as the flow's own
+No database came out of the round, so nothing of it is signed off. The sixth start routes every
+signal net again from its guides (``ECO_FULL_ROUTE = 1``, commit 136b33e), as the flow's own
 route of run top_access did, which converged in seven passes. It was running when this record was
 written, and its result is not part of it.
