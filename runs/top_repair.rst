@@ -83,3 +83,17 @@ No database came out of the round, so nothing of it is signed off. The sixth sta
 signal net again from its guides (``ECO_FULL_ROUTE = 1``, commit 136b33e), as the flow's own
 route of run top_access did, which converged in seven passes. It was running when this record was
 written, and its result is not part of it.
+
+4. Trial: M8 closed to signals at global routing
+------------------------------------------------
+
+To see whether the flow itself could keep signals off M8, the global-route stage
+(``do-5_1_grt``) ran on run top_access's tree database with GRT_LAYER_ADJUSTMENTS = M8 1.0 in
+place of 0.5, on one thread beside the repair round (variant m8off, flow of commit 136b33e, whose
+global-route stage connected the edge-pin cells' supplies before holding them without error).
+With M8's 1,909,299 horizontal resources at 0, the horizontal layers left are M2, M4 and M6
+(595,500, 560,572 and 346,762 after their reserves). Thirty extra iterations did not clear the
+overflow; the router then took the wide rule off port net probe_ts[26] (GRT-0273) and began
+another thirty, and the trial was stopped. With this floorplan the spine needs M8's horizontal
+tracks at global routing, so the flow keeps M8 at half and the repair round takes the nets that
+reach it off again.
