@@ -3,19 +3,47 @@
 # ============================================================================
 
 SIGNOFF_CORES      ?= 8
+# Flags of every sign-off run of the target, for example
+# SIGNOFF_FLAGS='--release --record' for a release run that records its figures.
+SIGNOFF_FLAGS      ?=
+# The slice's sign-off runs beside the unit's flow, whose synthesis,
+# floorplan and placement use few of the flow's threads; the unit's sign-off
+# runs beside the project scripts.
+SIGNOFF_SLICE_JOBS ?= 2
+SIGNOFF_TOP_JOBS   ?= 8
+SIGNOFF_LOGS       := build/signoff_logs
 
 .PHONY: signoff signoff-build signoff-slice signoff-top signoff-scripts
 
-# Both levels from a clean tree, then the command at each level and the
-# project's own checks. Every step runs even when an earlier one failed, and
-# the summary counts them.
+# Both levels from a clean tree, then the command at each level, the
+# project's own checks and the views. Every step runs even when an earlier
+# one failed (a step whose inputs are missing then fails too), and the
+# summary lists each step's result and times in $(SIGNOFF_LOGS)/steps.txt.
+#   1. the slice to its views;
+#   2. the slice's sign-off, beside the unit's build (flow and ECOs);
+#   3. the unit's sign-off, beside the project scripts;
+#   4. the views and their read-back, which read the unit's sign-off
+#      parasitics and the scripts' test views.
+SIGNOFF_STEP        = step() { name=$$1; shift; echo "START $$name $$(date -u +%FT%TZ)" >> $(SIGNOFF_LOGS)/steps.txt; \
+                        if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
+                        echo "$$result $$name $$(date -u +%FT%TZ)" >> $(SIGNOFF_LOGS)/steps.txt; \
+                        tail -3 $(SIGNOFF_LOGS)/$$name.log; test $$result = PASS; }
 signoff:
 	$(MAKE) -f mk/flow.mk clean-flow
-	$(MAKE) --no-print-directory signoff-build
-	@status=0; for step in signoff-slice signoff-top signoff-scripts views views-check views-check-test; do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
-	done; exit $$status
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff of commit $$(git rev-parse HEAD), SIGNOFF_CORES=$(SIGNOFF_CORES), SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'" \
+	    | tee $(SIGNOFF_LOGS)/steps.txt
+	@$(SIGNOFF_STEP); status=0; \
+	step slice-views $(MAKE) -f mk/flow.mk slice-views FLOW_CORES=$(SIGNOFF_CORES) || status=1; \
+	step signoff-slice $(MAKE) --no-print-directory signoff-slice & slice=$$!; \
+	step signoff-build $(MAKE) --no-print-directory signoff-build || status=1; \
+	step signoff-top $(MAKE) --no-print-directory signoff-top & top=$$!; \
+	step signoff-scripts $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	wait $$slice || status=1; wait $$top || status=1; \
+	for view_step in views views-check views-check-test; do \
+	  step $$view_step $(MAKE) --no-print-directory $$view_step VIEWS_JOBS=4 || status=1; \
+	done; \
+	cat $(SIGNOFF_LOGS)/steps.txt; exit $$status
 
 # The unit's flow now gives its final wires in one detailed route (signals
 # kept off M8 before it, tie cells and test_mode mended at placement), so the
@@ -39,10 +67,10 @@ endif
 	$(MAKE) -f mk/flow.mk top-vt-eco FLOW_CORES=$(SIGNOFF_CORES) VT_PARASITICS=build/signoff/tcu_parasitics/parasitics
 
 signoff-slice:
-	signoff run signoff/tcu_slice.toml
+	signoff run signoff/tcu_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/tcu.toml
+	signoff run signoff/tcu.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
 
 # Targets that the command does not measure, each with its bad-input case
 SIGNOFF_SCRIPTS    := floorplan-checks vt-share vt-share-test xsim netsim netsim-test \
