@@ -33,7 +33,7 @@ module reset_x_tb;
   wire        pslverr;
   wire        tdo;
   wire        tdo_en;
-  wire [71:0] scan_out;
+  wire [67:0] scan_out;
 
   // Every request input idle, as a core holds them while the unit resets
   tcu dut (
@@ -85,7 +85,7 @@ module reset_x_tb;
     .tdo_en              (tdo_en),
     .test_mode           (1'b0),
     .scan_en             (1'b0),
-    .scan_in             (72'd0),
+    .scan_in             (68'd0),
     .scan_out            (scan_out)
   );
 
