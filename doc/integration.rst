@@ -12,9 +12,10 @@ behaviour in the Albite-TCU Specification. This note lists what the core and the
 
 The block is a 2:1 rectangle, 501.12 x 250.56 um as laid down by its floorplan. The probe port is on
 the north edge, to face the L2. The access, begin, commit and abort ports are on the south edge, to
-face the core, with clk and rst_n at its centre. APB, TAP and scan are on the west edge. Signals use
-M2 to M8, with M8 only between its supply straps, and M8 and M9 carry power. The measured outline,
-cell counts, slack and power are in the README's results table.
+face the core, with clk and rst_n at its centre. APB, TAP and scan are on the west edge. Signals are
+routed on M2 to M7, and M8 and M9 carry the supply. A route over the block can use M8 between the
+unit's straps and M9 between its bump pads. The measured outline, cell counts, slack and power are
+in the README's results table.
 
 2 Clocks
 ========
@@ -29,10 +30,30 @@ pclk     10 ns                     APB
 tck      20 ns                     TAP
 =======  ========================  =========================================================
 
-The chip's clock tree ends at the clk pin, and the unit's tree is built inside the block. Its
-insertion delay is in the README's results table, and the chip's tree must allow for it at the
-registers on both sides of each port. Each slice has a root clock gate, so the load on the
-clock varies with activity. tck is not scanned.
+Every clock is constrained with 35 ps of setup and 10 ps of hold uncertainty. The clock pin of each
+slice takes 65 ps of setup uncertainty where the unit reads the slice as a view, because the
+slice's views leave out the derates on its own insertion delay. No source latency is assumed at
+the unit's clock pins. The port budgets of section 4 count from the mean arrival of each clock at
+the unit's own registers, which the unit's tree sets.
+
+The chip's clock tree ends at the clk pin, and the unit's tree is built inside the block, so the
+chip must clock the core's registers on each port at the unit's mean arrival. The table below gives
+the arrivals from the clock pin of the routed unit (run top_one_route, ``make clock-boundary``),
+with the sign-off extraction and derates. The unit's mean counts the top's registers only, and the
+slice figures are the arrival at the slice's clock pin and the slice's own insertion delay behind
+it.
+
+===========================================  =============  =============
+Arrival from the unit's clock pin            SS             FF
+===========================================  =============  =============
+clk, mean at the top's 1,606 registers       574.4 ps       346.9 ps
+pclk, mean at 60 registers                   569.2 ps       352.6 ps
+tck, mean at 242 registers                   190.8 ps       119.1 ps
+clk at the eight slice clock pins            253 to 285 ps  152 to 185 ps
+Insertion inside each slice                  296.2 ps       174.6 ps
+===========================================  =============  =============
+
+Each slice has a root clock gate, so the load on clk varies with activity. tck is not scanned.
 
 3 Resets
 ========
@@ -54,24 +75,36 @@ reset of the scanned logic.
 4 Port timing
 =============
 
-Outputs leave registers, and inputs go to registers, through at most a small amount
-of logic. The port budgets leave the core side the rest of the cycle. The budgets are the maximum
-input and output delays, counted from the mean clock arrival at the unit's registers.
+Outputs leave registers, and inputs go to registers, through at most a small amount of logic. The
+budgets are the maximum input and output delays, counted from the mean clock arrival at the unit's
+registers (section 2). An input budget is the time that the core's path from its launching register
+may take to the unit's pin, and an output budget the time that its path from the pin to its
+capturing register may take, setup included. The budgets per mode are given in the table below.
 
-=====================================  ===========  =======================================
-Ports                                  Budget       Notes
-=====================================  ===========  =======================================
-probe_*                                0.590 ns
-access0_*, access1_*                   0.470 ns
-txn_*, abort_*                         0.530 ns
-APB (psel to pslverr)                  5.0 ns       Against pclk
-tms, tdi, trst_n                       10.0 ns      Against the rising tck edge
-tdo, tdo_en                            10.0 ns      Against the falling tck edge
-scan_in, scan_out, scan_en, test_mode  5.0 ns       Shift mode only
-=====================================  ===========  =======================================
+=====================================  ========  ========  ========  ========  ==================
+Ports                                  func      capture   mbist     shift     Clock
+=====================================  ========  ========  ========  ========  ==================
+probe_*                                0.590 ns  0.590 ns  0.590 ns  0.590 ns  clk
+access0_*, access1_*                   0.470 ns  0.470 ns  0.470 ns  0.470 ns  clk
+txn_*, abort_*                         0.530 ns  0.530 ns  0.530 ns  0.530 ns  clk
+APB (psel to pslverr)                  5.0 ns    5.0 ns    5.0 ns    5.0 ns    pclk
+tms, tdi                               10.0 ns   10.0 ns   10.0 ns   10.0 ns   rising tck
+tdo, tdo_en                            10.0 ns   10.0 ns   10.0 ns   10.0 ns   falling tck
+test_mode                              held      held      held      held      clk
+scan_en                                held      held      held      5.0 ns    clk
+scan_in, scan_out                      hold      hold      hold      5.0 ns    clk
+rst_n, presetn, trst_n                 bound     held      bound     held      own clock
+=====================================  ========  ========  ========  ========  ==================
 
-Minimum delays are 0. Each port is timed with a BUFx4_ASAP7_75t_L driver and a 10 fF load. The
-constraints of each mode are delivered with the block (section 8).
+In the table, held means that the mode holds the port by case analysis, hold that only its hold
+check is timed, and bound that the port is asynchronous and its wire is bounded to one clk period
+with no hold check. clk runs at 1.176 ns in func, capture and mbist, and at 10 ns in shift with pclk
+in phase with it. Minimum delays are 0. An input must therefore not change before the mean clock
+arrival, and the core's register that captures an output must meet its own hold check from that
+arrival. Each port is timed
+with a BUFx4_ASAP7_75t_L driver and a 10 fF load, and a stronger driver or a heavier load must be
+timed again with the delivered views. The constraints of each mode are delivered with the block
+(section 8).
 
 5 Obligations of the core
 =========================
@@ -120,21 +153,48 @@ Step  Action
       103:32 hold the first failing address of each slice.
 ====  ======================================================================================
 
-A refused start (REFUSED 1, DONE 0) means that the unit was not idle. The same result is readable
-over APB in MBIST_STATUS and MBIST_FAIL_ADDR0 to MBIST_FAIL_ADDR7. After a run all directories are
-empty, and traffic can resume once the access ports are ready.
+A refused start (REFUSED 1, DONE 0) means that the unit was not idle. After a run all directories
+are empty, and traffic can resume once the access ports are ready.
+
+Over APB the same run takes the steps below, with the registers of the Albite-TCU Interface,
+section 3.
+
+====  ======================================================================================
+Step  Action
+====  ======================================================================================
+1     Read MBIST_STATUS (0x014) and expect RUNNING (bit 30) 0.
+2     Write 1 to MBIST_CONTROL (0x010) with pstrb[0] set.
+3     Wait about 2,900 clk cycles, then poll MBIST_STATUS until RUNNING is 0.
+4     Expect DONE 1, REFUSED 0 and FAIL (bits 15:0) 0. Otherwise MBIST_FAIL_ADDR0 to
+      MBIST_FAIL_ADDR7 (0x020 to 0x03C) hold the first failing read of each slice.
+====  ======================================================================================
+
+The delivered sequences of section 9.2 give both runs line by line with their exact waits.
 
 7 Scan
 ======
 
 The unit has 68 chains, each with a scan_in and a scan_out pin. Chain 8s + c runs through chain
-c of slice s, for s and c from 0 to 7. Chains 64 to 67 belong to the top: three hold the clk flops and
-one the pclk flops. Each scan_out is driven by a
-rising-edge flop.
+c of slice s, for s and c from 0 to 7. Chains 64 to 67 belong to the top. Each scan_out is driven
+by a rising-edge flop.
 
-Scan shift runs with test_mode and scan_en at 1 and clk at 10 ns, with pclk in phase with clk. At
-speed capture uses test_mode 1, scan_en 0 and clk at 1.176 ns. The TAP is not scanned. The chain
-map delivered with the block gives the order of the flops in each chain.
+Scan shift runs with test_mode and scan_en at 1 and clk at 10 ns (100 MHz), with pclk in phase with
+clk. At speed capture uses test_mode 1, scan_en 0 and clk at 1.176 ns. The TAP is not scanned. The
+ports are scan_in[67:0], scan_out[67:0], scan_en and test_mode, all on the west edge. The chain
+lengths of the routed unit are given in the table below (run top_one_route, chain map).
+
+=========================  ======  ==========================================================
+Chains                     Flops   Contents
+=========================  ======  ==========================================================
+48 slice chains            484     A slice chain of 483 flops, its lockup latch, the exit flop
+16 slice chains            483     A slice chain of 482 flops, its lockup latch, the exit flop
+64, 65, 67                 398     Top flops on clk, and on chain 67 a lockup latch and the
+                                   56 pclk flops after 342 on clk
+66                         397     Top flops on clk
+=========================  ======  ==========================================================
+
+The longest chain sets the shift time, 484 cycles or 4.84 us a load. The chain map delivered with
+the block gives the order of the flops in each chain.
 
 8 Delivered views
 =================
@@ -161,11 +221,8 @@ MBIST sequences                  Section 9.2, the TAP and APB sequences that the
                                  simulation runs
 ===============================  ===============================================================
 
-The supply enters from bumps on a 50 um grid, VDD and VSS alternating in both directions, each a
-20 um square pad on the unit's M9 straps. The static IR drop from the bumps to the cells is held to
-3% at 1.25 times the peak workload, which is 2.4% at the workload's power, with 1.6% in the top
-grid and 0.8% in the slices. If the unit is not signed off, the README says so and lists what is
-open.
+The manifest, not the repository, holds the views. If the unit is not signed off, the README says
+so and lists what is open.
 
 9 Test views
 ============
@@ -277,3 +334,45 @@ make netsim-test            Cross-wired chains, a stuck bit in one SRAM, a coupl
                             16, a sequence line that cannot be read and missing inputs fail as
                             expected, after the two tests above
 ==========================  =====================================================================
+
+10 Power
+========
+
+The unit has one supply pair, VDD and VSS at 0.7 V nominal (0.63 V at SS), with no power gating
+and no level shifters. Its pins are the M9 straps of its grid. The supply enters from bumps on a
+50 um grid, VDD and VSS alternating in both directions, each a 20 um square pad on the M9 straps.
+The static IR drop from the bumps to the cells is held to 3% at 1.25 times the peak workload, which
+is 2.4% at the workload's power. Of this, 1.6% is the top grid's share and 0.8% the slices', and
+the chip's package and bump network must stay within the rest. The table below gives the measured
+figures of the routed unit (run top_one_route).
+
+===========================================  ==============================================
+Figure                                       Measured
+===========================================  ==============================================
+Workload power at TT                         111.1 mW, of which the slices 106.6 mW
+Idle power at TT, as a share of the workload  12.6%
+Static IR drop of the unit                   1.24% on VDD, 1.09% on VSS
+Static IR drop of a slice                    0.19% on VDD, 0.16% on VSS
+===========================================  ==============================================
+
+The SRAM figures come from a view with typical timing and power only, so the power figures are
+estimates.
+
+11 Limitations
+==============
+
+The limitations below concern the core and the chip. The README lists every open item of the
+implementation.
+
+* The begin and commit handshake is taken from txn_ready alone. A core that drops txn_valid
+  before the transfer, against section 5, still has its request taken.
+* txn_busy stays high in the cycle after an access passes the age rule.
+* Age decisions that reach the rule in the same cycle are taken independently, so a thread that
+  one of them aborts can still make another thread lose in that cycle. Such aborts are spurious,
+  never missed conflicts.
+* An access whose thread is masked in exactly its A4 cycle records a bit, which its sweep clears,
+  and reports no conflict.
+* The APB bridge carries all 32 data bits, and the registers use bits [3:0].
+* Hold at FF is thin, +5.4 ps at the unit's worst register and +1.8 ps on the slices' scan links
+  (run top_one_route).
+
