@@ -129,7 +129,8 @@ tdo                   out  1      tck    10.0 ns   Test data out, from the falli
 tdo_en                out  1      tck    10.0 ns   tdo is driven, in Shift-IR and Shift-DR
 ====================  ===  =====  =====  ========  ===================================================
 
-The tdo and tdo_en budgets count from the falling tck edge that launches them.
+The TAP budgets count from the tck pin, and those of tdo and tdo_en from its falling edge, which
+launches them.
 
 2 Port rules
 ============
@@ -174,7 +175,8 @@ that thread's kept timestamp.
 ----------------
 
 The two ports take up to two accesses a cycle, and sustain that rate when the accesses go to
-different slices and spread over all eight. The readies are low during rst_n and zero
+different slices and spread over all eight. access0_ready and access1_ready are always equal, so
+both ports are ready or neither is. The readies are low during rst_n and zero
 initialization, during an MBIST request check and run, in the cycle after two accesses to one
 slice were taken, and while a slice has no credit left for an access already taken.
 
@@ -222,8 +224,8 @@ on a read, prdata. pprot is ignored.
 
 A transfer ends with pslverr when its address is not a register of section 3 (paddr is decoded in
 full, so an address that is not a multiple of 4 is unmapped), when it writes a read-only register,
-and when a reset cuts it off or the clk domain is in reset. A transfer to an unmapped or read-only
-address changes nothing and reads 0.
+and when a reset cuts it off or the clk domain is in reset. A transfer to an unmapped address, or a
+write to a read-only register, changes nothing, and a read of an unmapped address returns 0.
 
 2.7 TAP
 -------
@@ -259,7 +261,7 @@ Address   Name                    Access  Reset         Contents
 0x050     PROTOCOL_ERROR_COUNT    RW      0x00000000    Begins of active threads
 ========  ======================  ======  ============  ==================================================
 
-All registers are in the clk domain and is reset by rst_n only.
+All registers are in the clk domain and are reset by rst_n only.
 
 3.2 Writes
 ----------
@@ -437,8 +439,9 @@ A start request is checked for eight cycles, during which the access ports and t
 If any thread is not idle, a sweep is open or an access is still on its way, the request is refused,
 REFUSED is set and traffic continues. Otherwise MBIST runs, then zero initialization, and during both
 the access ports and txn_ready stay low and the idle filter answers all probes with no conflict. A
-request during a run is refused and the run continues. After the run all directories are empty, so
-an access in the first cycle that access_ready is high finds no earlier line.
+request during a run is refused and the run continues. After the run all directories are empty,
+so an access in the first cycle that access0_ready and access1_ready are high finds no earlier
+line.
 
 5.6 APB and core reset
 ----------------------

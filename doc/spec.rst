@@ -507,13 +507,13 @@ write-buffer credit and passes A3 to A5 like an access, with the same newest-wor
 it clears the read and write bits of each thread with an unfinished sweep whose epoch bit in that
 way equals the sweep's epoch. A way left without bits stays valid. Because the sweep uses the access
 pipeline and its newest word, it cannot erase a bit that a newer access has set. A sweep has
-finished when 256 sweep reads have passed A5 since its start, which visits each set once.
+finished when 256 sweep reads have passed A4 since its start, which visits each set once.
 
-A slice answers each req_sweep[t] with one rsp_sweep_done[t] pulse. The top keeps at most one sweep
-of a thread in the slices. A second sweep of the same thread, for the other epoch, waits in the top
-until the first has finished in all eight slices, and req_sweep then pulses for it. A sweep takes at
-least 256 cycles, and about 1,000 under full access traffic. The top moves a sweeping thread to idle
-when no sweep of it is running or waiting.
+A slice answers each req_sweep[t] with one rsp_sweep_done[t] pulse, in the cycle after the sweep
+has finished. The top keeps at most one sweep of a thread in the slices. A second sweep of the same
+thread, for the other epoch, waits in the top until the first has finished in all eight slices, and
+req_sweep then pulses for it. A sweep takes at least 256 cycles, and about 1,000 under full access
+traffic. The top moves a sweeping thread to idle when no sweep of it is running or waiting.
 
 5.8 Zero initialization
 -----------------------
@@ -591,26 +591,34 @@ through sync_2ff, and the data is held stable while a toggle crosses.
 7.2 Clock gating
 ----------------
 
-Each slice has a clock gate at the root of its tree (u_root_gate), enabled by req_clk_en. The top
-raises req_clk_en while any thread is not idle, an access is on its way to the slice, the slice does
-not report rsp_drained or rsp_init_done, or an MBIST request is checked or running. Probes reach the
-slices only while a thread is not idle, so they need no term in it. The enable is registered
-and is high in the cycle in which an access reaches the slice's pins. Further gates serve each signature bank group and
-pipeline stage group, and the top stages behind the probe path have their own gates, so that only
-the probe path and the idle filter are clocked when no thread is active. All gates are ICGs with
-scan_en as their test enable.
+Each slice has a clock gate at the root of its tree (u_root_gate), enabled by req_clk_en. The slice
+also holds the gate open while its own retimed reset is low, because its flops reset synchronously,
+and while it does not report rsp_drained, so that work in progress finishes. The top raises
+req_clk_en while any thread is not idle, an access is on its way to the slice, the slice does not
+report rsp_drained or rsp_init_done, or an MBIST request is checked or running, and holds it high
+during rst_n. Probes reach the slices only while a thread is active, so they need no term in it.
+The enable is registered and is high in the cycle in which an access reaches the slice's pins.
+
+Further gates open only in the cycles in which their registers load. In the slice they serve the
+probe input register, each input queue entry, the P4, A3, A4 and A5 registers, each write-buffer
+entry, the victim entry and each thread's read and write signatures. At the top they serve the
+port data registers, the held txn request, the thread timestamps and the age matrix, the
+requester timestamp in P2 and P3, and the access result registers. All gates are ICGs with scan_en
+as their test enable.
 
 7.3 Resets
 ----------
 
 Each domain has a reset of its own, asserted asynchronously. rst_n and presetn are released through
 reset_sync in their domains, and each reset is also synchronized into the far side of each
-crossing that it touches, so that both ends of a toggle pair are reset together and a lone reset
-never creates a request. The clk and pclk flops use a synchronous reset from these synchronizers,
-so clk and pclk must run while rst_n or presetn is low. rst_n and presetn are each held low for at
-least 20 ns (two pclk periods), and trst_n for at least 20 ns. The TAP is reset directly by
-trst_n. In test
-mode the reset synchronizers pass their raw resets, so that scan controls the resets.
+crossing that it touches. A toggle is cleared only while both of its sides are in reset, except
+the TAP's start toggle, which trst_n clears. While the reset of either side is low, the clk end of
+a request toggle follows the toggle without taking a request from it, so a lone reset never
+creates or repeats a request. The clk and pclk flops use a synchronous reset from these
+synchronizers, so clk and pclk must run while rst_n or presetn is low. rst_n and presetn are each
+held low for at least 20 ns (two pclk periods), and trst_n for at least 20 ns. The TAP is reset
+directly by trst_n. In test mode the reset synchronizers pass their raw resets, so that scan
+controls the resets.
 
 What each reset does alone is listed below.
 
@@ -623,8 +631,9 @@ What each reset does alone is listed below.
      - Other domains
      - Ports
    * - rst_n
-     - All clk flops: slices, thread states, epochs, timestamps, credits, registers, counters,
-       mbist_control and the clk ends of both crossings. A running MBIST stops.
+     - The clk flops that hold state: slices, thread states, epochs, promotion, credits,
+       registers, counters and mbist_control. The clk ends of both crossings drop any request on
+       its way. A running MBIST stops.
      - An APB transfer under way, or started while the clk domain is in reset, ends with pslverr.
        The TAP keeps working. A TAP start that has not yet crossed is dropped, and if a TAP start
        was on its way or a run was shown, INTERRUPTED is set in the TAP status.
@@ -632,13 +641,13 @@ What each reset does alone is listed below.
        readies are low. Requests in flight are dropped without a response. probe_ready rises after
        the release, the access ports and txn_ready after zero initialization.
    * - presetn
-     - The pclk side of apb_bridge and the clk end of its toggle pair
+     - The transfer state on the pclk side of apb_bridge. The clk end drops a request on its way.
      - Register values, counters and all clk functions are kept.
      - pready and pslverr are low while presetn is low. A transfer cut off gets no response, and
        a transfer that starts after the release completes normally.
    * - trst_n
-     - The TAP controller (to Test-Logic-Reset), its instruction and data registers, the TAP side of
-       mbist_crossing and the clk end of its start toggle
+     - The TAP controller (to Test-Logic-Reset), its instruction and data registers and the TAP
+       side of mbist_crossing. The clk end of the start toggle drops a start on its way.
      - The clk domain, MBIST included, keeps running. A start request that has not yet crossed is
        dropped. INTERRUPTED is cleared.
      - tdo and tdo_en are low. The TAP follows TMS from the first rising tck edge after trst_n
@@ -714,9 +723,10 @@ measured by sign-off's slew check on every port net.
 ----------
 
 Slices route signals on M1 to M6 and have their signal pins on M5 and their supply pins on M6. The
-top routes signals on M2 to M8: over the slices on M7, and on M8 between its supply straps, which
-the global router needs, since it takes M7 over a hardened block as closed while M7 is the top
-routing layer. M9 carries power only.
+top routes signals on M2 to M7, over the slices on M7. Its global route also counts M8 between the
+supply straps at half capacity, because the global router takes M7 over a hardened block as closed
+while M7 is the top routing layer. Before detailed routing every guide on M8 is moved to M6 and the
+router stops at M7, so no signal wire lies on M8. M8 and M9 carry power only.
 
 8.4 Power grid
 --------------
@@ -783,7 +793,8 @@ gives 10 x 5 pads, 25 for each rail. The measured outlines are in the README's r
 
 P4 and A4 hold the SRAM read, the newest-word selection, the 2-way tag compare, the bit select and
 the merge with signature hits and the mask in one cycle. Their budget at the SS corner is the
-following.
+following. It is an estimate, because the SRAM figure comes from the macro's typical-only timing
+view.
 
 ============================================================  ========
 Item                                                          ps
@@ -831,7 +842,8 @@ Slice: supply pins to cells            0.8%
 Sum at workload power                  2.4%
 =====================================  ========
 
-Each SRAM counts 3.5 mW at one access a cycle.
+Each SRAM counts 3.5 mW at one access a cycle. This figure is an estimate, because the macro's
+model has a typical view only.
 
 9.6 Slice port budgets
 ----------------------
@@ -988,8 +1000,10 @@ register. Their layout is given in the Albite-TCU Interface.
 10.2 Scan
 ---------
 
-All clk and pclk flops are scan flops. ASAP7 has no scan flop with an asynchronous reset, so these
-flops use synchronous resets. The TAP domain holds the test setup and is not scanned.
+All clk and pclk flops are scan flops except those of the reset synchronizers. ASAP7 has no scan
+flop with an asynchronous reset, so the scanned flops use synchronous resets, and the synchronizers,
+which assert asynchronously and are bypassed in test mode, are left out of the chains. The TAP
+domain holds the test setup and is not scanned.
 
 The unit has 68 scan_in and scan_out pairs. Each slice has eight placement-ordered chains, and
 chain c of slice s is unit chain 8s + c. Each slice chain ends in a lockup latch at the slice's
@@ -997,10 +1011,11 @@ scan_out, transparent while clk is low, and a rising-edge exit flop in the spine
 drives the unit's scan_out pin. The exit flop lets scan_out meet its 5 ns output budget and keeps
 half a cycle of hold margin at the slice boundary. The kit's scan flop has only an inverted
 output, and each flop's QN drives the next SI, so a chain with an odd count of scan flops passes
-the shifted stream inverted. The chain map that the flow writes gives each chain's flop count. Chains 64 to 67 belong to the top. Their
-flops are grouped by clock, so no top chain passes between pclk and clk flops. In the RTL the top chains' scan_out is
-tied low, and the project's scan scripts stitch all chains, because the stock scan insertion
-adds no lockup latches.
+the shifted stream inverted. The chain map that the flow writes gives each chain's flop count.
+Chains 64 to 67 belong to the top. Their flops are cut into four chains of equal counts over both
+clocks, and the one chain that passes from clk flops to pclk flops does so through a lockup latch
+(section 9.7). In the RTL the top chains' scan_out is tied low, and the project's scan scripts
+stitch all chains, because the stock scan insertion adds no lockup latches.
 
 In shift mode, test_mode and scan_en are 1, clk and pclk run in phase at 10 ns, the reset
 synchronizers pass their raw resets and all clock gates are open through their test enables.
