@@ -3,8 +3,8 @@
 # ============================================================================
 
 SIGNOFF_CORES      ?= 8
-# Flags of every sign-off run of the target, for example
-# SIGNOFF_FLAGS='--release --record' for a release run that records its figures.
+# Flags of both sign-off runs of the target, for example --release. The
+# command takes --record only in a run of its own, never with --release.
 SIGNOFF_FLAGS      ?=
 # The slice's sign-off runs beside the unit's flow, whose synthesis,
 # floorplan and placement use few of the flow's threads; the unit's sign-off
