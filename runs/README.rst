@@ -288,6 +288,24 @@ detailed routing.
      - 11,049 after the first pass, 0 after the eighth
      - 13 buffers in 15 nets, 3 hold buffers, 159 cells added, resized or moved
      - top_one_route.rst
+   * - release_1_0, ``make signoff`` on a clean checkout of 1f927ec
+     - tcu_slice
+     - GDS and sign-off under --release: SIGNOFF PASS, 28 checks
+     - +63.7 at SS, sign-off (TT +179.7, FF +209.7)
+     - +1.8 at FF, +19.0 at SS, sign-off
+     - 0
+     - 0 router markers, DRC deck pass
+     - 12,597 die, 12,117 core
+     - release_1_0.rst
+   * - release_1_0, the same run
+     - tcu
+     - GDS with both ECOs and sign-off under --release: SIGNOFF PASS, 30 checks
+     - +10.9 at SS, sign-off (TT +209.7, FF +300.6)
+     - +5.4 at FF, +29.6 at SS, sign-off
+     - 0
+     - 10,755 after the first pass, 0 after the seventh; slew ECO 11,049 to 0 in eight
+     - 125,561 die, 123,942 core
+     - release_1_0.rst
 
 2. Other records
 ----------------
