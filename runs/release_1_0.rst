@@ -99,6 +99,13 @@ Cells, synthesis and placed            24,607 and 25,220                       1
 Die                                    116.64 x 108.00 um (12,597 um2)         501.12 x 250.56 um (125,561 um2)
 =====================================  ======================================  ======================================
 
+Sign-off's slew check passed in every mode and corner with no pin over its limit. The worst pin
+was a slice's test_mode pin at 43.2 ps at SS against the view's 50 ps. On the north and south port
+nets alone, a scratch sta session on the release database with sign-off's SS extraction (its
+script is not in the repository) read 60.9 ps at the worst of the 219 first-cell pins of the input
+ports (txn_ts[7]), a margin of 259 ps to the 320 ps limit, and 56.8 ps at the worst of the 46
+output drivers (abort_vector[2]).
+
 Sign-off's summary figure of port skew reads 40.5 ps at the unit. That is shift mode at TT, whose
 limit is 0.5 ns. In the modes at speed the clk port registers read 39.1, 39.4 and 38.8 ps at SS,
 TT and FF against 58.8 ps.
