@@ -714,10 +714,14 @@ The expected slew at the first cell follows from the extraction. A single-width 
 reads about 43 ohm per um and, with close neighbours, 0.36 fF per um, which gave about 630 ps at SS
 over 116 um. At five times the width the resistance falls to about 9 ohm per um, or 1.0 kohm over
 the row. The capacitance is taken to stay near 0.36 fF per um, about 42 fF, since the area term
-grows with the width while the coupling falls with the wider gap. The wire alone then adds about
-0.9 RC, near 40 ps, to the transition of the pin's driver (BUFx4 in the constraints) into 42 fF,
-about 160 ps, which gives about 200 ps at SS against the 320 ps limit. The routed figure is
-measured by sign-off's slew check on every port net.
+grows with the width while the coupling falls with the wider gap. The wire alone then adds about 0.9
+RC, near 40 ps, to the transition of the pin's driver (BUFx4 in the constraints) into 42 fF, about
+160 ps, which gives about 200 ps at SS against the 320 ps limit. The routed figure is judged by
+sign-off's slew check on every port net, and ``make port-slew`` reports it per port group from
+sign-off's SS extraction. On the routed unit the estimate proved high on both terms. The worst net,
+txn_ts[7], reads 14.8 fF over its 110 um to the first cell, about a third of the 42 fF taken above
+(how the extraction splits it between area and coupling was not read). The BUFx4 of the constraints
+then gives 43.9 ps at the port, and the first cell sees 60.9 ps (run release_1_0b).
 
 8.3 Layers
 ----------

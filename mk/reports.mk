@@ -219,3 +219,35 @@ idle-power-test: $(POWER_DIR)/power_workload.log
 	    $(REPORT_DIR)/cases/idle_as_load.log $(POWER_DIR)/power_workload.log > $(REPORT_DIR)/cases/idle_ratio.log 2>&1
 	grep '^FAIL idle power' $(REPORT_DIR)/cases/idle_ratio.log
 	@echo "idle power rejects activity with RTL names and a load run as idle: PASS"
+
+# ----------------------------------------------------------------------------
+# Slew on the north and south port nets
+# ----------------------------------------------------------------------------
+# A measurement after the unit's sign-off, whose SS extraction it reads: the
+# worst slew per port group at the inputs' first cells and the outputs'
+# drivers, with the margin to the data slew limit. It is run by hand after
+# make signoff; it has no pass or fail on the slew, and stops when it cannot
+# measure.
+PORT_SLEW_ODB      ?= $(REPORT_TOP_ODB)
+PORT_SLEW_SPEF     ?= build/signoff/tcu/parasitics/SS.spef
+PORT_SLEW_LIB      ?= build/flow/tcu_slice/views/$(REPORT_VARIANT)/tcu_slice_slow.lib
+PORT_SLEW_ENV       = FLOW_HOME=$(REPORT_FLOW_HOME) PORT_ODB=$(PORT_SLEW_ODB) PORT_SLICE_LIB=$(PORT_SLEW_LIB)
+PORT_SLEW_RUN       = timeout $(REPORT_TIMEOUT) openroad -no_init -threads 1 -exit scripts/port_net_slew.tcl
+
+.PHONY: port-slew port-slew-test
+
+port-slew:
+	mkdir -p $(REPORT_DIR)
+	$(PORT_SLEW_ENV) PORT_SPEF=$(PORT_SLEW_SPEF) $(PORT_SLEW_RUN) > $(REPORT_DIR)/port_slew.log 2>&1 \
+	    || { grep 'PORTSLEW\|ERROR\|Error' $(REPORT_DIR)/port_slew.log; exit 1; }
+	grep '^PORTSLEW' $(REPORT_DIR)/port_slew.log
+
+# The same SPEF with every fifth net removed must stop the measurement on the
+# port nets that lost their parasitics.
+port-slew-test:
+	mkdir -p $(REPORT_DIR)/cases
+	python3 tests/cases/flat_cut_spef.py $(PORT_SLEW_SPEF) $(REPORT_DIR)/cases/port_cut.spef
+	! $(PORT_SLEW_ENV) PORT_SPEF=$(REPORT_DIR)/cases/port_cut.spef $(PORT_SLEW_RUN) > $(REPORT_DIR)/cases/port_slew_bad.log 2>&1
+	grep '^PORTSLEW ERROR' $(REPORT_DIR)/cases/port_slew_bad.log
+	grep -q '^PORTSLEW ERROR: [0-9]* port nets without full parasitics' $(REPORT_DIR)/cases/port_slew_bad.log
+	@echo "port-net slew measurement stops on a SPEF without port nets: PASS"
