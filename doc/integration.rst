@@ -38,7 +38,7 @@ the unit's own registers, which the unit's tree sets.
 
 The chip's clock tree ends at the clk pin, and the unit's tree is built inside the block, so the
 chip must clock the core's registers on each port at the unit's mean arrival. The table below gives
-the arrivals from the clock pin of the routed unit (run release_1_0, ``make clock-boundary``),
+the arrivals from the clock pin of the routed unit (run release_1_0b, ``make clock-boundary``),
 with the sign-off extraction and derates. The unit's mean counts the top's registers only, and the
 slice figures are the arrival at the slice's clock pin and the slice's own insertion delay behind
 it.
@@ -181,7 +181,7 @@ by a rising-edge flop.
 Scan shift runs with test_mode and scan_en at 1 and clk at 10 ns (100 MHz), with pclk in phase with
 clk. At speed capture uses test_mode 1, scan_en 0 and clk at 1.176 ns. The TAP is not scanned. The
 ports are scan_in[67:0], scan_out[67:0], scan_en and test_mode, all on the west edge. The chain
-lengths of the routed unit are given in the table below (run release_1_0, chain map).
+lengths of the routed unit are given in the table below (run release_1_0b, chain map).
 
 =========================  ======  ==========================================================
 Chains                     Flops   Contents
@@ -344,7 +344,7 @@ and no level shifters. Its pins are the M9 straps of its grid. The supply enters
 The static IR drop from the bumps to the cells is held to 3% at 1.25 times the peak workload, which
 is 2.4% at the workload's power. Of this, 1.6% is the top grid's share and 0.8% the slices', and
 the chip's package and bump network must stay within the rest. The table below gives the measured
-figures of the routed unit (run release_1_0).
+figures of the routed unit (run release_1_0b).
 
 ==============================================  ==============================================
 Figure                                          Measured
@@ -374,5 +374,5 @@ implementation.
   and reports no conflict.
 * The APB bridge carries all 32 data bits, and the registers use bits [3:0].
 * Hold at FF is thin, +5.4 ps at the unit's worst register and +1.8 ps on the slices' scan links
-  (run release_1_0).
+  (run release_1_0b).
 

@@ -21,7 +21,8 @@ picture_shapes = test -f $(1) || { echo "missing database $(1)"; exit 1; }; \
 # ----------------------------------------------------------------------------
 # The images in doc/images are copies of these targets' output, made on the
 # database after the ECOs of run top_one_route (unit) and of
-# run slice_modes (slice).
+# run slice_modes (slice); drawn again on the databases of run release_1_0b,
+# they were the same files byte for byte.
 .PHONY: top-picture slice-picture
 top-picture:
 	$(call picture_shapes,$(PICTURE_SLICE_ODB),unit_slice)

@@ -306,6 +306,24 @@ detailed routing.
      - 10,755 after the first pass, 0 after the seventh; slew ECO 11,049 to 0 in eight
      - 125,561 die, 123,942 core
      - release_1_0.rst
+   * - release_1_0b, ``make signoff`` on a clean checkout of 6b5542e, every step passed
+     - tcu_slice
+     - GDS and sign-off under --release: SIGNOFF PASS, 28 checks
+     - +63.7 at SS, sign-off (TT +179.7, FF +209.7)
+     - +1.8 at FF, +19.0 at SS, sign-off
+     - 0
+     - 0 router markers, DRC deck pass
+     - 12,597 die, 12,117 core
+     - release_1_0b.rst
+   * - release_1_0b, the same run
+     - tcu
+     - GDS with both ECOs and sign-off under --release: SIGNOFF PASS, 30 checks
+     - +10.9 at SS, sign-off (TT +209.7, FF +300.6)
+     - +5.4 at FF, +29.6 at SS, sign-off
+     - 0
+     - 10,755 after the first pass, 0 after the seventh; slew ECO 11,049 to 0 in eight
+     - 125,561 die, 123,942 core
+     - release_1_0b.rst
 
 2. Other records
 ----------------

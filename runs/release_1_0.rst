@@ -1,6 +1,9 @@
 Release 1.0, both levels from a clean checkout (release_1_0)
 =============================================================
 
+The release run is release_1_0b, on commit 6b5542e, in which ``make signoff`` ran every step
+itself. This record keeps the earlier run of commit 1f927ec, whose sign-off steps were refused.
+
 1. Run
 ------
 
