@@ -83,3 +83,9 @@ min = 2.97
 [[goal]]
 figure = "bench_max_probe_latency_cycles"
 max = 8
+
+# Outline at the specification's slice utilization of 52%, with the unit's
+# 2:1 die built from eight slices, the spine and the channels
+[[goal]]
+figure = "die_area_um2"
+max = 126500

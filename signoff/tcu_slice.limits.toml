@@ -24,3 +24,8 @@ name = "clk"
 modes = ["func", "capture", "mbist"]
 period_ns = 1.176
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at the specification's slice utilization of 52%
+[[goal]]
+figure = "die_area_um2"
+max = 12700
