@@ -22,6 +22,31 @@ vt-share-test:
 	@echo "Vt-share script rejects the bad slice: PASS"
 
 # ----------------------------------------------------------------------------
+# Threshold flavour by cell class
+# ----------------------------------------------------------------------------
+# Counts and area shares of both levels, a report with no limit of its own
+VT_MIX_CASES ?= build/reports/cases
+
+.PHONY: vt-mix vt-mix-test
+
+vt-mix:
+	openroad -python -exit scripts/vt_mix.py $(VT_SLICE_ODB) $(VT_TOP_ODB) 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
+	  exit $${PIPESTATUS[0]}
+
+# The script must reject a slice with one cell of unknown flavour, and a
+# database that does not exist
+vt-mix-test:
+	mkdir -p $(VT_MIX_CASES)
+	GOOD_ODB=$(VT_SLICE_ODB) BAD_ODB=$(VT_MIX_CASES)/vt_mix_bad.odb \
+	    openroad -python -exit tests/cases/vt_mix_bad.py > $(VT_MIX_CASES)/vt_mix_bad.log 2>&1
+	! openroad -python -exit scripts/vt_mix.py $(VT_MIX_CASES)/vt_mix_bad.odb > $(VT_MIX_CASES)/vt_mix_bad_check.log 2>&1
+	grep '^FAIL' $(VT_MIX_CASES)/vt_mix_bad_check.log
+	grep -q '^FAIL .* 1 of unknown flavour, e.g. BUFx2_ASAP7_75t$$' $(VT_MIX_CASES)/vt_mix_bad_check.log
+	! openroad -python -exit scripts/vt_mix.py $(VT_MIX_CASES)/none.odb > $(VT_MIX_CASES)/vt_mix_missing.log 2>&1
+	grep '^FAIL missing' $(VT_MIX_CASES)/vt_mix_missing.log
+	@echo "Vt-mix script rejects a cell of unknown flavour and a missing database: PASS"
+
+# ----------------------------------------------------------------------------
 # Unit floorplan
 # ----------------------------------------------------------------------------
 # Slice rows, channels, pin sides, the north and south pin bands and the wide

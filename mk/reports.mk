@@ -28,7 +28,7 @@ FLAT_ENV            = FLOW_HOME=$(REPORT_FLOW_HOME) FLAT_SLICE_NETLIST=$(SLICE_N
 STA                 = timeout $(REPORT_TIMEOUT) sta -no_splash -threads 1 -exit
 
 .PHONY: report-views flat-timing flat-timing-test clock-boundary clock-boundary-test
-.PHONY: idle-power idle-power-sim idle-power-test reports
+.PHONY: idle-power idle-power-slow idle-power-sim idle-power-test reports
 
 reports: flat-timing flat-timing-test clock-boundary clock-boundary-test idle-power idle-power-test
 
@@ -133,6 +133,9 @@ POWER_KIT           = $(foreach vt,LVT RVT,$(foreach family,AO_$(vt)_TT_nldm_211
                       OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib, \
                       $(REPORT_FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)))
 POWER_RUNS         := idle workload
+POWER_CORNER       ?= typical
+POWER_OTHER        := $(if $(filter slow,$(POWER_CORNER)),typical,slow)
+POWER_SUFFIX       := $(if $(filter typical,$(POWER_CORNER)),,_$(POWER_CORNER))
 
 .PRECIOUS: $(POWER_DIR)/%.vcd $(POWER_DIR)/power_%.log
 
@@ -195,30 +198,51 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/obj/tcu_tb
 
 idle-power-sim: $(addprefix $(POWER_DIR)/,$(addsuffix .vcd,$(POWER_RUNS)))
 
-# A session that fails keeps its log under .run for reading.
-$(POWER_DIR)/power_%.log: $(POWER_DIR)/%.vcd scripts/idle_power.tcl scripts/flat_timing.tcl $(TOP_SPEF) $(SLICE_SPEF)
-	$(FLAT_ENV) POWER_RUN=$* POWER_ACTIVITY=$< $(STA) scripts/idle_power.tcl > $@.run 2>&1 \
+# A session that fails keeps its log under .run for reading. The typical
+# corner's logs keep their names, and other corners' logs carry the corner.
+$(POWER_DIR)/power_%$(POWER_SUFFIX).log: $(POWER_DIR)/%.vcd scripts/idle_power.tcl scripts/flat_timing.tcl $(TOP_SPEF) $(SLICE_SPEF)
+	$(FLAT_ENV) POWER_CORNER=$(POWER_CORNER) POWER_RUN=$* POWER_ACTIVITY=$< $(STA) scripts/idle_power.tcl > $@.run 2>&1 \
 	    || { grep '^FAIL\|^Error' $@.run; exit 1; }
 	mv $@.run $@
 	grep '^ACTIVITY\|^POWER' $@
 
-idle-power: $(POWER_DIR)/power_idle.log $(POWER_DIR)/power_workload.log
+idle-power: $(POWER_DIR)/power_idle$(POWER_SUFFIX).log $(POWER_DIR)/power_workload$(POWER_SUFFIX).log
 	python3 scripts/idle_power_report.py --stage $(REPORT_STAGE) --parasitics $(if $(filter 1,$(REPORT_EXTRACT)),extracted,placement) \
-	    $(POWER_DIR)/power_idle.log $(POWER_DIR)/power_workload.log
+	    --corner $(POWER_CORNER) $(POWER_DIR)/power_idle$(POWER_SUFFIX).log $(POWER_DIR)/power_workload$(POWER_SUFFIX).log
+
+# The same runs at the slow corner
+idle-power-slow:
+	$(MAKE) --no-print-directory idle-power POWER_CORNER=slow
 
 # Activity with the RTL's names maps onto no netlist pin, so the power script
-# must refuse it, and a load given as the idle run must fail the ratio.
-idle-power-test: $(POWER_DIR)/power_workload.log
+# must refuse it, and a load given as the idle run must fail the ratio. An
+# unknown corner must stop the power script and the report, and logs of this
+# corner must be refused as the other corner's.
+POWER_CASES        := $(REPORT_DIR)/cases/idle$(POWER_SUFFIX)
+
+idle-power-test: $(POWER_DIR)/power_workload$(POWER_SUFFIX).log
 	mkdir -p $(REPORT_DIR)/cases
-	! $(FLAT_ENV) POWER_RUN=rtl_names POWER_ACTIVITY=tests/cases/idle_rtl_names.vcd $(STA) scripts/idle_power.tcl \
-	    > $(REPORT_DIR)/cases/idle_bad.log 2>&1
-	grep '^FAIL' $(REPORT_DIR)/cases/idle_bad.log
-	grep -q '^FAIL only .* simulated activity' $(REPORT_DIR)/cases/idle_bad.log
-	sed 's/workload/idle/g' $(POWER_DIR)/power_workload.log > $(REPORT_DIR)/cases/idle_as_load.log
-	! python3 scripts/idle_power_report.py --stage $(REPORT_STAGE) --parasitics test \
-	    $(REPORT_DIR)/cases/idle_as_load.log $(POWER_DIR)/power_workload.log > $(REPORT_DIR)/cases/idle_ratio.log 2>&1
-	grep '^FAIL idle power' $(REPORT_DIR)/cases/idle_ratio.log
-	@echo "idle power rejects activity with RTL names and a load run as idle: PASS"
+	! $(FLAT_ENV) POWER_CORNER=$(POWER_CORNER) POWER_RUN=rtl_names POWER_ACTIVITY=tests/cases/idle_rtl_names.vcd \
+	    $(STA) scripts/idle_power.tcl > $(POWER_CASES)_bad.log 2>&1
+	grep '^FAIL' $(POWER_CASES)_bad.log
+	grep -q '^FAIL only .* simulated activity' $(POWER_CASES)_bad.log
+	sed 's/workload/idle/g' $(POWER_DIR)/power_workload$(POWER_SUFFIX).log > $(POWER_CASES)_as_load.log
+	! python3 scripts/idle_power_report.py --stage $(REPORT_STAGE) --parasitics test --corner $(POWER_CORNER) \
+	    $(POWER_CASES)_as_load.log $(POWER_DIR)/power_workload$(POWER_SUFFIX).log > $(POWER_CASES)_ratio.log 2>&1
+	grep '^FAIL idle power' $(POWER_CASES)_ratio.log
+	! $(FLAT_ENV) POWER_CORNER=nominal POWER_RUN=idle POWER_ACTIVITY=$(POWER_DIR)/idle.vcd $(STA) scripts/idle_power.tcl \
+	    > $(POWER_CASES)_corner_unknown.log 2>&1
+	grep '^FAIL' $(POWER_CASES)_corner_unknown.log
+	grep -q '^FAIL unknown power corner nominal' $(POWER_CASES)_corner_unknown.log
+	! python3 scripts/idle_power_report.py --stage $(REPORT_STAGE) --parasitics test --corner nominal \
+	    $(POWER_CASES)_as_load.log $(POWER_DIR)/power_workload$(POWER_SUFFIX).log > $(POWER_CASES)_report_unknown.log 2>&1
+	grep -q '^FAIL unknown power corner nominal' $(POWER_CASES)_report_unknown.log
+	! python3 scripts/idle_power_report.py --stage $(REPORT_STAGE) --parasitics test --corner $(POWER_OTHER) \
+	    $(POWER_CASES)_as_load.log $(POWER_DIR)/power_workload$(POWER_SUFFIX).log > $(POWER_CASES)_corner_wrong.log 2>&1
+	grep '^FAIL' $(POWER_CASES)_corner_wrong.log
+	grep -q '^FAIL .*power_workload$(POWER_SUFFIX).log: measured at the $(POWER_CORNER) corner, expected $(POWER_OTHER)' \
+	    $(POWER_CASES)_corner_wrong.log
+	@echo "idle power rejects activity with RTL names, a load run as idle, an unknown corner and a log of another corner: PASS"
 
 # ----------------------------------------------------------------------------
 # Slew on the north and south port nets
