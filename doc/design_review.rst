@@ -543,3 +543,71 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
        (``make top-vt-eco``). A route of the changed nets alone read 630 rectangle-only
        markers on kept M7 port wires after its first pass, as in row I23, and was stopped.
      - Sign-off on the database after both ECOs (run top_one_route).
+
+3 Release 1.1 review
+====================
+
+Release 1.1 swaps LVT cells for their RVT twins on the routed release 1.0 databases of both
+levels, as an ECO with its own sign-off configurations. The change was reviewed in the same way,
+against the released flow, constraints, run records and the kit's Liberty tables. Each finding is
+listed below with its failing case, its severity, the fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The slice times its inputs from 45% of the period, but the unit delivers them later
+       (about 900 ps into slice 7's reset register on run top_access). A port cone with 380 ps
+       of slack in the slice alone passes every floor, and RVT buffers, about 27% slower at SS,
+       add about 50 ps, more than the +44.1 ps that flat timing leaves into the slices.
+     - High
+     - Every cell between a slice pin and its first or last registers, the registers included,
+       keeps its cell (class port_cone in ``vt_recovery_eval.tcl``). Clock, scan and test_mode
+       pins are left out of that walk, since scan is timed only in shift at 100 MHz and
+       test_mode is held by case analysis.
+     - Run release_1_1_eco: 2,122 slice cells in port cones, none swapped, and flat timing of
+       the ECO'd unit (``make flat-timing`` in the run's project scripts).
+   * - R22
+     - Every unit target rebuilds from the slice's current views and GDS. A slice ECO in place,
+       beside the unit's build, changes them under its synthesis, clock balance, slew ECO and
+       GDS merge, so the unit's frozen start is never built.
+     - Medium
+     - The ECO works in the flow variant eco on copies of the release results, and ``make
+       eco-slice`` stops unless the unit's release database is complete. ``make signoff`` runs
+       it after the unit's build.
+     - The [frozen] check of both ECO configurations against the release databases.
+   * - R23
+     - An RVT SDFHx1 needs about 5 ps more SI hold at FF than its LVT twin, and the slice's scan
+       links hold +1.8 ps at FF. A link from a kept LVT flop into a swapped one falls to about
+       -0.2 to -3.2 ps, and the ECO adds no buffer.
+     - High
+     - Each round times every mode at SS, TT and FF, and drops a swap that leaves a hold check
+       under 6 ps, or under its release 1.0 slack where that was lower: the capture flop, else
+       the swapped cells on the path and its nets, else the swapped flops on the capture and
+       launch clock leaves.
+     - ``make eco-floors-test`` (every LVT flop of the slice swapped must fail on hold) and run
+       release_1_1_eco.
+   * - R24
+     - RVT edges are about 22% slower at SS. The slice's worst data slew is 264.9 ps against
+       320 ps, and the unit's worst is 43.2 ps at a slice test_mode pin against the 50 ps of
+       the views. That net lies on no timed path, so a setup floor alone lets its buffers swap,
+       to about 52 ps.
+     - High
+     - Every pin is held to its Liberty slew limit less the level's margin (25% at the unit,
+       10% at the slice) and every driver to its capacitance limit, at all three corners, and
+       a swap that adds a miss is dropped. Cells that drive a slice's pins keep their cells.
+     - Run release_1_1_eco, and sign-off's electrical check of both ECO configurations.
+   * - R25
+     - The kit's LVT flops leak about ten times as much at SS and 100 C as at TT. The idle ratio
+       of 12.6% at TT was estimated near 18% at SS, and a 40% leakage cut brings it only to
+       about 15.7%.
+     - Medium
+     - Release 1.0 is measured at SS first (19.2%, run release_1_1_baseline), and the idle
+       ratio is judged at both corners (``make idle-power`` with POWER_CORNER=slow).
+     - Runs release_1_1_baseline and release_1_1_eco.

@@ -4,7 +4,7 @@
 
 CI_DIR    := build/ci
 CI_CHECKS := model-tests pin-limits mbist-sequence sim-exact bench-slice bench-top xsim slice-gpl floorplan-check \
-             vt-share early-slice early-top unit-floorplan
+             vt-share early-slice early-top unit-floorplan eco-configs
 
 # ----------------------------------------------------------------------------
 # Lanes and threads
@@ -18,7 +18,7 @@ CI_CHECKS := model-tests pin-limits mbist-sequence sim-exact bench-slice bench-t
 #   slice-gpl, top synthesis, then early-top (2) beside
 #   unit-floorplan (1)                                    3
 #   model-tests, pin-limits, mbist-sequence, sim-exact, xsim,
-#   floorplan-check, vt-share, early-slice                1
+#   floorplan-check, vt-share, early-slice, eco-configs   1
 # The checks after slice-gpl read its database, and early-top and
 # unit-floorplan read the top synthesis built on its views.
 CI_TOP_BENCH_CORES   := 5
@@ -40,6 +40,7 @@ $(CI_DIR)/xsim.result: | $(CI_DIR)/sim-exact.result
 $(CI_DIR)/floorplan-check.result: | $(CI_DIR)/xsim.result
 $(CI_DIR)/vt-share.result: | $(CI_DIR)/floorplan-check.result
 $(CI_DIR)/early-slice.result: | $(CI_DIR)/vt-share.result
+$(CI_DIR)/eco-configs.result: | $(CI_DIR)/early-slice.result
 
 # ----------------------------------------------------------------------------
 # Runner
@@ -130,6 +131,13 @@ ci-step-floorplan-check:
 
 ci-step-vt-share:
 	$(MAKE) --no-print-directory vt-share vt-share-test
+
+# The leakage ECO's configurations read, and their lock compared
+ci-step-eco-configs:
+	signoff validate signoff/tcu_slice_eco.toml
+	signoff validate signoff/tcu_eco.toml
+	signoff run signoff/tcu_slice_eco.toml --only lock -j $(CI_SMALL_CORES) --out build/signoff/ci_eco_slice
+	signoff run signoff/tcu_eco.toml --only lock -j $(CI_SMALL_CORES) --out build/signoff/ci_eco_top
 
 ci-step-early-slice:
 	signoff run signoff/tcu_slice.toml --early $(CI_SLICE_GPL) -j $(CI_SMALL_CORES)

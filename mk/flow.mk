@@ -60,7 +60,7 @@ SLICE_PIN_FLOOR_fast    = 30
 SLICE_VIEW_ENV      = VIEW_ODB=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
                       $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef) \
                       VIEW_SDC=constraints/tcu_slice.sdc FLOW_HOME=$(FLOW_HOME)
-slice-views: $(SLICE_VIEW_TARGET)
+define SLICE_VIEWS_WRITE
 	mkdir -p $(SLICE_VIEWS)
 	for view in slow:$(SLICE_PIN_FLOOR_slow) typical:$(SLICE_PIN_FLOOR_typical) fast:$(SLICE_PIN_FLOOR_fast); do \
 	    corner=$${view%%:*}; \
@@ -73,6 +73,16 @@ slice-views: $(SLICE_VIEW_TARGET)
 	        $(SLICE_VIEWS)/tcu_slice_$$corner.lib.tmp || exit 1; \
 	    mv $(SLICE_VIEWS)/tcu_slice_$$corner.lib.tmp $(SLICE_VIEWS)/tcu_slice_$$corner.lib; \
 	done
+endef
+
+slice-views: $(SLICE_VIEW_TARGET)
+	$(SLICE_VIEWS_WRITE)
+
+# Views of a database that another target has built, such as a variant's
+# 6_final written by an ECO
+.PHONY: slice-views-only
+slice-views-only:
+	$(SLICE_VIEWS_WRITE)
 
 # The Liberty patch must take a full set of limits and reject a missing pin,
 # a limit on an output and a view that already has limits.
@@ -128,6 +138,14 @@ slice-eco:
 	    $(OPENROAD) flow/scripts/slice_eco.tcl > $(SLICE_REPORTS)/eco.log 2>&1 || { tail -20 $(SLICE_REPORTS)/eco.log; exit 1; }
 	grep '^ECO' $(SLICE_REPORTS)/eco.log
 	$(SLICE_LATE_ORFS) do-6_report do-gds
+
+# Final report and GDS of a variant whose 6_1_fill.odb an ECO wrote
+.PHONY: slice-finish-only top-finish-only
+slice-finish-only:
+	$(SLICE_LATE_ORFS) do-6_report do-gds
+
+top-finish-only:
+	$(TOP_LATE_ORFS) do-6_report do-gds
 
 # Parasitics of a stage: a repeated global route for 5_1_grt, else extraction.
 # slice-route-timing reads them with ROUTE_SPEF=1, else it estimates from the

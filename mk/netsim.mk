@@ -6,8 +6,9 @@ NETSIM_DIR           ?= build/netsim
 NETSIM_STAGE         ?= 6_final
 NETSIM_JOBS          ?= 3
 NETSIM_SEED          ?= 1
-NETSIM_SLICE_RESULTS := build/flow/tcu_slice/results/asap7/tcu_slice/base
-NETSIM_TOP_RESULTS   := build/flow/tcu/results/asap7/tcu/base
+NETSIM_VARIANT       ?= base
+NETSIM_SLICE_RESULTS := build/flow/tcu_slice/results/asap7/tcu_slice/$(NETSIM_VARIANT)
+NETSIM_TOP_RESULTS   := build/flow/tcu/results/asap7/tcu/$(NETSIM_VARIANT)
 
 # Netlists and chain maps
 # Other makefiles set SLICE_NETLIST and TOP_NETLIST for their own stage, so
