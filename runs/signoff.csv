@@ -14,6 +14,21 @@ tcu,setup_slack_ns,0.010856
 tcu,synth_cells,16334
 tcu,timed_endpoints,20438
 tcu,wire_length_um,314744
+tcu_eco,bench_probe_latency_cycles,6
+tcu_eco,bench_requests_per_cycle,2.972
+tcu_eco,cell_area_um2,2811.61
+tcu_eco,core_area_um2,123942
+tcu_eco,die_area_um2,125561
+tcu_eco,excepted_endpoints,2647
+tcu_eco,exceptions,13
+tcu_eco,hold_slack_ns,0.006397
+tcu_eco,max_delays_ns,11.176
+tcu_eco,period_ns,1.176
+tcu_eco,power_mw,110.525
+tcu_eco,setup_slack_ns,0.010881
+tcu_eco,synth_cells,16334
+tcu_eco,timed_endpoints,20438
+tcu_eco,wire_length_um,314744
 tcu_slice,cell_area_um2,3615.69
 tcu_slice,core_area_um2,12116.6
 tcu_slice,die_area_um2,12597.1

@@ -194,12 +194,13 @@ def breaches(arguments, state, release, swaps, latest, floor_through):
             blamed += [flop for flop in leaves.get(leaf_of.get(cell), []) if flop in swaps]
         return blamed
 
-    # The level's worst setup slack stays at its release figure. A path under
-    # it has no swapped cell on it, since every such cell keeps more slack, so
-    # a swapped load on its nets or its clock leaves is blamed.
+    # The level's worst setup slack stays at its release figure. Once no
+    # swapped cell is under its own floor, a path under that figure has no
+    # swapped cell on it, so a swapped load on its nets or its clock leaves is
+    # blamed.
     release_setup = min(level_worst(release, "setup").values())
     setup = min(level_worst(state, "setup").values())
-    if setup < release_setup - 1e-3:
+    if setup < release_setup - 1e-3 and not drop:
         blamed_any = False
         for mode in MODES:
             for endpoint, (start, slack, path_cells) in state[mode, "SS"]["setup"].items():
@@ -210,6 +211,9 @@ def breaches(arguments, state, release, swaps, latest, floor_through):
                     blamed_any = True
         if not blamed_any:
             unexplained.append(f"worst setup {setup:.2f} ps, release {release_setup:.2f} ps")
+    elif setup < release_setup - 1e-3:
+        unexplained.append(f"worst setup {setup:.2f} ps, release {release_setup:.2f} ps, "
+                           f"with cells under the floor through them dropped first")
 
     for key, session in state.items():
         release_hold = release[key]["hold"]

@@ -218,15 +218,28 @@ foreach inst [expr {$process eq "SS" ? [$block getInsts] : {}}] {
 # Hold endpoints near the floor, and setup paths under the level's worst
 # ----------------------------------------------------------------------------
 # Each path comes with its cells and every other load on its nets: a
-# swapped load changes the pin capacitance that the path drives.
-proc path_cells {path} {
+# swapped load changes the pin capacitance that the path drives. A setup
+# path also takes the drivers of its cells' side inputs, whose edges can set
+# a cell's output slew.
+proc path_cells {path sides} {
     set cells {}
     foreach point [get_property $path points] {
         set point_pin [get_property $point pin]
         if {[$point_pin is_top_level_port]} {
             continue
         }
-        lappend cells [get_full_name [get_cells -of_objects $point_pin]]
+        set cell [get_cells -of_objects $point_pin]
+        lappend cells [get_full_name $cell]
+        # Drivers of the cell's side inputs, whose edges set its output slew too
+        if {$sides && [get_property $point_pin direction] eq "input"} {
+            foreach side [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+                foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $side] -filter "direction==output"] {
+                    if {![catch {get_cells -of_objects $driver} other]} {
+                        lappend cells [get_full_name $other]
+                    }
+                }
+            }
+        }
         if {[get_property $point_pin direction] eq "output"} {
             foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $point_pin]] {
                 if {![catch {get_cells -of_objects $load} cell]} {
@@ -242,14 +255,14 @@ set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint
     -slack_max $::env(ECO_HOLD_WINDOW)]
 foreach path $paths {
     puts $output [format "hold\t%s\t%s\t%.3f\t%s" [get_full_name [get_property $path endpoint]] \
-        [get_full_name [get_property $path startpoint]] [get_property $path slack] [path_cells $path]]
+        [get_full_name [get_property $path startpoint]] [get_property $path slack] [path_cells $path 0]]
 }
 if {$process eq "SS"} {
     set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $::env(ECO_SETUP_WINDOW)]
     foreach path $paths {
         puts $output [format "setup\t%s\t%s\t%.3f\t%s" [get_full_name [get_property $path endpoint]] \
-            [get_full_name [get_property $path startpoint]] [get_property $path slack] [path_cells $path]]
+            [get_full_name [get_property $path startpoint]] [get_property $path slack] [path_cells $path 1]]
     }
 }
 
