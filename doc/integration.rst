@@ -224,6 +224,14 @@ MBIST sequences                  Section 9.2, the TAP and APB sequences that the
 The manifest, not the repository, holds the views. If the unit is not signed off, the README says
 so and lists what is open.
 
+The views of release 1.1 are built from the leakage ECO's databases (flow variant eco) and the
+extraction of the ECO's sign-off runs, as ``make signoff`` does: ``make views`` with UNIT_ODB and
+SLICE_ODB at the eco variant's 6_final.odb, and UNIT_SIGNOFF_DIR and SLICE_SIGNOFF_DIR at
+``build/signoff/tcu_eco`` and ``build/signoff/tcu_slice_eco`` (run release_1_1_eco). Their ports,
+pins, outline, placement and wires equal release 1.0's, and only cells' threshold flavours and the
+timing and power that follow from them differ. Release 1.0's views come from the same targets on
+the base variant.
+
 9 Test views
 ============
 
@@ -351,6 +359,8 @@ Figure                                          Measured
 ==============================================  ==============================================
 Workload power at TT                            111.1 mW, of which the slices 106.6 mW
 Idle power at TT, as a share of the workload    12.6%
+Release 1.1: workload power at TT               110.5 mW (run release_1_1_eco)
+Release 1.1: idle share at TT and at SS         12.3% and 16.1% (run release_1_1_eco)
 Static IR drop of the unit                      1.24% on VDD, 1.09% on VSS
 Static IR drop of a slice                       0.19% on VDD, 0.16% on VSS
 ==============================================  ==============================================

@@ -740,6 +740,36 @@ has rails in the spine, M7 straps that land on the slices' M6 supply pins, and M
 Bumps stand on a 50 um grid with VDD and VSS alternating in both directions, each a 20 um square pad
 on the M9 straps. Sign-off takes its supply sources at the M9 points under each pad.
 
+8.5 Idle power and threshold voltages
+-------------------------------------
+
+Idle power is standard-cell power with no thread in a transaction and probes at full rate, as a
+share of the standard-cell power of the workload (every thread in a transaction, a probe and two
+accesses every cycle). It must stay at or below 15%, and is judged at the typical corner and at
+SS (0.63 V, 100 C), on the activity of the bench's idle and workload runs on the routed netlists.
+At SS the kit's LVT cells leak about ten times their typical figure, so the SS ratio binds.
+
+Release 1.0 used LVT for every flop and clock-tree cell. Release 1.1 swaps LVT cells for their RVT
+twins where every path through the cell keeps at least 25 ps of setup slack at SS (the slice's
+release figure, +63.7 ps, at the slice), every hold check keeps 6 ps or its release slack, and
+every pin keeps its slew limit less the flow's margin. Clock-tree cells, clock gates, lockup
+latches, the slice's port cones and the unit's drivers of slice pins keep LVT. The measured
+figures are given in the table below (runs release_1_1_baseline and release_1_1_eco, standard
+cells only).
+
+=============================================  =============  =============
+Figure                                         Release 1.0    Release 1.1
+=============================================  =============  =============
+Idle ratio at TT                               12.6%          12.3%
+Idle ratio at SS                               19.2%          16.1%
+Unit leakage at TT, idle                       0.227 mW       0.102 mW
+Unit leakage at SS, idle                       2.190 mW       1.137 mW
+Unit leakage at SS, workload                   1.951 mW       0.987 mW
+=============================================  =============  =============
+
+The SS ratio stays above the limit. Of the slice's leakage in the kit's Liberty at SS, about 15% is
+in the clock tree and 11% in the port cones, which keep LVT in this release.
+
 9 Derived sizes and margins
 ===========================
 

@@ -324,6 +324,33 @@ detailed routing.
      - 10,755 after the first pass, 0 after the seventh; slew ECO 11,049 to 0 in eight
      - 125,561 die, 123,942 core
      - release_1_0b.rst
+   * - release_1_1_baseline, power and Vt mix of release_1_0b's databases at TT and SS
+     - both
+     - measurement only: idle ratio 12.6% at TT, 19.2% at SS
+     - as release_1_0b
+     - as release_1_0b
+     - 0
+     - as release_1_0b
+     - as release_1_0b
+     - release_1_1_baseline.rst
+   * - release_1_1_eco, leakage ECO on release_1_0b's databases, by hand
+     - tcu_slice
+     - 7,888 cells LVT to RVT; sign-off under --release: SIGNOFF PASS, 30 checks
+     - +65.9 at SS, sign-off (TT +178.3, FF +210.0)
+     - +4.1 at FF, +22.8 at SS, sign-off
+     - 0
+     - 0 router markers, DRC deck pass; no wire changed
+     - 12,597 die, 12,117 core
+     - release_1_1_eco.rst
+   * - release_1_1_eco, the same run
+     - tcu
+     - 5,922 cells LVT to RVT; sign-off under --release: SIGNOFF PASS, 31 checks
+     - +10.9 at SS, sign-off (TT +208.5, FF +300.9)
+     - +6.4 at FF, +31.6 at SS, sign-off
+     - 0
+     - 0 router markers, DRC deck pass; no wire changed
+     - 125,561 die, 123,942 core
+     - release_1_1_eco.rst
 
 2. Other records
 ----------------
