@@ -132,12 +132,13 @@ ci-step-floorplan-check:
 ci-step-vt-share:
 	$(MAKE) --no-print-directory vt-share vt-share-test
 
-# The leakage ECO's configurations read, and their lock compared
+# The leakage ECO's configurations read, their lock compared where a lock
+# exists, and their design files judged
 ci-step-eco-configs:
 	signoff validate signoff/tcu_slice_eco.toml
 	signoff validate signoff/tcu_eco.toml
-	signoff run signoff/tcu_slice_eco.toml --only lock -j $(CI_SMALL_CORES) --out build/signoff/ci_eco_slice
-	signoff run signoff/tcu_eco.toml --only lock -j $(CI_SMALL_CORES) --out build/signoff/ci_eco_top
+	signoff run signoff/tcu_slice_eco.toml --only lock,design -j $(CI_SMALL_CORES) --out build/signoff/ci_eco_slice
+	signoff run signoff/tcu_eco.toml --only lock,design -j $(CI_SMALL_CORES) --out build/signoff/ci_eco_top
 
 ci-step-early-slice:
 	signoff run signoff/tcu_slice.toml --early $(CI_SLICE_GPL) -j $(CI_SMALL_CORES)
