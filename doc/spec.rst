@@ -767,8 +767,9 @@ Unit leakage at SS, idle                       2.190 mW       1.137 mW
 Unit leakage at SS, workload                   1.951 mW       0.987 mW
 =============================================  =============  =============
 
-The SS ratio stays above the limit. Of the slice's leakage in the kit's Liberty at SS, about 15% is
-in the clock tree and 11% in the port cones, which keep LVT in this release.
+The SS ratio stays above the limit. Of the slice's leakage at SS, about 15% is in the clock tree and
+11% in the port cones, which keep LVT in this release. These two shares are estimates from the
+kit's Liberty tables, averaged over input states.
 
 9 Derived sizes and margins
 ===========================
