@@ -298,7 +298,7 @@ the port cones, which the plan frees only under flat timing of all eight copies 
 Flat timing leaves +45.0 ps of setup into the slices at SS, so a flat-timed swap of part of
 the port cones is the next attempt. It was not run.
 
-CI passed 14 of 14 checks on a clean clone of commit 7340470's successor with an empty HOME,
+CI passed 14 of 14 checks on a clean clone of commit 06e72e0 with an empty HOME,
 in 6 min 15 s of CI wall time.
 
 7. Project scripts
