@@ -77,8 +77,8 @@ Testbench runs are named by their plusargs.
        bubble reaches SRAM P three cycles too late.
      - High
      - The buffer has eight entries and grants credits in A2, so an access enters A3 only while the
-       free entries exceed the operations in A3 to A5. With four or fewer free and a write to SRAM
-       P waiting, probe hold frees SRAM P in the cycle of the missing P3.
+       free entries exceed the operations in A3 to A5. With four or fewer free and an entry
+       waiting for SRAM P alone, probe hold frees SRAM P in the cycle of the missing P3.
      - test=cases (probe storm with same-slice accesses). Murphi pipeline model at the smallest
        buffer that shows the overrun.
    * - R7

@@ -113,7 +113,7 @@ victim entry, which stays for one cycle. The buffer writes SRAM P when P3 is emp
 is empty, oldest entry first, and frees an entry when both copies are written. A sweep read enters
 A3 when the queue does not, under the same credit rule, and clears the thread's bits whose epoch bit
 matches the swept epoch. The slice raises rsp_probe_hold when at most one entry is free and an entry
-still waits for SRAM P, and the top then presents no probe two cycles later.
+waits for SRAM P alone, and the top then presents no probe two cycles later.
 
 Two simplifications keep the state small without changing what a lookup can see. An SRAM read in
 P3 or A3 keeps its port busy, so the copy cannot change before P4 or A4, and the model reads the copy

@@ -358,11 +358,13 @@ bit is 0, like a signature bit.
 --------------
 
 A probe in P3 takes SRAM P before the write buffer does, so a steady stream of probes to one slice
-would stop the buffer from writing SRAM P. When four or fewer entries are free and a write to SRAM
-P is waiting, the slice raises rsp_probe_hold in cycle n. The top holds probe_ready low in cycle
+would stop the buffer from writing SRAM P. When four or fewer entries are free and an entry waits
+for SRAM P alone, the slice raises rsp_probe_hold in cycle n. The top holds probe_ready low in cycle
 n+1 for all slices, no probe reaches P3 of that slice in cycle n+3, and the waiting write takes
 SRAM P in that cycle. Successive holds are at least five cycles apart, so that one low-water episode
-takes one probe slot at a time.
+takes one probe slot at a time. An entry that still waits for SRAM A raises no hold, because SRAM P
+writes it in any cycle without a probe. Under sweeps SRAM A is the busy copy (section 4.3), and
+holds for such entries would cost probe slots that SRAM P does not need.
 
 4.7 Accesses held in the top
 ----------------------------

@@ -37,7 +37,7 @@ module mbist_crossing (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_toggle <= 1'b0;
-    end else if (start_request) begin
+    end else if (start_request && tck_core_rst_n) begin
       start_toggle <= !start_toggle;
     end
   end
@@ -100,8 +100,10 @@ module mbist_crossing (
     end
   end
 
+  // The snapshot is also loaded while both sides are in reset, because the
+  // TAP side can take it on the first tck edge after trst_n.
   always_ff @(posedge clk) begin
-    if (status_free && (rst_n || clk_tap_rst_n)) begin
+    if (status_free || (!rst_n && !clk_tap_rst_n)) begin
       status_hold <= {mbist_fail_addr, mbist_status, start_echo};
     end
   end
@@ -133,12 +135,13 @@ module mbist_crossing (
 
   // Interrupted run
   // rst_n while a start is on its way or MBIST runs marks the run as
-  // interrupted. The mark stays until the next start from the TAP.
+  // interrupted, and so does a start sent while rst_n is low, which is
+  // dropped. The mark stays until the next start from the TAP.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       interrupted <= 1'b0;
     end else if (start_request) begin
-      interrupted <= 1'b0;
+      interrupted <= !tck_core_rst_n;
     end else if (!tck_core_rst_n && (start_pending || captured_status[RUNNING])) begin
       interrupted <= 1'b1;
     end

@@ -231,11 +231,16 @@ module write_buffer
 
   // rsp_probe_hold high in cycle n keeps P3 empty in cycle n+3, which gives
   // SRAM P to a buffered write. A new hold waits until that slot has passed,
-  // so that a low-water episode takes one probe slot at a time.
+  // so that a low-water episode takes one probe slot at a time. Only an
+  // entry that waits for SRAM P alone asks for a slot. One that still waits
+  // for SRAM A is held up by that copy, and SRAM P writes it in any cycle
+  // without a probe.
   logic [2:0] hold_gap;
   logic       hold_next;
+  logic       waits_p_alone;
 
-  assign hold_next = hold_gap == '0 && free_count <= 4'(HOLD_FREE_LIMIT) && write_p_valid;
+  assign waits_p_alone = |(pending_p_entry & ~pending_a_entry);
+  assign hold_next     = hold_gap == '0 && free_count <= 4'(HOLD_FREE_LIMIT) && waits_p_alone;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

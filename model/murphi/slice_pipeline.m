@@ -606,7 +606,7 @@ begin
   hold_2 := hold_1;
   hold_1 := hold;
   hold := free_entries() <= HOLD_FREE
-        & exists s: slot_t do buffer[s].valid & buffer[s].pending_p end;
+        & exists s: slot_t do buffer[s].valid & buffer[s].pending_p & !buffer[s].pending_a end;
 
   -- write buffer: drain one copy per free port, retire, then take A5's word
   written := false;
