@@ -154,6 +154,10 @@ Begin effective (thread active)        k+1
 Commit effective (thread sweeping)     k+1
 =====================================  ===============================================
 
+An access waits in the top for a slice credit and in its slice's input queue for a free write-buffer
+entry (sections 4.4 and 4.7 of the specification), and its aborts come later by that wait. The wait
+has no fixed bound, but it always ends.
+
 2.2 Probe port
 --------------
 
@@ -202,9 +206,11 @@ includes a begin handshaken in the cycle of t's abort pulse. txn_ts is read only
 for a promoted thread.
 
 A commit of thread t waits until none of t's accesses is between its handshake and the age rule. It
-is final at its handshake. A commit of a thread whose transaction has aborted is taken and
-discarded. txn_promoted[t] rises in the cycle of the abort pulse that promotes t and falls in the
-cycle after t's accepted commit.
+is then taken in the third cycle after the last of them passes the age rule, or in the cycle after
+it is presented if that is later. For example, an access handshaken in cycle k and a commit
+presented in k+2 give the commit handshake in k+9. The commit is final at its handshake. A commit of
+a thread whose transaction has aborted is taken and discarded. txn_promoted[t] rises in the cycle of
+the abort pulse that promotes t and falls in the cycle after t's accepted commit.
 
 2.5 Abort vector
 ----------------
@@ -261,7 +267,8 @@ Address   Name                    Access  Reset         Contents
 0x050     PROTOCOL_ERROR_COUNT    RW      0x00000000    Begins of active threads
 ========  ======================  ======  ============  ==================================================
 
-All registers are in the clk domain and are reset by rst_n only.
+All registers are in the clk domain and are reset by rst_n only. One read returns its register as
+it stood in one clk cycle, so THREAD_STATE and PROMOTED show all eight threads at the same cycle.
 
 3.2 Writes
 ----------
@@ -319,7 +326,8 @@ Registers shift toward TDO, least significant bit first. The identifier has vers
 
 A start request from the TAP crosses to the clk domain and goes through the same eight-cycle check
 as a request from APB (section 10.1 of the specification). It is dropped if trst_n or rst_n is
-low before it has crossed.
+low before it has crossed, and at once when rst_n is low at the rising tck edge that enters
+Update-DR. A start dropped for rst_n sets INTERRUPTED.
 
 4.3 MBIST status register
 -------------------------
@@ -334,8 +342,8 @@ Bits        Name              Meaning
 31          REFUSED           As in MBIST_STATUS, and 0 while a TAP start is crossing
 30          RUNNING           As in MBIST_STATUS, and 1 while a TAP start is crossing
 29          DONE              As in MBIST_STATUS, and 0 while a TAP start is crossing
-28          INTERRUPTED       rst_n arrived while a TAP start was crossing or a run was shown.
-                              Cleared by the next TAP start and by trst_n.
+28          INTERRUPTED       rst_n was low while a TAP start was on its way, or fell while a run
+                              was shown. Cleared by the next TAP start and by trst_n.
 27:0        Reserved, FAIL    As in MBIST_STATUS
 ==========  ================  ====================================================================
 
@@ -459,10 +467,10 @@ The effect of each reset alone on transfers under way at the other ports is list
 ========  =====================================  ==============================  ==============================
 Reset     Probe, access and txn ports            APB                             TAP
 ========  =====================================  ==============================  ==============================
-rst_n     Readies low from the first clk edge.   Ends with pslverr, new          Unaffected. A start on its
-          Probes in flight get no response,      transfers too until the clk     way is dropped and sets
-          accesses and begins in flight are      domain leaves reset.            INTERRUPTED, and so does a
-          dropped, all threads are idle. No                                      running MBIST.
+rst_n     Readies low from the first clk edge.   Ends with pslverr, new          Unaffected. A start sent or
+          Probes in flight get no response,      transfers too until the clk     on its way is dropped and
+          accesses and begins in flight are      domain leaves reset.            sets INTERRUPTED, and so
+          dropped, all threads are idle. No                                      does a running MBIST.
           abort pulses. probe_ready returns
           after the release, the others after
           zero initialization.

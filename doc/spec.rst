@@ -215,6 +215,9 @@ Lines in the signature     96 bits          144 bits         96 bits, sampled
 32                         24.0%            13.0%            23.1%
 =========================  ===============  ===============  ==================
 
+Which lines alias is free, but a lookup hits only a signature into which a line has been folded
+since its last clear.
+
 Bank b is indexed by an H3 hash of the 43-bit line field. Hash bit j is the parity of the line
 field ANDed with a constant mask, giving an 8-bit value h_b. The index into a bank of N bits is
 (h_b x N) >> 8, which spreads the 256 hash values evenly over a bank whose size is not a power of
@@ -511,11 +514,15 @@ way equals the sweep's epoch. A way left without bits stays valid. Because the s
 pipeline and its newest word, it cannot erase a bit that a newer access has set. A sweep has
 finished when 256 sweep reads have passed A4 since its start, which visits each set once.
 
-A slice answers each req_sweep[t] with one rsp_sweep_done[t] pulse, in the cycle after the sweep
-has finished. The top keeps at most one sweep of a thread in the slices. A second sweep of the same
+A slice answers each req_sweep[t] with one rsp_sweep_done[t] pulse, in the cycle after the sweep has
+finished. The top keeps at most one sweep of a thread in the slices. A second sweep of the same
 thread, for the other epoch, waits in the top until the first has finished in all eight slices, and
-req_sweep then pulses for it. A sweep takes at least 256 cycles, and about 1,000 under full access
-traffic. The top moves a sweeping thread to idle when no sweep of it is running or waiting.
+req_sweep then pulses for it. A sweep takes at least 256 cycles. Under the unit's full access
+traffic, two accesses a cycle spread over the eight slices, each slice takes an access in a quarter
+of its cycles and a sweep takes about 1,000 cycles. When a slice takes an access every cycle, each
+sweep read goes through once it has waited 15 cycles (section 4.3), so a sweep takes up to about
+16 x 256 = 4,096 cycles. The top moves a sweeping thread to idle when no sweep of it is running
+or waiting.
 
 5.8 Zero initialization
 -----------------------
@@ -529,7 +536,8 @@ meanwhile, since no thread can be active.
 =================
 
 The slice ports are listed below. All outputs come from registers, except scan_out, which comes
-from a lockup latch.
+from a lockup latch. The slice registers rst_n once, so its outputs take their reset values from
+the second clk edge after rst_n falls.
 
 ==================  ===  =====  ==============================================================================
 Port                Dir  Width  Meaning
@@ -550,7 +558,8 @@ req_acc_thread      in   3      Accessing thread
 req_acc_write       in   1      1 write, 0 read
 req_mask            in   8      Aborted mask, a top register, in each cycle
 req_epoch           in   8      Current epoch bit of each thread, a top register
-req_sweep           in   8      One-cycle pulse: start the sweep of thread t for epoch req_epoch[t]
+req_sweep           in   8      One-cycle pulse: start the sweep of thread t for epoch req_epoch[t].
+                                req_mask[t] must be high in the cycle of the pulse and in the next cycle
 rsp_probe_valid     out  1      Probe result, three cycles after req_probe_valid
 rsp_probe_hit       out  8      Conflicting threads of the probe, masked
 rsp_acc_valid       out  1      Access result, one for each access, in order
@@ -560,7 +569,7 @@ rsp_acc_credit      out  1      One-cycle pulse: one input queue entry freed
 rsp_probe_hold      out  1      High in cycle n: req_probe_valid must be low in cycle n+2
 rsp_sweep_done      out  8      One-cycle pulse: the sweep of thread t started by req_sweep has finished
 rsp_drained         out  1      No request in the pipelines, queue and write buffer empty, no sweep, init or
-                                MBIST
+                                MBIST. Falls in the cycle after a request reaches the slice's inputs
 rsp_init_done       out  1      Zero initialization after rst_n or MBIST finished
 mbist_start         in   1      One-cycle pulse: start MBIST
 mbist_done          out  1      MBIST finished since the last start, cleared by mbist_start and rst_n
