@@ -159,14 +159,16 @@ no update lost                                                 Every touched lin
 drained copies agree with the newest word                      With the buffer empty both SRAMs hold it.
 write buffer overflow                                          A5 always finds a free entry.
 signature of an ended thread is empty after its sweep start    No fold refills a cleared signature.
-access waits too long in the input queue                       The queue head enters A3 within 8 cycles.
+access waits too long in the input queue                       The queue head enters A3 within 9 cycles.
 =============================================================  ===============================================
 
 A probe may also report an access that was accepted up to one cycle after it, because that access is
 in the queue when the probe is in P3. The model allows this, as the order of a probe and an access
 accepted so close together is free in the specification, and only checks that the thread touched
-the line. The wait bound of 8 cycles comes from the runs: with a bound of 6 the model fails with
-probes in every allowed cycle, and 7 was not tried.
+the line. The wait bound of 9 cycles comes from the runs. A bound of 8 fails with probes in every
+allowed cycle, because an entry asks for a probe slot only once it waits for SRAM P alone
+(specification, section 4.6). Bounds of 9, 10, 12 and 16 all pass on the same 28,419,130 states,
+so no wait is longer.
 
 3.3 Left out
 ------------
@@ -191,19 +193,21 @@ The slice model leaves out the items below.
 
 make model runs model/murphi/run.py (make model-tools installs rumur). It builds each model with
 rumur 2025.02.02, compiles the generated C with cc -O2 -mcx16 and runs the verifier with 8 threads
-and a limit of 300 s. A time-out or a missing tool fails the run. The results of the last run are
-listed below as the verifiers printed them. The whole run, with the variants below, took 17 minutes
-of wall time.
+and a limit of 1,200 s. A time-out or a missing tool fails the run. The results below are as the
+verifiers printed them. The slice model's row and variants come from its run after the hold rule of
+specification section 4.6 changed (make model with the slice model alone, 16 minutes of wall time
+beside a layout run). The message model did not change and was not run again.
 
 ===================  ============  ===============  ==========  ========
 Model                States        Rules fired      Time        Result
 ===================  ============  ===============  ==========  ========
 tcu_messages         23,554,207    103,881,187      260 s       no error
-slice_pipeline       13,634,481    49,522,396       230 s       no error
+slice_pipeline       28,419,130    100,653,601      633 s       no error
 ===================  ============  ===============  ==========  ========
 
 The time is the verifier's own figure and moves with the load of the machine. Earlier runs of the
-same models took 232 s and 206 s to 245 s. The message model is the closer of the two to the limit.
+message model took 232 s. The slice model took 206 s to 245 s on 13.6 million states before the
+hold rule changed.
 
 4.2 Variants
 ------------
@@ -218,16 +222,16 @@ tcu_messages PROBE_SEES_QUEUE            single writer between live attempts    
 tcu_messages COMMIT_WAITS                two conflicting transactions both live at commit               12,499
 tcu_messages BEGIN_WAITS                 access of an earlier attempt reaches a newer one               5,361
 tcu_messages MASK_AT_AGE_RULE            abort pulse for a thread that is not active                    306,932
-slice_pipeline CREDIT_COUNTS_PIPELINE    write buffer overflow                                          83,910
-slice_pipeline PROBE_HOLD                access waits too long in the input queue                       781,092
-slice_pipeline PROBE_SEES_QUEUE          probe misses an access accepted before it                      13,069
-slice_pipeline P4_BYPASS                 probe misses an access accepted before it                      2,278
-slice_pipeline SWEEP_BYPASS              lookup in A4 does not use the newest word                      2,818
-slice_pipeline VICTIM_ENTRY              access misses an access accepted before it                     32,759
-slice_pipeline VICTIM_IN_A5              access misses an access accepted before it                     21,852
-slice_pipeline VICTIM_KEEPS_EPOCH        no update lost                                                 173,272
-slice_pipeline SWEEP_CLEAR_WINS          signature of an ended thread is empty after its sweep start    134,965
-slice_pipeline SIGNATURE_READ_MASKED     probe or access hits a thread that never accessed the line     499,107
+slice_pipeline CREDIT_COUNTS_PIPELINE    write buffer overflow                                          115,638
+slice_pipeline PROBE_HOLD                access waits too long in the input queue                       113,412
+slice_pipeline PROBE_SEES_QUEUE          probe misses an access accepted before it                      7,658
+slice_pipeline P4_BYPASS                 probe misses an access accepted before it                      2,306
+slice_pipeline SWEEP_BYPASS              lookup in A4 does not use the newest word                      5,852
+slice_pipeline VICTIM_ENTRY              access misses an access accepted before it                     80,410
+slice_pipeline VICTIM_IN_A5              access misses an access accepted before it                     16,464
+slice_pipeline VICTIM_KEEPS_EPOCH        no update lost                                                 460,701
+slice_pipeline SWEEP_CLEAR_WINS          signature of an ended thread is empty after its sweep start    74,558
+slice_pipeline SIGNATURE_READ_MASKED     probe or access hits a thread that never accessed the line     427,355
 slice_pipeline BEGIN_WAITS               no update lost                                                 13
 =======================================  =============================================================  =========
 

@@ -15,7 +15,7 @@ HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 BUILD = ROOT / "build" / "model"
 THREADS = 8
-TIME_LIMIT = 300
+TIME_LIMIT = 1200
 
 # Each variant switches one design rule off and must end in the named error.
 MODELS = {

@@ -20,7 +20,7 @@ const
   LINES:           3;
   BUFFER:          2;
   HOLD_FREE:       1;
-  MAX_WAIT:        8;
+  MAX_WAIT:        9;
 
   -- design rules that the variants in run.py switch off one at a time
   CREDIT_COUNTS_PIPELINE: true;
