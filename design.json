@@ -85,7 +85,10 @@
       "+test=reset",
       "+test=apb",
       "+test=tap",
-      "+test=cases"
+      "+test=cases",
+      "+test=tap_start_reset",
+      "+test=power_up",
+      "+test=sweep_throughput"
     ]
   },
   "spec": "doc/spec.rst",

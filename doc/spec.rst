@@ -1121,6 +1121,17 @@ test=tap               IDCODE after trst_n, BYPASS, MBIST from the TAP, status, 
 test=cases             One case for each row of the design review that a unit bench can show;
                        the pace of a sweep under a steady access stream (15 waiting cycles a
                        read)
+test=tap_start_reset   A TAP start sent while rst_n is low, released 0 to 40 clk cycles after
+                       Update-DR, at 50 MHz and 5 MHz TCK, and rst_n for 30 ns after Update-DR:
+                       MBIST_STATUS stays 0 and the TAP shows INTERRUPTED alone. A start after
+                       the release then runs.
+test=power_up          All three resets together for 21 ns with one tck edge inside, released
+                       in turn up to 8 ns apart: the TAP status and MBIST_STATUS read 0
+test=sweep_throughput  Transactions of 400 to 1,200 random lines with probes that abort nobody,
+                       so that sweeps run in every slice. At least 2.97 requests a cycle over
+                       30,000 cycles (FIGURE sweep_requests_per_cycle). The probe hold is
+                       checked first in each slice, absent for entries that wait for SRAM A and
+                       present for entries that wait for SRAM P alone.
 =====================  ========================================================================
 
 The targets for the figures are at least 2.97 requests a cycle and at most 8 cycles of probe

@@ -3,7 +3,8 @@
 # ============================================================================
 
 SIM_DIR      := build/sim
-SIM_RUNS     := workload throughput conflict evict sweep reset apb tap cases
+SIM_RUNS     := workload throughput conflict evict sweep reset apb tap cases \
+                tap_start_reset power_up sweep_throughput
 SIM_PERIOD   := 1.176
 SIM_JOBS     := 4
 SIM_PARALLEL := 8

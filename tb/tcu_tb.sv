@@ -1016,6 +1016,8 @@ module tcu_tb;
   int unsigned window_end      = 0;
   int unsigned window_requests = 0;
   int unsigned window_empty    = 0;
+  int unsigned window_probes   = 0;
+  int unsigned window_held     = 0;
 
   always @(posedge clk) begin
     if (cycle >= window_start && cycle < window_end) begin
@@ -1023,6 +1025,8 @@ module tcu_tb;
                          + (access0_valid && access0_ready ? 1 : 0)
                          + (access1_valid && access1_ready ? 1 : 0);
       window_empty += (probe_valid ? 0 : 1) + (access0_valid ? 0 : 1) + (access1_valid ? 0 : 1);
+      window_probes += probe_valid && probe_ready ? 1 : 0;
+      window_held += probe_ready ? 0 : 1;
     end
   end
 
@@ -1798,6 +1802,142 @@ module tcu_tb;
     clocks(drain);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Traffic with long transactions over random lines
+  // --------------------------------------------------------------------------
+
+  // Transactions of 400 to 1,200 accesses to random lines keep sweeps running
+  // in every slice, with many new words in the write buffers. Every probe is
+  // younger than every local transaction, so probes abort nobody.
+  function automatic logic [45:0] random_line();
+    return {14'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic logic [31:0] younger_stamp();
+    logic [22:0] later;
+    later = 23'(TIME_BASE + cycle + 64);
+    return {later, 3'd2, 3'($urandom_range(0, 7)), 3'd0};
+  endfunction
+
+  function automatic bit presents_access(input int thread);
+    return (access0_valid && access0_thread == thread) || (access1_valid && access1_thread == thread);
+  endfunction
+
+  function automatic int pick_running();
+    int choices [$];
+    for (int t = 0; t < THREADS; t++) begin
+      if (driver_state[t] == D_RUNNING && issued[t] < target[t]) begin
+        choices.push_back(t);
+      end
+    end
+    if (choices.size() == 0) begin
+      return -1;
+    end
+    return choices[$urandom_range(0, choices.size() - 1)];
+  endfunction
+
+  task automatic long_access(input int port, input int avoid_slice);
+    int          thread;
+    logic [45:0] line;
+    thread = pick_running();
+    if (thread < 0) begin
+      return;
+    end
+    line = random_line();
+    if (avoid_slice >= 0 && int'(line[2:0]) == avoid_slice) begin
+      line[2:0] = 3'((avoid_slice + $urandom_range(1, 7)) % 8);
+    end
+    issued[thread]++;
+    if (port == P_ACC0) begin
+      access0_valid  = 1'b1;
+      access0_thread = 3'(thread);
+      access0_addr   = line;
+      access0_write  = $urandom_range(0, 99) < 30;
+    end else begin
+      access1_valid  = 1'b1;
+      access1_thread = 3'(thread);
+      access1_addr   = line;
+      access1_write  = $urandom_range(0, 99) < 30;
+    end
+  endtask
+
+  task automatic long_traffic_cycle();
+    int candidate;
+    int first;
+
+    // Thread view: an abort ends the attempt
+    for (int t = 0; t < THREADS; t++) begin
+      if (driver_state[t] == D_RUNNING && (!in_txn[t] || attempt[t] != driver_attempt[t])) begin
+        driver_state[t] = D_IDLE;
+      end
+    end
+
+    // Handshakes of the last cycle free the ports
+    if (probe_valid && handshake_cycle[P_PROBE] == cycle - 1) begin
+      probe_valid = 1'b0;
+    end
+    if (access0_valid && handshake_cycle[P_ACC0] == cycle - 1) begin
+      access0_valid = 1'b0;
+    end
+    if (access1_valid && handshake_cycle[P_ACC1] == cycle - 1) begin
+      access1_valid = 1'b0;
+    end
+    if (txn_valid && handshake_cycle[P_TXN] == cycle - 1) begin
+      txn_valid = 1'b0;
+      if (txn_commit) begin
+        driver_state[txn_thread] = D_IDLE;
+      end else if (in_txn[txn_thread]) begin
+        driver_state[txn_thread]   = D_RUNNING;
+        driver_attempt[txn_thread] = attempt[txn_thread];
+        issued[txn_thread]         = 0;
+        target[txn_thread]         = $urandom_range(400, 1200);
+      end
+    end
+
+    // Probe every cycle, 64 cycles younger than the newest begin
+    if (!probe_valid) begin
+      probe_valid = 1'b1;
+      probe_addr  = random_line();
+      probe_inv   = $urandom_range(0, 1);
+      probe_ts    = younger_stamp();
+    end
+
+    // Two accesses to distinct slices
+    if (!access0_valid) begin
+      long_access(P_ACC0, access1_valid ? int'(access1_addr[2:0]) : -1);
+    end
+    if (!access1_valid) begin
+      long_access(P_ACC1, access0_valid ? int'(access0_addr[2:0]) : -1);
+    end
+
+    // Begins and commits, one at a time, and none for a thread with an access waiting
+    if (txn_valid) begin
+      return;
+    end
+    candidate = -1;
+    first     = $urandom_range(0, THREADS - 1);
+    for (int k = 0; k < THREADS && candidate < 0; k++) begin
+      int t;
+      t = (first + k) % THREADS;
+      if (presents_access(t)) begin
+        continue;
+      end
+      if (driver_state[t] == D_RUNNING && issued[t] >= target[t]) begin
+        candidate       = t;
+        driver_state[t] = D_COMMITTING;
+        txn_commit      = 1'b1;
+      end else if (driver_state[t] == D_IDLE && !txn_busy[t]) begin
+        candidate  = t;
+        txn_commit = 1'b0;
+      end
+    end
+    if (candidate >= 0) begin
+      txn_valid  = 1'b1;
+      txn_thread = 3'(candidate);
+      txn_ts     = time_stamp(0, {3'(CORE), 3'(candidate), 3'd0});
+    end
+  endtask
+
   task automatic check_counters();
     apb_expect(REG_COMMIT_COUNT, count_commit);
     apb_expect(REG_ABORT_COUNT, count_abort);
@@ -1846,6 +1986,146 @@ module tcu_tb;
     if (count_commit == 0 || count_abort == 0) begin
       fail("the random traffic committed or aborted nothing");
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Probe hold in each slice
+  // --------------------------------------------------------------------------
+
+  localparam logic [2:0] HOLD_THREAD = 3'd0;
+
+  // In every cycle an access of HOLD_THREAD to SLICE and a probe to another
+  // slice. The first four accesses write new lines and the rest write them
+  // again, which changes no word. SRAM A is then never free for the buffered
+  // writes, while SRAM P takes them at once, so four entries wait for SRAM A
+  // alone. They ask for no probe slot, and every request is taken at once.
+  task automatic no_hold_for_sram_a(input int slice);
+    logic [45:0] lines [4];
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = {35'(32'h5A00 + slice), 8'(32'h20 + 16 * i), 3'(slice)};
+    end
+    for (int step = 0; step <= 48; step++) begin
+      @(negedge clk);
+      if (step > 0 && (handshake_cycle[P_ACC0] != cycle - 1 || handshake_cycle[P_PROBE] != cycle - 1)) begin
+        fail($sformatf("slice %0d: a request waited while its buffered writes waited for SRAM A alone",
+                       slice));
+        break;
+      end
+      if (step == 48) begin
+        break;
+      end
+      access0_valid  = 1'b1;
+      access0_thread = HOLD_THREAD;
+      access0_write  = 1'b1;
+      access0_addr   = lines[step % 4];
+      probe_valid    = 1'b1;
+      probe_addr     = {35'h5C00, 8'(step), 3'((slice + 1 + step % 7) % 8)};
+      probe_inv      = 1'b0;
+      probe_ts       = younger_stamp();
+    end
+    idle_ports();
+    clocks(16);
+  endtask
+
+  // Five accesses of HOLD_THREAD write new lines in SLICE, with a probe to
+  // SLICE in every cycle. SRAM A writes the five entries once the accesses
+  // end, but the probes take SRAM P, so entries wait for SRAM P alone with
+  // three free, and probe_ready must fall.
+  task automatic hold_for_sram_p(input int slice);
+    logic [45:0] lines [5];
+    int          written;
+    int unsigned held;
+    for (int i = 0; i < 5; i++) begin
+      lines[i] = {35'(32'h5B00 + slice), 8'(32'h80 + 16 * i), 3'(slice)};
+    end
+    written = 0;
+    held    = 0;
+    for (int step = 0; step <= 64; step++) begin
+      @(negedge clk);
+      if (access0_valid && handshake_cycle[P_ACC0] == cycle - 1) begin
+        access0_valid = 1'b0;
+        written++;
+      end
+      if (probe_valid && handshake_cycle[P_PROBE] == cycle - 1) begin
+        probe_valid = 1'b0;
+      end else if (probe_valid) begin
+        held++;
+      end
+      if (step == 64) begin
+        break;
+      end
+      if (!access0_valid && written < 5) begin
+        access0_valid  = 1'b1;
+        access0_thread = HOLD_THREAD;
+        access0_write  = 1'b1;
+        access0_addr   = lines[written];
+      end
+      if (!probe_valid) begin
+        probe_valid = 1'b1;
+        probe_addr  = {35'h5C00, 8'(step), 3'(slice)};
+        probe_inv   = 1'b0;
+        probe_ts    = younger_stamp();
+      end
+    end
+    while (probe_valid || access0_valid) begin
+      @(negedge clk);
+      if (access0_valid && handshake_cycle[P_ACC0] == cycle - 1) begin
+        access0_valid = 1'b0;
+        written++;
+      end
+      if (probe_valid && handshake_cycle[P_PROBE] == cycle - 1) begin
+        probe_valid = 1'b0;
+      end
+    end
+    if (written != 5 || held == 0) begin
+      fail($sformatf("slice %0d: %0d of 5 writes taken, probes held in %0d cycles while its buffered writes waited for SRAM P",
+                     slice, written, held));
+    end
+    clocks(16);
+  endtask
+
+  task automatic probe_holds();
+    txn_request(HOLD_THREAD, 1'b0, time_stamp(0, {3'(CORE), HOLD_THREAD, 3'd0}));
+    for (int slice = 0; slice < 8; slice++) begin
+      no_hold_for_sram_a(slice);
+      hold_for_sram_p(slice);
+    end
+    txn_request(HOLD_THREAD, 1'b1, 32'h0);
+  endtask
+
+  // The hold rule in each slice, then long transactions over random lines,
+  // which end often enough that sweeps run in every slice through the
+  // measured window. Probes must keep their rate while the write buffers
+  // hold words that SRAM A has not yet taken.
+  task automatic run_sweep_throughput();
+    int unsigned measured;
+    int unsigned ended;
+    real         rate;
+    start_up();
+    probe_holds();
+    window_start = cycle + 2000;
+    window_end   = window_start + 30000;
+    while (cycle < window_end) begin
+      @(negedge clk);
+      long_traffic_cycle();
+    end
+    ended = count_commit + count_abort;
+    traffic_wind_down(1300);
+    measured = window_end - window_start;
+    rate = real'(window_requests) / real'(measured);
+    $display("sweep throughput: %0d requests in %0d cycles, %0d probes, probe_ready low in %0d cycles, %0d slots left empty",
+             window_requests, measured, window_probes, window_held, window_empty);
+    $display("sweep throughput: %0d commits, %0d aborts, %0d probe conflicts", count_commit, count_abort,
+             count_probe_conflict);
+    $display("FIGURE sweep_requests_per_cycle %0.3f", rate);
+    if (rate < 2.97) begin
+      fail($sformatf("%0.3f requests a cycle while sweeps run, below 2.97", rate));
+    end
+    if (ended < 40) begin
+      fail($sformatf("only %0d transactions ended, too few to keep sweeps running", ended));
+    end
+    check_counters();
+    apb_expect(REG_THREAD_STATE, 32'h0);
   endtask
 
   // The measured window is the full-rate part of the stream of tests/cases/workload.hex.
@@ -2718,6 +2998,152 @@ module tcu_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // TAP start sent while rst_n is low
+  // --------------------------------------------------------------------------
+
+  localparam logic [31:0] STATUS_INTERRUPTED_ALONE = 32'h1000_0000;
+
+  // The first BITS bits of the status register, the rest read as 0
+  task automatic tap_status_bits(input int bits, output logic [103:0] status);
+    logic [3:0]   captured;
+    logic [127:0] out;
+    tap_instruction(IR_MBIST_STATUS, captured);
+    tap_data(bits, '0, out);
+    status = out[103:0];
+  endtask
+
+  // From Run-Test/Idle, shifts a 1 into the start register and returns on the
+  // rising tck edge that enters Update-DR
+  task automatic tap_start_to_update();
+    bit unused;
+    tap_moves(8'b0010, 4);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+  endtask
+
+  // With SPACING 0 or more, rst_n falls before the start's Update-DR and rises
+  // SPACING clk cycles after the clk cycle of that Update-DR. With SPACING -1,
+  // rst_n falls in the clk cycle after the Update-DR and stays low for 30 ns.
+  // The start is dropped, and only INTERRUPTED shows it. For SETTLE cycles
+  // after the ports rise, the access ports must stay high, as a start taken
+  // late would lower them.
+  task automatic start_in_reset(input int spacing, input real tck_half, input int bits,
+                                input int settle);
+    logic [3:0]   captured;
+    logic [31:0]  data;
+    logic [103:0] status;
+    logic [103:0] mask;
+    bit           unused;
+    bit           fell;
+    bit           dropped;
+    string        when;
+
+    when = spacing < 0 ? "rst_n for 30 ns after Update-DR"
+                       : $sformatf("rst_n released %0d clk cycles after Update-DR", spacing);
+    tck_half_ns = tck_half;
+    tap_reset();
+    tap_instruction(IR_MBIST_START, captured);
+    if (spacing >= 0) begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+    end
+    tap_start_to_update();
+    fork
+      tap_step(1'b0, 1'b0, unused);
+      begin
+        if (spacing >= 0) begin
+          repeat (spacing) @(posedge clk);
+        end else begin
+          @(posedge clk);
+          #(period_ns / 4.0);
+          rst_n = 1'b0;
+          #30.0;
+        end
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+      end
+    join
+    tck_half_ns = 10.0;
+
+    wait_ports(INIT_LIMIT);
+    fell = 1'b0;
+    repeat (settle) begin
+      @(negedge clk);
+      fell |= !access0_ready;
+    end
+    apb_read(REG_MBIST_STATUS, data);
+    tap_status_bits(bits, status);
+    mask = bits >= 104 ? '1 : (104'd1 << bits) - 1;
+    dropped = !fell && data == 0 && (status & mask) == 104'(STATUS_INTERRUPTED_ALONE);
+    if (trace || !dropped) begin
+      $display("start sent in reset, %s: MBIST_STATUS %h, TAP status %h, access ports %s", when, data,
+               status[31:0], fell ? "fell" : "high");
+    end
+    if (!dropped) begin
+      fail($sformatf("a start sent in reset was not dropped (%s)", when));
+    end
+  endtask
+
+  task automatic run_tap_start_reset();
+    logic [103:0] status;
+
+    start_up();
+    start_in_reset(-1, 10.0, 104, 20);
+
+    // TCK at 5 MHz, where a late start would cross after the zero initialization
+    start_in_reset(0, 100.0, 32, 3000);
+
+    for (int spacing = 0; spacing <= 40; spacing++) begin
+      start_in_reset(spacing, 10.0, 32, 20);
+    end
+
+    // A start sent with rst_n high still runs, and clears INTERRUPTED
+    tap_mbist_start();
+    mbist_wait_run();
+    tap_status(status);
+    check_mbist_status(status, 32'h2000_0000, 8, 9'h0);
+    apb_expect(REG_MBIST_STATUS, 32'h2000_0000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Power-up
+  // --------------------------------------------------------------------------
+
+  // Flops power up at any value. All three resets fall together for 21 ns,
+  // over exactly one rising tck edge. trst_n rises 1 ns before the next edge,
+  // then presetn and rst_n, each up to 8 ns after the one before. Nothing has
+  // crossed and no run was shown, so the TAP status reads 0.
+  task automatic run_power_up();
+    real          preset_delay;
+    real          core_delay;
+    logic [103:0] status;
+
+    traffic_reset();
+    preset_delay = real'($urandom_range(0, 8000)) / 1000.0;
+    core_delay   = real'($urandom_range(0, 8000)) / 1000.0;
+    #(8.0 - $realtime);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    trst_n  = 1'b0;
+    #21.0;
+    trst_n = 1'b1;
+    #(preset_delay);
+    presetn = 1'b1;
+    #(core_delay);
+    rst_n = 1'b1;
+    $display("power-up: presetn %0.3f ns and rst_n %0.3f ns after trst_n", preset_delay,
+             preset_delay + core_delay);
+
+    wait_ports(INIT_LIMIT);
+    tap_status(status);
+    if (status != '0) begin
+      fail($sformatf("TAP MBIST status %h after power-up", status));
+    end
+    apb_expect(REG_MBIST_STATUS, 32'h0);
+  endtask
+
   task automatic check_coupling_status(input logic [103:0] status);
     if (status[31:0] != 32'h2000_FFFF) begin
       fail($sformatf("TAP MBIST status %h after coupling faults", status[31:0]));
@@ -2752,19 +3178,22 @@ module tcu_tb;
   initial begin
     #1;
     case (test_name)
-      "workload":   run_workload();
-      "throughput": run_throughput();
-      "idle":       run_idle();
-      "conflict":   run_directed("conflict");
-      "evict":      run_directed("evict");
-      "sweep":      run_directed("sweep");
-      "cases":      run_directed("cases");
-      "reset":      run_reset();
-      "apb":        run_apb();
-      "tap":        run_tap();
+      "workload":         run_workload();
+      "throughput":       run_throughput();
+      "idle":             run_idle();
+      "conflict":         run_directed("conflict");
+      "evict":            run_directed("evict");
+      "sweep":            run_directed("sweep");
+      "cases":            run_directed("cases");
+      "reset":            run_reset();
+      "apb":              run_apb();
+      "tap":              run_tap();
+      "tap_start_reset":  run_tap_start_reset();
+      "power_up":         run_power_up();
+      "sweep_throughput": run_sweep_throughput();
       // Expected to fail: each stream comparison meets one wrong expectation
-      "stream_bad": run_directed("stream_bad");
-      default:      fail($sformatf("unknown test %s", test_name));
+      "stream_bad":       run_directed("stream_bad");
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
@@ -2773,7 +3202,11 @@ module tcu_tb;
   initial begin
     int unsigned limit;
     #1;
-    limit = test_name == "workload" || test_name == "throughput" ? 40_000 : 200_000;
+    case (test_name)
+      "workload", "throughput": limit = 40_000;
+      "sweep_throughput":       limit = 45_000;
+      default:                  limit = 200_000;
+    endcase
     while (cycle < limit) begin
       @(negedge clk);
     end
