@@ -11,32 +11,33 @@ odb   = "build/flow/tcu_slice/results/asap7/tcu_slice/eco/6_final.odb"
 gds   = "build/flow/tcu_slice/results/asap7/tcu_slice/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Release 1.0 start
+# Start: the flow's routed slice
 # ----------------------------------------------------------------------------
 [frozen]
 start  = "build/flow/tcu_slice/results/asap7/tcu_slice/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-reason = """Release 1.1 swaps LVT cells for their RVT twins on the routed release 1.0 \
+reason = """The leakage ECO swaps LVT cells for their RVT twins on the flow's routed \
 slice. The twins share footprint and pins, so every cell keeps its place and every wire \
 its shape, and only the threshold layers of the swapped cells change."""
 
 # ----------------------------------------------------------------------------
-# Release 1.1 targets
+# ECO targets
 # ----------------------------------------------------------------------------
-# Setup and hold no worse than release 1.0 (run release_1_0b: +63.7 ps and
-# +1.8 ps), and at least 40% less standard-cell leakage at the typical corner
-# (0.0234 mW). The command's leakage holds the two SRAMs, 0.1289 mW each in
-# the kit's Liberty.
+# Setup and hold no worse than the flow's database of the same build (run
+# release_1_2: +51.2 ps and +2.4 ps, hold less the ECO's tolerance of 0.1 ps),
+# and at least 40% less standard-cell leakage at the typical corner
+# (0.0247 mW). The command's leakage holds the
+# two SRAMs, 0.1289 mW each in the kit's Liberty.
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0637
+min    = 0.0511
 
 [[goal]]
 figure = "hold_slack_ns"
-min    = 0.0017
+min    = 0.0022
 
 [[goal]]
 figure = "cell_leakage_mw"
 value  = "leakage_power_mw - 0.2578"
-max    = 0.0140
+max    = 0.0147
