@@ -12,7 +12,7 @@ vt-share:
 	openroad -python -exit scripts/vt_share.py $(wildcard $(VT_SLICE_ODB) $(VT_TOP_ODB)) 2>&1 | grep -E '^(PASS|FAIL)'; \
 	  exit $${PIPESTATUS[0]}
 
-# The script must reject a slice with half its RVT cells turned SLVT
+# The script must reject a slice with its RVT cells turned SLVT
 vt-share-test:
 	mkdir -p build/flow/cases
 	GOOD_ODB=$(VT_SLICE_ODB) BAD_ODB=build/flow/cases/vt_bad.odb FLOW_HOME=$(FLOW_HOME) \
