@@ -646,8 +646,9 @@ What each reset does alone is listed below.
        registers, counters and mbist_control. The clk ends of both crossings drop any request on
        its way. A running MBIST stops.
      - An APB transfer under way, or started while the clk domain is in reset, ends with pslverr.
-       The TAP keeps working. A TAP start that has not yet crossed is dropped, and if a TAP start
-       was on its way or a run was shown, INTERRUPTED is set in the TAP status.
+       The TAP keeps working. A TAP start that is sent during the reset, or has not yet crossed, is
+       dropped, and if a TAP start was sent or on its way or a run was shown, INTERRUPTED is set
+       in the TAP status.
      - From the first clk edge after rst_n falls, all clk outputs are at their reset values and all
        readies are low. Requests in flight are dropped without a response. probe_ready rises after
        the release, the access ports and txn_ready after zero initialization.
