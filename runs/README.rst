@@ -351,6 +351,25 @@ detailed routing.
      - 0 router markers, DRC deck pass; no wire changed
      - 125,561 die, 123,942 core
      - release_1_1_eco.rst
+   * - release_1_2, make signoff on the RTL of 0e6ac68, slice with its leakage ECO
+     - tcu_slice
+     - 8,789 cells LVT to RVT; ECO sign-off with --record: SIGNOFF FAIL, 28 passed, goal
+       die_area_um2 missed
+     - +53.3 at SS, sign-off (+51.2 before the ECO)
+     - +2.3 at FF, +20.6 at SS, sign-off
+     - 0
+     - 0 router markers after five passes, DRC deck pass
+     - 12,714 die (over 12,700), 12,231 core
+     - release_1_2.rst
+   * - release_1_2, the same run
+     - tcu
+     - detailed route, stopped with the session at 7 markers after six passes
+     - none
+     - none
+     - 0
+     - not finished
+     - 125,561 die, 123,942 core
+     - release_1_2.rst
 
 2. Other records
 ----------------
