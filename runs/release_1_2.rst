@@ -68,7 +68,7 @@ changes an input of the flow: the RTL list that the unit's flow reads from desig
 same, and only the bench's run list there changed.
 
 The slice's ECO and its sign-off also ran by hand on a copy of the slice's build, at commit
-06ea752, beside the unit's flow (section 4).
+06ea752, beside the unit's flow (sections 3 and 4).
 
 3. Slice
 --------
