@@ -147,7 +147,8 @@ and the views. None of these has a figure for release 1.2. With the slice's die 
 the unit is to be built again in any case.
 
 CI passed 14 of 14 checks on a clean clone of commit 06ea752 with an empty HOME, in 22 min 45 s
-of wall time beside the layout runs. Its first run, on ed8fc4a, failed the SLVT share's bad-input
+of wall time beside the layout runs, and again on commit 0207840, which adds this record and the
+pending row, in 15 min 52 s. Its first run, on ed8fc4a, failed the SLVT share's bad-input
 case, which turned every second RVT cell SLVT and reached only 27.5% on the repaired RTL's placed
 slice; the case now turns every RVT cell (54.9%, rejected).
 
