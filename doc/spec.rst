@@ -794,7 +794,10 @@ the synthesized netlist, each flop counted at the area of its scan twin, over th
 design point, not a bound, and it is set at the floorplan because that is the last stage at which
 utilization is chosen. Clock trees, hold buffers and repair add cells after it, and the routed
 utilization is reported beside it in the README. The flow derives the outline from the netlist, so
-that the figures below follow the synthesized count of section 9.8.
+that the figures below follow the synthesized count of section 9.8. Each side of the core is rounded
+to the nearest 1.08 um, so the utilization at the floorplan lands within about half a point of 52%,
+and the outline script stops the flow at the floorplan if the die exceeds the slice's die-area goal
+of 12,700 um2 (the README's targets).
 
 =====================================  ====================
 Item                                   Value

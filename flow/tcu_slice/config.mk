@@ -61,6 +61,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # 4 (W - H) = 2 x 32.4 + 2 x 1.08 - 16.2 - 3 x 5.4.
 export CORE_UTILIZATION_TARGET = 52
 export SLICE_WIDTH_EXCESS = 8.64
+# Die-area bound of a slice (specification, section 9.1), checked by the
+# outline script at the floorplan.
+export SLICE_DIE_AREA_MAX = 12700
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_outline.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
 export IO_CONSTRAINTS   = $(FLOW_SCRIPTS)/slice_pins.tcl
