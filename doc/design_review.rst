@@ -281,7 +281,7 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
        whose count sign-off reports, gave 29,937, 20% over the planned 25,000.
      - Medium
      - SIG_BITS is the value from 64 to 160 whose count in the flow's synthesis is nearest 25,000:
-       96 (24,609). The specification gives its false-hit rate and the top's count by unit.
+       96 (24,936 on the current RTL). The specification gives its false-hit rate and the top's count by unit.
      - Run record "Choice of SIG_BITS". Testbench, coverage and mutants at both levels.
    * - I2
      - The 52% utilization target did not say at which stage it holds. The slice was sized at 51.8%

@@ -197,7 +197,8 @@ Each thread has a read and a write signature in each slice. A signature is two b
 bits. SIG_BITS may be set from 64 to 160 in steps of 16. It sets most of the slice's area and the
 false-conflict rate, not the throughput. The built value is the default of the RTL parameter, 96,
 the value whose cell count in the implementation flow's own synthesis comes nearest the slice's
-planned 25,000 cells (24,609 cells, against 23,177 at 80 and 26,484 at 112). The run record
+planned 25,000 cells (24,936 cells; 23,177 at 80 and 26,484 at 112 on the RTL before the write
+buffer's hold rule of section 4.6, which added 327 cells at 96). The run record
 "Choice of SIG_BITS" gives the counts per unit.
 
 The hash spreads lines evenly over a bank of N = SIG_BITS/2 bits, so a line that was never folded
@@ -803,8 +804,8 @@ of 12,700 um2 (the README's targets).
 Item                                   Value
 =====================================  ====================
 Macros, 2 x 16.72 x 84.0 um            2,809 um2
-Cells with scan flops, 24,609 cells    3,479 um2
-Core at 52%, (2,809 + 3,479) / 0.52    12,092 um2
+Cells with scan flops, 24,936 cells    3,510 um2
+Core at 52%, (2,809 + 3,510) / 0.52    12,152 um2
 Core outline, rounded to the grid      114.48 x 105.84 um
 Block outline, 1.08 um margin          116.64 x 108.00 um
 =====================================  ====================
@@ -834,7 +835,7 @@ Die height                             250.56 um
 =====================================  ====================
 
 The channels stay well under the 10 um limit. The spine is 32.4 um high and holds all top logic.
-The top's 16,300 cells (section 9.8) take about 2,000 um2 of it, so the spine height is set by the
+The top's 16,400 cells (section 9.8) take about 2,000 um2 of it, so the spine height is set by the
 die shape and by the wiring of the three request streams, not by cell area. The 50 um bump grid
 gives 10 x 5 pads, 25 for each rail. The measured outlines are in the README's results table.
 
@@ -976,14 +977,14 @@ trees and repair. The slice table is at SIG_BITS = 96.
 Slice unit             Cells      Flops
 =====================  =========  =========
 u_signatures           9,783      1,544
-u_buffer               6,922      1,141
+u_buffer               7,249      1,141
 u_lookup               2,738      471
 u_ingress              2,307      334
 u_update               1,450      154
 u_sweep                800        178
 u_mbist                579        38
 Other                  30         2
-Slice                  24,609     3,862
+Slice                  24,936     3,862
 =====================  =========  =========
 
 The top's count by unit is the following. The eight slices count as one cell each.
@@ -991,21 +992,21 @@ The top's count by unit is the following. The eight slices count as one cell eac
 =======================  =========
 Top unit                 Cells
 =======================  =========
-u_thread_state           5,367
+u_thread_state           5,368
 u_conflict_resolver      4,624
 u_csr_block              1,461
 u_access_ingress         1,458
-u_mbist_crossing         925
-u_jtag_tap               678
+u_mbist_crossing         1,029
+u_jtag_tap               679
 u_apb_bridge             662
 u_sweep_control          527
 u_probe_ingress          197
 u_abort_control          112
-u_mbist_control          79
+u_mbist_control          80
 u_slice_control          70
-Reset synchronizers      30
-Port registers, slices   141
-Top                      16,331
+Reset synchronizers      36
+Port registers, slices   142
+Top                      16,445
 =======================  =========
 
 10 Test
