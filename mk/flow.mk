@@ -356,6 +356,25 @@ floorplan-check-test: slice-gpl
 	grep -q '^FAIL u_sram_a orientation' $(FLOW_WORK)/cases/bad_slice_check.log
 	grep -q '^FAIL signal pin side' $(FLOW_WORK)/cases/bad_slice_check.log
 	@echo "floorplan check rejects the bad slice: PASS"
+	$(MAKE) -f mk/flow.mk outline-test
+
+# The outline script must give the slice's die within the flow's die-area
+# bound, and stop with FLW-0902 when the bound lies below that die.
+OUTLINE_ENV = SYNTH_ODB=$(SLICE_RESULTS)/1_synth.odb OUTLINE_SCRIPT=flow/scripts/slice_outline.tcl \
+              $(foreach v,CORE_UTILIZATION_TARGET SLICE_WIDTH_EXCESS, \
+                $(v)=$(shell sed -n 's/^export $(v) *= *//p' flow/tcu_slice/config.mk))
+OUTLINE_GOAL = $(shell sed -n 's/^export SLICE_DIE_AREA_MAX *= *//p' flow/tcu_slice/config.mk)
+.PHONY: outline-test
+outline-test:
+	mkdir -p $(FLOW_WORK)/cases
+	$(OUTLINE_ENV) SLICE_DIE_AREA_MAX=$(OUTLINE_GOAL) \
+	    $(OPENROAD) tests/cases/outline_small_goal.tcl > $(FLOW_WORK)/cases/outline_goal.log 2>&1
+	grep -q '^outline: 0 0 ' $(FLOW_WORK)/cases/outline_goal.log
+	! $(OUTLINE_ENV) SLICE_DIE_AREA_MAX=12000 \
+	    $(OPENROAD) tests/cases/outline_small_goal.tcl > $(FLOW_WORK)/cases/outline_small.log 2>&1
+	grep -q 'FLW-0902' $(FLOW_WORK)/cases/outline_small.log
+	! grep -q '^outline: ' $(FLOW_WORK)/cases/outline_small.log
+	@echo "outline script stops above the die-area bound: PASS"
 
 ci-early-slice: slice-gpl
 	signoff run signoff/tcu_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
