@@ -114,8 +114,9 @@ ci-step-xsim:
 ci-step-slice-gpl:
 	$(MAKE) --no-print-directory slice-gpl FLOW_CORES=$(CI_FLOW_CORES)
 
-# The placed slice against its floorplan, and the rejection of a copy with
-# SRAM A turned and rst_n on the south edge, on exactly those two checks
+# The placed slice against its floorplan, the rejection of a copy with
+# SRAM A turned and rst_n on the south edge, on exactly those two checks, and
+# the outline script's stop below its die-area bound
 ci-step-floorplan-check:
 	python3 scripts/check_floorplan.py --level tcu_slice --odb $(CI_SLICE_GPL) \
 	    --synth $(SLICE_RESULTS)/1_synth.odb --config flow/tcu_slice/config.mk
@@ -128,6 +129,7 @@ ci-step-floorplan-check:
 	grep -q '^FAIL u_sram_a orientation' $(CI_CASES)/bad_slice_check.log
 	grep -q '^FAIL signal pin side' $(CI_CASES)/bad_slice_check.log
 	@echo "floorplan check rejects the bad slice: PASS"
+	$(MAKE) --no-print-directory outline-test FLOW_CORES=$(CI_SMALL_CORES)
 
 ci-step-vt-share:
 	$(MAKE) --no-print-directory vt-share vt-share-test
