@@ -25,19 +25,19 @@ its shape, and only the threshold layers of the swapped cells change."""
 # ECO targets
 # ----------------------------------------------------------------------------
 # Setup and hold no worse than the flow's database of the same build (run
-# release_1_2: +51.2 ps and +2.4 ps, hold less the ECO's tolerance of 0.1 ps),
+# release_1_2b: +49.1 ps and +3.1 ps, hold less the ECO's tolerance of 0.1 ps),
 # and at least 40% less standard-cell leakage at the typical corner
 # (0.0247 mW). The command's leakage holds the
 # two SRAMs, 0.1289 mW each in the kit's Liberty.
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0511
+min    = 0.0491
 
 [[goal]]
 figure = "hold_slack_ns"
-min    = 0.0022
+min    = 0.0029
 
 [[goal]]
 figure = "cell_leakage_mw"
 value  = "leakage_power_mw - 0.2578"
-max    = 0.0147
+max    = 0.0148
