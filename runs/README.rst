@@ -363,13 +363,33 @@ detailed routing.
      - release_1_2.rst
    * - release_1_2, the same run
      - tcu
-     - detailed route, stopped with the session at 7 markers after six passes
+     - detailed route, 0 markers after seven passes; stopped with the session before sign-off's
+       extraction
      - none
      - none
      - 0
-     - not finished
+     - 0 router markers, not judged by sign-off
      - 125,561 die, 123,942 core
      - release_1_2.rst
+   * - release_1_2b, make signoff on commit 728020f, slice with its leakage ECO
+     - tcu_slice
+     - 8,802 cells LVT to RVT; ECO sign-off with --record: SIGNOFF PASS, 29 checks
+     - +51.5 at SS, sign-off (+49.1 before the ECO)
+     - +3.1 at FF, +22.2 at SS, sign-off
+     - 0
+     - 0 router markers after seven passes, DRC deck pass
+     - 12,597 die, 12,117 core
+     - release_1_2b.rst
+   * - release_1_2b, the same run
+     - tcu
+     - detailed route, 0 markers after seven passes; its ECOs and sign-off had not ended when
+       the record was written
+     - none
+     - none
+     - 0
+     - 0 router markers, not judged by sign-off
+     - 125,561 die, 123,942 core
+     - release_1_2b.rst
 
 2. Other records
 ----------------

@@ -144,7 +144,9 @@ The unit's flow reached detailed routing at 06:24, and its route stood at 7 mark
 sixth pass at 08:57 (9,937, 1,690, 1,286, 53, 7, 7). The run was stopped with the session,
 before the unit's slew ECO, the leakage ECO at the unit, the unit's sign-off, the project scripts
 and the views. None of these has a figure for release 1.2. With the slice's die over its goal,
-the unit is to be built again in any case.
+the unit is to be built again in any case. After this record was written the route went on and ended with 0
+markers after its seventh pass (09:09); no later step of the run left a result.
+The unit was built again in run release_1_2b.
 
 CI passed 14 of 14 checks on a clean clone of commit 06ea752 with an empty HOME, in 22 min 45 s
 of wall time beside the layout runs, and again on commit 0207840, which adds this record and the

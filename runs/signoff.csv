@@ -41,16 +41,16 @@ tcu_slice,setup_slack_ns,0.063739
 tcu_slice,synth_cells,24607
 tcu_slice,timed_endpoints,36257
 tcu_slice,wire_length_um,174492
-tcu_slice_eco,cell_area_um2,3615.69
-tcu_slice_eco,cell_leakage_mw,0.0102125
+tcu_slice_eco,cell_area_um2,3674.28
+tcu_slice_eco,cell_leakage_mw,0.0106341
 tcu_slice_eco,core_area_um2,12116.6
 tcu_slice_eco,die_area_um2,12597.1
 tcu_slice_eco,excepted_endpoints,24
 tcu_slice_eco,exceptions,6
-tcu_slice_eco,hold_slack_ns,0.00406
+tcu_slice_eco,hold_slack_ns,0.003084
 tcu_slice_eco,period_ns,1.176
-tcu_slice_eco,power_mw,13.2618
-tcu_slice_eco,setup_slack_ns,0.065866
-tcu_slice_eco,synth_cells,24607
+tcu_slice_eco,power_mw,13.2861
+tcu_slice_eco,setup_slack_ns,0.051512
+tcu_slice_eco,synth_cells,24934
 tcu_slice_eco,timed_endpoints,36257
-tcu_slice_eco,wire_length_um,174492
+tcu_slice_eco,wire_length_um,172857

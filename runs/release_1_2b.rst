@@ -1,0 +1,114 @@
+Release 1.2, second layout run (run release_1_2b)
+================================================
+
+1. What was run
+---------------
+
+Run release_1_2 built the repaired RTL of commit 0e6ac68, and its slice missed the die-area goal
+by one 1.08 um column (12,714 um2 against 12,700). Commit 728020f makes the outline script round
+each side of the core to the nearest grid step instead of up, and stop at the floorplan when the
+die would exceed the goal. This run builds both levels again with it.
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--record`` started at 10:02 UTC
+on a clean checkout of commit 728020f with an empty build folder. The checkout was moved forward
+to 0a10c9f at about 12:02, which sets the slice ECO's goals from this run's slice (section 3) and
+removes the die-area row from ``signoff/pending``. The commits in between change no input of the
+flow: they add the outline script's test and its CI lane, and documents.
+
+At 12:35 the target's step list was stopped (its shell was killed) while its signoff-build step,
+the unit's flow, went on. The later steps were then started by hand with the same make targets,
+so that the slice's ECO ran beside the unit's detailed route instead of after the unit's ECOs:
+
+- ``make eco-slice ECO_CORES=3 ECO_TOP_BASE=build/flow/tcu_slice/results/asap7/tcu_slice/base``.
+  The target first checks that the unit's database is complete, which the slice's ECO does not
+  read; the override points that check at the slice's own results.
+- ``make eco-slice-views ECO_CORES=3``, then ``make signoff-slice-eco SIGNOFF_SLICE_ECO_JOBS=3
+  SIGNOFF_FLAGS=--record``.
+- Once signoff-build ends: ``signoff run signoff/tcu.toml --only parasitics,slack,power`` on the
+  unit for the goals of its ECO configuration, ``make eco-top ECO_CORES=10``, ``make
+  signoff-top-eco SIGNOFF_FLAGS=--record`` beside ``make signoff-eco-scripts``, and the views.
+
+2. Slice build
+--------------
+
+The slice ran from synthesis to its views in 1 h 23 min (10:02 to 11:25). The outline script
+reported 3,510.1 um2 of cells and 2,809.0 um2 of SRAMs, a core of 114.48 x 105.84 um at 52.15%
+and a die of 116.64 x 108.00 um (12,597 um2), release 1.0's outline. Global routing had no
+overflow, and detailed routing converged in seven passes (9,854, 1,388, 1,115, 36, 3, 3, 0).
+
+``signoff run signoff/tcu_slice.toml --only parasitics,slack,power -j 3`` on the routed slice
+(11:37 to 11:57, all passed) read the figures below. They set the goals of
+``signoff/tcu_slice_eco.toml`` (commit 0a10c9f): setup at least 0.0491 ns, hold at least 0.0029 ns
+(the base less the ECO's tolerance of 0.1 ps), standard-cell leakage at most 0.0148 mW (60% of the
+base).
+
+=====================================  ==================  ==================
+Figure                                 Release 1.0         Release 1.2, flow
+=====================================  ==================  ==================
+Setup at SS, func, capture and mbist   +63.7 ps            +49.1 ps
+Hold at FF, every mode                 +1.8 ps             +3.1 ps
+Workload power at TT                   13.32 mW            13.35 mW
+Standard-cell leakage at TT            0.0234 mW           0.0247 mW
+=====================================  ==================  ==================
+
+3. Slice ECO and sign-off
+-------------------------
+
+The leakage ECO (12:36 to 13:18) ran eleven rounds and swapped 8,802 cells to RVT: 3,076 of 3,267
+flops and 5,726 logic cells. Clock tree, clock gates, lockup latches and the 1,122 LVT cells of
+the port cones kept their cells. Rounds 4 and 8 each had one breach of the level's floor with no
+swapped cell under its own floor on the path; the script dropped the swaps under the floor through
+it first, and the next round held. Setup at SS went from +49.15 to +51.51 ps, hold at FF from
++3.09 to +3.08 ps: 28 hold checks under 6 ps lose up to 0.054 ps through the clock tree's loads,
+within the ECO's tolerance of 0.1 ps.
+
+``make signoff-slice-eco`` (13:21 to 13:59) ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed, 130 s
+   PASS  slack        72 of 72 items passed, 1485 s
+   PASS  drc          3 of 3 items passed, 2114 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tcu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=======================================  ===================  ===================
+Figure                                   Release 1.1          Release 1.2
+=======================================  ===================  ===================
+Setup at SS, func                        +65.9 ps             +51.5 ps
+Hold at FF, every mode                   +4.1 ps              +3.1 ps
+Standard-cell leakage at TT              0.0102 mW            0.0106 mW (-57%)
+Workload power at TT                     13.26 mW             13.29 mW
+IR drop, VDD                             0.185%               0.159%
+Die area                                 12,597 um2           12,597 um2
+Utilization, routed                      53.4%                53.8%
+Port skew, clock skew                    not listed           26.5 ps, 44.0 ps
+DRC, LVS, frozen                         pass                 pass, pass, pass
+Mutants, control mutants                 100%, 95%            100%, 95%
+=======================================  ===================  ===================
+
+The DRC deck ran on 36 of the die's 132 windows; 12,409 markers in 13 rules that stock blocks
+break too are not judged. The record rows of tcu_slice_eco in ``runs/signoff.csv`` come from this
+sign-off. The rows of tcu_slice, the release 1.0 configuration on the flow's database, remain
+release 1.0's: its full sign-off was not run on this build.
+
+4. Unit
+-------
+
+The unit's flow started at 11:26 on the slice's views. Its tree was built at 11:48, global routing
+had no overflow (11:56), and detailed routing converged in seven passes from 11:56 to 13:55
+(10,920, 1,548, 1,155, 92, 9, 9, 0). Sign-off's extraction and the slew ECO, with its full
+detailed route, followed from about 14:00.
+
+When this record was written (14:20), the slew ECO, the threshold swap on setup paths, the unit's
+leakage ECO, the unit's sign-off, the project scripts and the views had not ended. None of them
+has a figure here, and the unit of release 1.2 is not signed off.
+
+5. Not run or not met
+---------------------
+
+- The unit's ECOs, sign-off, project scripts and views on this build (section 4).
+- ``signoff --release`` at either level.
+- The full sign-off of tcu_slice.toml (release 1.0's configuration) on this build's flow database.
+- The idle ratio at SS of release 1.1 (16.1%, ``idle-power-slow``) was not measured again.
