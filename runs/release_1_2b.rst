@@ -105,7 +105,14 @@ When this record was written (14:20), the slew ECO, the threshold swap on setup 
 leakage ECO, the unit's sign-off, the project scripts and the views had not ended. None of them
 has a figure here, and the unit of release 1.2 is not signed off.
 
-5. Not run or not met
+5. CI
+-----
+
+CI passed 14 of 14 checks on a clean clone of commit 2700a89 with an empty HOME, in 31 min 35 s of
+wall time at the lowest priority beside the unit's slew ECO. Its floorplan lane ran the outline
+script's test (``make outline-test``).
+
+6. Not run or not met
 ---------------------
 
 - The unit's ECOs, sign-off, project scripts and views on this build (section 4).
