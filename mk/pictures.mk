@@ -19,10 +19,11 @@ picture_shapes = test -f $(1) || { echo "missing database $(1)"; exit 1; }; \
 # ----------------------------------------------------------------------------
 # Unit and slice
 # ----------------------------------------------------------------------------
-# The images in doc/images are copies of these targets' output, made on the
-# database after the ECOs of run top_one_route (unit) and of
-# run slice_modes (slice); drawn again on the databases of run release_1_0b,
-# they were the same files byte for byte.
+# The images in doc/images are copies of these targets' output, drawn from
+# the databases of run release_1_2b: the routed slice, and the unit after its
+# slew ECO. The leakage ECO's databases (PICTURE_TOP_ODB and
+# PICTURE_SLICE_ODB set to .../eco/6_final.odb) give the same files byte for
+# byte, since the swaps keep every cell's place.
 .PHONY: top-picture slice-picture
 top-picture:
 	$(call picture_shapes,$(PICTURE_SLICE_ODB),unit_slice)

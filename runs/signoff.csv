@@ -15,32 +15,33 @@ tcu,synth_cells,16334
 tcu,timed_endpoints,20438
 tcu,wire_length_um,314744
 tcu_eco,bench_probe_latency_cycles,6
-tcu_eco,bench_requests_per_cycle,2.972
-tcu_eco,cell_area_um2,2811.61
+tcu_eco,bench_requests_per_cycle,2.998
+tcu_eco,bench_sweep_requests_per_cycle,2.986
+tcu_eco,cell_area_um2,2808.09
 tcu_eco,core_area_um2,123942
 tcu_eco,die_area_um2,125561
 tcu_eco,excepted_endpoints,2647
 tcu_eco,exceptions,13
-tcu_eco,hold_slack_ns,0.006397
+tcu_eco,hold_slack_ns,0.006817
 tcu_eco,max_delays_ns,11.176
 tcu_eco,period_ns,1.176
-tcu_eco,power_mw,110.525
-tcu_eco,setup_slack_ns,0.010881
-tcu_eco,synth_cells,16334
+tcu_eco,power_mw,110.545
+tcu_eco,setup_slack_ns,0.014988
+tcu_eco,synth_cells,16437
 tcu_eco,timed_endpoints,20438
-tcu_eco,wire_length_um,314744
-tcu_slice,cell_area_um2,3615.69
+tcu_eco,wire_length_um,312973
+tcu_slice,cell_area_um2,3674.28
 tcu_slice,core_area_um2,12116.6
 tcu_slice,die_area_um2,12597.1
 tcu_slice,excepted_endpoints,24
 tcu_slice,exceptions,6
-tcu_slice,hold_slack_ns,0.001772
+tcu_slice,hold_slack_ns,0.003092
 tcu_slice,period_ns,1.176
-tcu_slice,power_mw,13.3234
-tcu_slice,setup_slack_ns,0.063739
-tcu_slice,synth_cells,24607
+tcu_slice,power_mw,13.351
+tcu_slice,setup_slack_ns,0.049146
+tcu_slice,synth_cells,24934
 tcu_slice,timed_endpoints,36257
-tcu_slice,wire_length_um,174492
+tcu_slice,wire_length_um,172857
 tcu_slice_eco,cell_area_um2,3674.28
 tcu_slice_eco,cell_leakage_mw,0.0106341
 tcu_slice_eco,core_area_um2,12116.6

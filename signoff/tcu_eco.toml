@@ -21,29 +21,30 @@ lib    = { slow = "build/flow/tcu_slice/views/eco/tcu_slice_slow.lib", typical =
 report = "build/signoff/tcu_slice_eco/report.json"
 
 # ----------------------------------------------------------------------------
-# Release 1.0 start
+# Start: the flow's routed unit
 # ----------------------------------------------------------------------------
 [frozen]
 start  = "build/flow/tcu/results/asap7/tcu/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-reason = """Release 1.1 swaps LVT cells for their RVT twins on the routed release 1.0 \
+reason = """The leakage ECO swaps LVT cells for their RVT twins on the flow's routed \
 unit, with the slices' views and GDS after their own swaps. The twins share footprint \
 and pins, so every cell keeps its place and every wire its shape."""
 
 # ----------------------------------------------------------------------------
-# Release 1.1 targets
+# ECO targets
 # ----------------------------------------------------------------------------
-# Setup and hold no worse than release 1.0 (run release_1_0b: +10.9 ps and
-# +5.4 ps), and at least 40% less leakage in the top's own cells at the
-# typical corner (0.0152 mW).
+# Setup and hold no worse than the flow's database of the same build
+# (run release_1_2b: +14.7 ps and
+# +5.5 ps, hold less the ECO's tolerance of 0.1 ps), and at least 40% less leakage in the top's own cells at the
+# typical corner (0.0153 mW).
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0108
+min    = 0.0147
 
 [[goal]]
 figure = "hold_slack_ns"
-min    = 0.0053
+min    = 0.0054
 
 [[goal]]
 figure = "leakage_power_mw"
