@@ -543,6 +543,18 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
        (``make top-vt-eco``). A route of the changed nets alone read 630 rectangle-only
        markers on kept M7 port wires after its first pass, as in row I23, and was stopped.
      - Sign-off on the database after both ECOs (run top_one_route).
+   * - I27
+     - In the flow's routed unit of release 1.2 (run release_1_2b), the clk port register
+       u_probe_ingress/accepted is clocked 62.7 ps after the port registers' mean at SS,
+       against 58.8 ps. The tree builder put it on a leaf whose buffer and other loads stand
+       134 um away along the spine, and the leaf split after the tree gave it a buffer of its
+       own (clkleaf_03041) beside it, so its clock crosses 144 um of leaf wire and one more
+       stage. Sign-off fails it on the flow's database and on the leakage ECO's alike.
+     - High
+     - Open: no repair has been made. The register's clock must come from a leaf net near
+       it whose arrival lies near the mean, in the flow before the leakage ECO, whose [frozen]
+       table keeps the clock tree.
+     - Sign-off's port skew check at SS (tcu_eco, tcu); none passes yet.
 
 3 Release 1.1 review
 ====================

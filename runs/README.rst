@@ -373,7 +373,9 @@ detailed routing.
      - release_1_2.rst
    * - release_1_2b, make signoff on commit 728020f, slice with its leakage ECO
      - tcu_slice
-     - 8,802 cells LVT to RVT; ECO sign-off with --record: SIGNOFF PASS, 29 checks
+     - 8,802 cells LVT to RVT; ECO sign-off with --record: SIGNOFF PASS, 29 checks; under
+       --release: SIGNOFF PASS, 30 checks; flow database, tcu_slice.toml with --record:
+       SIGNOFF PASS, 28 checks
      - +51.5 at SS, sign-off (+49.1 before the ECO)
      - +3.1 at FF, +22.2 at SS, sign-off
      - 0
@@ -382,12 +384,13 @@ detailed routing.
      - release_1_2b.rst
    * - release_1_2b, the same run
      - tcu
-     - detailed route, 0 markers after seven passes; its ECOs and sign-off had not ended when
-       the record was written
-     - none
-     - none
+     - slew ECO (158 cells, full route), no threshold swap on setup paths, 5,551 cells LVT to
+       RVT; ECO sign-off with --record: SIGNOFF FAIL, 29 passed, port skew 62.7 ps at SS
+       against 58.8
+     - +15.0 at SS, sign-off (+14.7 before the leakage ECO)
+     - +6.8 at FF, +32.3 at SS, sign-off
      - 0
-     - 0 router markers, not judged by sign-off
+     - 0 router markers after seven passes, DRC deck pass
      - 125,561 die, 123,942 core
      - release_1_2b.rst
 

@@ -90,32 +90,109 @@ Mutants, control mutants                 100%, 95%            100%, 95%
 
 The DRC deck ran on 36 of the die's 132 windows; 12,409 markers in 13 rules that stock blocks
 break too are not judged. The record rows of tcu_slice_eco in ``runs/signoff.csv`` come from this
-sign-off. The rows of tcu_slice, the release 1.0 configuration on the flow's database, remain
-release 1.0's: its full sign-off was not run on this build.
+sign-off.
+
+In the second session (section 4) the same configuration ran again under ``--release``
+(``signoff run signoff/tcu_slice_eco.toml --release -j 3``, its own output folder, 15:20 to
+16:30): SIGNOFF PASS, 30 checks, the record check among them (15 of 15 figures as recorded). The
+full sign-off of ``signoff/tcu_slice.toml``, release 1.0's configuration, on the slice's flow
+database (``--record -j 3``, 16:32 to 17:22) ended SIGNOFF PASS with 28 checks; the tcu_slice
+rows of ``runs/signoff.csv`` come from it.
 
 4. Unit
 -------
 
 The unit's flow started at 11:26 on the slice's views. Its tree was built at 11:48, global routing
 had no overflow (11:56), and detailed routing converged in seven passes from 11:56 to 13:55
-(10,920, 1,548, 1,155, 92, 9, 9, 0). Sign-off's extraction and the slew ECO, with its full
-detailed route, followed from about 14:00.
+(10,920, 1,548, 1,155, 92, 9, 9, 0). Sign-off's extraction (``signoff run signoff/tcu.toml --only
+parasitics``) followed, and the slew ECO started at about 14:00. It was stopped with the session
+at about 15:00, in its detailed route's second pass.
 
-When this record was written (14:20), the slew ECO, the threshold swap on setup paths, the unit's
-leakage ECO, the unit's sign-off, the project scripts and the views had not ended. None of them
-has a figure here, and the unit of release 1.2 is not signed off.
+The rest ran in a new session on the same build folder, from a clean clone of commit 4393781,
+whose build inputs equal those of 0a10c9f (the commits between change only run records, the
+README and ``runs/signoff.csv``). A script ran the rest of the signoff-build step with its make
+targets and SIGNOFF_CORES = 12 (``make -f mk/flow.mk top-slew-eco``, the extraction again, ``make
+-f mk/flow.mk top-vt-eco``), then the steps listed in section 1. The target's step log
+``build/signoff_logs/steps.txt`` has each step's times.
+
+=====================================  ==========  ==========  ===================================
+Step                                   Start       End         Result
+=====================================  ==========  ==========  ===================================
+Slew ECO, extraction, threshold swap   15:18       17:52       0 markers after seven passes
+Unit base figures, -j 3                17:52       17:59       parasitics, slack, power passed
+Leakage ECO (make eco-top)             17:52       18:11       5,551 cells LVT to RVT
+Unit ECO sign-off, --record, -j 10     18:11       19:00       SIGNOFF FAIL, 29 passed, clocks failed
+Project scripts (signoff-eco-scripts)  18:11       see below
+=====================================  ==========  ==========  ===================================
+
+The slew ECO, started again from the routed database, made the same changes as the stopped
+attempt and its first pass read the same count: 158 cells added, resized or moved, 515 nets whose
+pins changed, and a full route of 21,850 signal nets from the guides (11,409, 1,593, 1,210, 58, 7,
+7, 0 markers). On its own timing of sign-off's extraction, worst setup went from +2.6 to +14.7 ps
+and worst hold from +5.2 to +5.5 ps. The threshold swap on setup paths under 10 ps swapped no
+cell.
+
+The unit's base figures (``signoff run signoff/tcu.toml --only parasitics,slack,power``) were
+setup +14.7 ps at SS, hold +5.5 ps at FF, workload power 111.13 mW and top's own leakage
+0.01528 mW at TT. They set the goals of ``signoff/tcu_eco.toml`` by the slice's rule: setup at
+least 0.0147 ns, hold at least 0.0054 ns, leakage at most 0.0091 mW.
+
+The leakage ECO ran three rounds and swapped 5,551 cells to RVT: 1,591 of 1,907 flops and 3,960
+logic cells. Clock tree, clock gates, dont_touch port cells and the drivers of slice pins kept
+their cells. By its own timing, setup at SS went from +14.74 to +14.99 ps and hold at FF from
++5.54 to +6.82 ps.
+
+``make signoff-top-eco SIGNOFF_FLAGS=--record`` ended SIGNOFF FAIL: every check but clocks
+passed, goals 6 of 6 among them.
+
+.. code-block:: text
+
+   FAIL  clocks       41 of 44 items passed, 726 s
+           fail port_skew/func/SS/clk: 0.062742 ns (at most 0.0588), u_probe_ingress/accepted$_SDFF_PN0_/CLK at 0.6363, mean 0.5735; 1 of 296 port registers over
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL tcu_eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+
+The same item fails in capture and mbist. ``signoff run signoff/tcu.toml --only clocks`` on the
+flow's database before the leakage ECO failed it the same way (62.6 ps, mean 0.5737), so the
+miss comes from the flow, not from the swaps. In the flow's database the register's clock comes
+through clkleaf_03041, a buffer that the leaf split after the tree (``clock_leaf_split.tcl``)
+placed beside it at x = 279 um; that buffer's input is on leaf net clknet_leaf_28_clk_regs,
+whose buffer and three other loads stand at x = 413 to 430 um. The 144 um of leaf wire and the
+extra stage put the register 62.7 ps after the mean. Design review row I27 holds the finding; no
+repair has been made or run.
+
+=======================================  ===================  ===================
+Figure                                   Release 1.1          Release 1.2
+=======================================  ===================  ===================
+Setup at SS, func                        +10.9 ps             +15.0 ps
+Hold at FF, every mode                   +6.4 ps              +6.8 ps
+Top's own leakage at TT                  0.0068 mW            0.0074 mW (-52%)
+Workload power at TT                     110.53 mW            110.54 mW
+IR drop, VDD                             1.233%               1.235%
+Port skew at SS (limit 58.8 ps)          40.5 ps              62.7 ps, over
+Clock-pin slew at TT (limit 60 ps)       23.1 ps              38.3 ps
+Utilization, routed                      not in its record    83.6%
+DRC, LVS, frozen                         pass                 pass, pass, pass
+=======================================  ===================  ===================
+
+The leakage change is against this build's flow database (0.01528 mW). The record rows of
+tcu_eco in ``runs/signoff.csv`` come from this sign-off and its goals from the base figures
+above. Flat timing (``make flat-timing``, 16 sessions) passed on the ECO's
+databases.
 
 5. CI
 -----
 
 CI passed 14 of 14 checks on a clean clone of commit 2700a89 with an empty HOME, in 31 min 35 s of
 wall time at the lowest priority beside the unit's slew ECO. Its floorplan lane ran the outline
-script's test (``make outline-test``).
+script's test (``make outline-test``). In the second session CI passed 14 of 14 on a clean clone
+of commit 5ef014b (the unit's ECO goals and sign-off rows) with an empty HOME, in 18 min 43 s at
+low priority beside the project scripts.
 
 6. Not run or not met
 ---------------------
 
-- The unit's ECOs, sign-off, project scripts and views on this build (section 4).
-- ``signoff --release`` at either level.
-- The full sign-off of tcu_slice.toml (release 1.0's configuration) on this build's flow database.
+- The unit is not signed off: one port register's clock arrives 62.7 ps after the mean at SS,
+  against 58.8 ps (section 4, design review row I27).
+- ``signoff --release`` on the unit was not run, since its sign-off fails.
 - The idle ratio at SS of release 1.1 (16.1%, ``idle-power-slow``) was not measured again.
