@@ -553,7 +553,12 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
      - High
      - Open: no repair has been made. The register's clock must come from a leaf net near
        it whose arrival lies near the mean, in the flow before the leakage ECO, whose [frozen]
-       table keeps the clock tree.
+       table keeps the clock tree. Leaf net clknet_leaf_39_clk_regs has its buffer 2.3 um from
+       the register and its sinks at 610 to 612 ps where the register reads 674 ps (late
+       arrival at SS with the unit's constraints, one openroad session on sign-off's
+       extraction). A trial that moves clkleaf_03041's input to that net and routes the two
+       nets alone (``flow/scripts/clock_move_eco.tcl``) was stopped in its router's first pass
+       with 572 markers; the repair then needs the full detailed route of the slew ECO.
      - Sign-off's port skew check at SS (tcu_eco, tcu); none passes yet.
 
 3 Release 1.1 review

@@ -159,7 +159,14 @@ through clkleaf_03041, a buffer that the leaf split after the tree (``clock_leaf
 placed beside it at x = 279 um; that buffer's input is on leaf net clknet_leaf_28_clk_regs,
 whose buffer and three other loads stand at x = 413 to 430 um. The 144 um of leaf wire and the
 extra stage put the register 62.7 ps after the mean. Design review row I27 holds the finding; no
-repair has been made or run.
+repair has been made.
+
+One trial of a repair ran on a copy of the flow's database, outside the build:
+``flow/scripts/clock_move_eco.tcl`` with ``ECO_MOVES="clkleaf_03041/A
+clknet_leaf_39_clk_regs"`` at 4 threads (19:08 to 19:56). It moves that buffer's input to a leaf
+net whose buffer stands 2.3 um away and routes the two nets alone. Its router spent 5 min on pin
+access and read 572 markers at 30% of its first pass after 34 min, and was stopped there. Where
+the markers lay was not read, and no timing of the result was made.
 
 =======================================  ===================  ===================
 Figure                                   Release 1.1          Release 1.2
