@@ -184,8 +184,19 @@ DRC, LVS, frozen                         pass                 pass, pass, pass
 
 The leakage change is against this build's flow database (0.01528 mW). The record rows of
 tcu_eco in ``runs/signoff.csv`` come from this sign-off and its goals from the base figures
-above. Flat timing (``make flat-timing``, 16 sessions) passed on the ECO's
-databases.
+above.
+
+``make signoff-eco-scripts`` (18:11 to 20:12) on the ECO's databases: every script and every
+bad-input case passed but idle-power-slow. The floorplan checks, SLVT share, the four-state
+reset check, the scan shift and MBIST netlist simulation, flat timing (16 sessions), clock
+boundaries, the threshold mix and the port-net slew (worst 60.8 ps at a first cell, against
+320 ps) passed. The idle ratio is 11.6% at TT (12.3% in release 1.1) and 15.5% at SS (16.1%),
+against 15%; the pending row idle-power-slow now gives this run's figure.
+
+The driver script ended after the scripts without starting the views, so ``make views``,
+``make views-check`` and ``make views-check-test`` were run by hand on the same build with the
+ECO databases (20:24 to 20:27): all passed, 44 of 44 read-back checks, and the read-back rejected
+its three broken copies. The unit's views come from a database that is not signed off.
 
 5. CI
 -----
@@ -202,4 +213,4 @@ low priority beside the project scripts.
 - The unit is not signed off: one port register's clock arrives 62.7 ps after the mean at SS,
   against 58.8 ps (section 4, design review row I27).
 - ``signoff --release`` on the unit was not run, since its sign-off fails.
-- The idle ratio at SS of release 1.1 (16.1%, ``idle-power-slow``) was not measured again.
+- The idle ratio at SS is 15.5% against 15% (``idle-power-slow``).
