@@ -205,7 +205,8 @@ CI passed 14 of 14 checks on a clean clone of commit 2700a89 with an empty HOME,
 wall time at the lowest priority beside the unit's slew ECO. Its floorplan lane ran the outline
 script's test (``make outline-test``). In the second session CI passed 14 of 14 on a clean clone
 of commit 5ef014b (the unit's ECO goals and sign-off rows) with an empty HOME, in 18 min 43 s at
-low priority beside the project scripts.
+low priority beside the project scripts, and again on commit b0b7701 (the scripts' and views'
+results and the pending row's new figure) in 16 min 54 s with nothing else running.
 
 6. Not run or not met
 ---------------------
