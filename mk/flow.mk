@@ -145,7 +145,7 @@ slice-finish-only:
 	$(SLICE_LATE_ORFS) do-6_report do-gds
 
 top-finish-only:
-	$(TOP_LATE_ORFS) do-6_report do-gds
+	$(TOP_FINAL_ORFS) do-6_report do-gds
 
 # Parasitics of a stage: a repeated global route for 5_1_grt, else extraction.
 # slice-route-timing reads them with ROUTE_SPEF=1, else it estimates from the
@@ -182,6 +182,9 @@ top-place: top-floorplan
 	$(TOP_ORFS) place
 
 TOP_LATE_ORFS       = $(TOP_ORFS) SKIP_REPORT_METRICS=1 TREE_SNAPSHOT=1
+# Final report and GDS of a database that may hold SLVT leaf clock buffers
+# (top-vt-eco and later)
+TOP_FINAL_ORFS      = $(TOP_LATE_ORFS) TOP_SLVT_CELLS=1
 
 .PHONY: top-cts top-grt top-route top-final
 top-cts: top-place
@@ -250,21 +253,28 @@ top-slew-eco:
 # Threshold-voltage swap on the routed unit, in place: the routed database is
 # kept as 6_1_fill_pre_vt.odb, and RVT cells on setup paths under
 # VT_SETUP_TARGET ps at SS, on sign-off's extraction, take their LVT twins
-# (top_vt_eco.tcl). No cell moves and no wire changes, so the flow only writes
-# the final report and GDS again.
+# (top_vt_eco.tcl). A clk port register clocked more than VT_PORT_SKEW ps
+# after the port registers' mean at SS has its leaf buffer, where that buffer
+# clocks it alone, swapped for the SLVT twin. Sign-off allows 58.8 ps. On the
+# database of run release_1_2b the stage's own search read the one late
+# register at +63.0 ps from 302 registers' mean, and sign-off at +62.6 ps from
+# 296; at 50 ps the stage also takes registers that are near the limit
+# without crossing it. No cell moves and no wire changes, so the flow only
+# writes the final report and GDS again.
 VT_PARASITICS      ?= build/signoff/tcu_parasitics/parasitics
 VT_SETUP_TARGET    ?= 10
 VT_HOLD_FLOOR      ?= 3
+VT_PORT_SKEW       ?= 50
 .PHONY: top-vt-eco
 top-vt-eco:
 	test -f $(TOP_RESULTS)/6_1_fill_pre_vt.odb || cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_pre_vt.odb
 	ECO_INPUT=$(TOP_RESULTS)/6_1_fill_pre_vt.odb ECO_OUTPUT=$(TOP_RESULTS)/6_1_fill.odb \
 	    ECO_SPEF_SLOW=$(VT_PARASITICS)/SS.spef ECO_SPEF_FAST=$(VT_PARASITICS)/FF.spef \
 	    ECO_SDC=constraints/tcu.sdc ECO_VIEWS=$(SLICE_VIEWS) \
-	    ECO_SETUP_TARGET=$(VT_SETUP_TARGET) ECO_HOLD_FLOOR=$(VT_HOLD_FLOOR) FLOW_HOME=$(FLOW_HOME) \
+	    ECO_SETUP_TARGET=$(VT_SETUP_TARGET) ECO_HOLD_FLOOR=$(VT_HOLD_FLOOR) ECO_PORT_SKEW=$(VT_PORT_SKEW) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/scripts/top_vt_eco.tcl > $(TOP_REPORTS)/vt_eco.log 2>&1 || { tail -20 $(TOP_REPORTS)/vt_eco.log; exit 1; }
 	grep '^VT-ECO' $(TOP_REPORTS)/vt_eco.log
-	$(TOP_LATE_ORFS) do-6_report do-gds
+	$(TOP_FINAL_ORFS) do-6_report do-gds
 
 # Detailed route of the unit's port nets alone on its global-route database, a
 # trial (flow/scripts/port_route_trial.tcl; TRIAL_GUIDES=straight replaces

@@ -129,7 +129,7 @@ clock-boundary-test: report-views
 # clock gates and latches from the bench's kit models. A bound module dumps
 # the measured window of the run, so the bench itself writes no file.
 POWER_DIR          := $(STAGE_DIR)/power
-POWER_KIT           = $(foreach vt,LVT RVT,$(foreach family,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+POWER_KIT           = $(foreach vt,LVT RVT SLVT,$(foreach family,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
                       OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib, \
                       $(REPORT_FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)))
 POWER_RUNS         := idle workload

@@ -32,7 +32,7 @@ proc place_of {name} {
 
 proc kit_libraries {process} {
     set files {}
-    foreach vt {LVT RVT} {
+    foreach vt {LVT RVT SLVT} {
         foreach {family date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib} {
             lappend files $::platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_${date}${suffix}
         }

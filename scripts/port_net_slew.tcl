@@ -36,7 +36,7 @@ set limit 320.0
 
 # Libraries of the slow corner, SRAM and slice views included
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     foreach {family date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_${date}${suffix}
     }

@@ -11,7 +11,7 @@ set output $::env(VIEW_DIR)
 
 # Libraries of the one corner, slice included
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     foreach {family date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_${date}${suffix}
     }

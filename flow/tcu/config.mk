@@ -242,3 +242,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_scan_links.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export ADDITIONAL_GDS   = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY  = fakeram.*
+
+# The threshold-voltage stage on the routed unit (top_vt_eco.tcl) may give a
+# leaf clock buffer its SLVT twin. The final report and GDS after that stage
+# read the flavour's Liberty, LEF and layout (TOP_SLVT_CELLS = 1, set by the
+# make targets of those steps alone). The stages before it never load the
+# flavour, so that no repair can pick it.
+ifeq ($(TOP_SLVT_CELLS),1)
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_GDS  += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export SLOW_LIB_FILES  += $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T))
+export FAST_LIB_FILES  += $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
+endif
