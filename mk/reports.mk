@@ -161,7 +161,9 @@ endmodule
 bind tcu_tb activity_dump u_activity_dump (.cycle(cycle), .window_start(window_start), .window_end(window_end));
 endef
 
-$(POWER_DIR)/cells.v: $(POWER_KIT)
+# The kit list and the recipe stand in this file, so a change to either
+# writes the cell models again.
+$(POWER_DIR)/cells.v: $(POWER_KIT) mk/reports.mk
 	mkdir -p $(POWER_DIR)
 	yosys -q -p '$(foreach lib,$(POWER_KIT),read_liberty -ignore_miss_func $(lib);) delete DLLx1_ASAP7_75t_L; write_verilog -noattr $@' \
 	    > $(POWER_DIR)/cells.log 2>&1 || { cat $(POWER_DIR)/cells.log; exit 1; }
