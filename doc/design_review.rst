@@ -549,17 +549,24 @@ reading of the first pass, I10 and I11 from the review of the revised floorplan.
        against 58.8 ps. The tree builder put it on a leaf whose buffer and other loads stand
        134 um away along the spine, and the leaf split after the tree gave it a buffer of its
        own (clkleaf_03041) beside it, so its clock crosses 144 um of leaf wire and one more
-       stage. Sign-off fails it on the flow's database and on the leakage ECO's alike.
+       stage, whose input slew is 75 ps at SS. Sign-off fails it on the flow's database and on
+       the leakage ECO's alike.
      - High
-     - Open: no repair has been made. The register's clock must come from a leaf net near
-       it whose arrival lies near the mean, in the flow before the leakage ECO, whose [frozen]
-       table keeps the clock tree. Leaf net clknet_leaf_39_clk_regs has its buffer 2.3 um from
-       the register and its sinks at 610 to 612 ps where the register reads 674 ps (late
-       arrival at SS with the unit's constraints, one openroad session on sign-off's
-       extraction). A trial that moves clkleaf_03041's input to that net and routes the two
-       nets alone (``flow/scripts/clock_move_eco.tcl``) was stopped in its router's first pass
-       with 572 markers; the repair then needs the full detailed route of the slew ECO.
-     - Sign-off's port skew check at SS (tcu_eco, tcu); none passes yet.
+     - The threshold stage of the flow (``make -f mk/flow.mk top-vt-eco``, before the leakage
+       ECO, whose [frozen] table keeps the clock tree) gives the leaf buffer of each clk port
+       register clocked more than 50 ps after the mean at SS its SLVT twin, where that buffer
+       clocks late port registers alone. The twin shares footprint, pins and layout but for
+       the threshold layer, so no cell moves and no wire changes. In run release_1_2c it
+       swapped clkleaf_03041 alone, the unit's one SLVT cell, and sign-off read the register
+       at 56.0 ps on the flow's database. The cause stays in the tree: the margin is 2.8 ps,
+       and the leaf assignment is not mended. Moving the buffer's input to
+       clknet_leaf_39_clk_regs, whose buffer stands 2.3 um away, needs the slew ECO's full
+       detailed route of about 2.5 h: a trial that routed the two nets alone
+       (``flow/scripts/clock_move_eco.tcl``) was stopped in its router's first pass with 572
+       markers, and the move has not been run with the full route.
+     - Sign-off's port skew check at SS on the flow's database (``signoff run
+       signoff/tcu.toml --only clocks``) and after the leakage ECO (tcu_eco), run
+       release_1_2c.
 
 3 Release 1.1 review
 ====================

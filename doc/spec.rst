@@ -766,9 +766,12 @@ Release 1.0 used LVT for every flop and clock-tree cell. Release 1.1 swaps LVT c
 twins where every path through the cell keeps at least 25 ps of setup slack at SS (the slice's
 release figure, +63.7 ps, at the slice), every hold check keeps 6 ps or its release slack, and
 every pin keeps its slew limit less the flow's margin. Clock-tree cells, clock gates, lockup
-latches, the slice's port cones and the unit's drivers of slice pins keep LVT. The measured
-figures are given in the table below (runs release_1_1_baseline and release_1_1_eco, standard
-cells only).
+latches, the slice's port cones and the unit's drivers of slice pins keep LVT, with one exception
+at the unit: a leaf clock buffer that alone clocks a clk port register more than 50 ps after the
+port registers' mean arrival at SS takes its SLVT twin in the flow, before this ECO, so that the
+register stays within the port skew limit of 5% of the period. In release 1.2 that is one buffer
+(design review row I27). The measured figures are given in the table below (runs
+release_1_1_baseline and release_1_1_eco, standard cells only).
 
 =============================================  =============  =============
 Figure                                         Release 1.0    Release 1.1
@@ -869,7 +872,7 @@ both ways for the victim entry beside the tag compare, and builds the new word a
 for the A5 register after it, which makes it the longer of the two cycles. The placed slack of both
 is in the README's results table. Forwarding a word from A4 into P4 in the same cycle would chain
 two reads and compares, about 1,080 ps before derate, so P4 takes no word from A4 (section 4.1). If
-SLVT cells are needed, they are kept to these two cycles.
+SLVT logic cells are needed, they are kept to these two cycles.
 
 9.4 Probe latency
 -----------------

@@ -393,6 +393,17 @@ detailed routing.
      - 0 router markers after seven passes, DRC deck pass
      - 125,561 die, 123,942 core
      - release_1_2b.rst
+   * - release_1_2c, the unit again from release_1_2b's slew ECO
+     - tcu
+     - threshold stage with one SLVT leaf buffer for the late port register, 5,551 cells LVT to
+       RVT; ECO sign-off with --record: SIGNOFF PASS, 30 checks, port skew 56.1 ps at SS;
+       under --release: SIGNOFF PASS, 31 checks
+     - +15.0 at SS, sign-off (+14.7 before the leakage ECO)
+     - +6.8 at FF, +32.3 at SS, sign-off
+     - 0
+     - 0 router markers (run release_1_2b's route), DRC deck pass
+     - 125,561 die, 123,942 core
+     - release_1_2c.rst
 
 2. Other records
 ----------------

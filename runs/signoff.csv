@@ -25,7 +25,7 @@ tcu_eco,exceptions,13
 tcu_eco,hold_slack_ns,0.006817
 tcu_eco,max_delays_ns,11.176
 tcu_eco,period_ns,1.176
-tcu_eco,power_mw,110.545
+tcu_eco,power_mw,110.549
 tcu_eco,setup_slack_ns,0.014988
 tcu_eco,synth_cells,16437
 tcu_eco,timed_endpoints,20438

@@ -34,10 +34,10 @@ and pins, so every cell keeps its place and every wire its shape."""
 # ----------------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------------
-# Setup and hold no worse than the flow's database of the same build
-# (run release_1_2b: +14.7 ps and
-# +5.5 ps, hold less the ECO's tolerance of 0.1 ps), and at least 40% less leakage in the top's own cells at the
-# typical corner (0.0153 mW).
+# Setup and hold no worse than the flow's database of the same build (run
+# release_1_2c: +14.7 ps and +5.5 ps, hold less the ECO's tolerance of
+# 0.1 ps), and at least 40% less leakage in the top's own cells at the typical
+# corner (0.0153 mW).
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.0147
