@@ -196,7 +196,9 @@ CI passed 13 of 14 lanes on a clean clone of commit a02bd1e with an empty HOME a
 the system's folders alone: pip refused to install pytest into the system's Python, so the model
 tests could not run. Commit 86305e2 installs the system's pytest package in ``.ci/run`` and asks
 pip only where the python3 on PATH still lacks it; CI then passed 14 of 14 on a clean clone of
-86305e2 with the same environment, in 19 min 58 s, beside the idle-power runs.
+86305e2 with the same environment, in 19 min 58 s, beside the idle-power runs, and on a clean
+clone of a588663 (this record's commit and the README's target table) in 15 min 11 s with nothing
+else running.
 
 7. Not run or not met
 ---------------------
