@@ -520,10 +520,13 @@ finished. The top keeps at most one sweep of a thread in the slices. A second sw
 thread, for the other epoch, waits in the top until the first has finished in all eight slices, and
 req_sweep then pulses for it. A sweep takes at least 256 cycles. Under the unit's full access
 traffic, two accesses a cycle spread over the eight slices, each slice takes an access in a quarter
-of its cycles and a sweep takes about 1,000 cycles. When a slice takes an access every cycle, each
-sweep read goes through once it has waited 15 cycles (section 4.3), so a sweep takes up to about
-16 x 256 = 4,096 cycles. The top moves a sweeping thread to idle when no sweep of it is running
-or waiting.
+of its cycles and a sweep takes about 1,000 cycles. When a slice is offered an access in every
+cycle, a sweep read goes through once it has waited 15 cycles (section 4.3) and a write-buffer
+entry is free for it (section 4.4). A sweep then takes about 16 x 256 = 4,100 cycles when the
+accesses change no word. When every access writes a new word and a probe comes every cycle, the
+entry comes from the next hold slot (section 4.6), within about 10 cycles, and a sweep takes up
+to about 26 x 256 = 6,700 cycles. The top moves a sweeping thread to idle when no sweep of it is
+running or waiting.
 
 5.8 Zero initialization
 -----------------------
